@@ -1,4 +1,4 @@
-// Byte window over one page's stream, made of the stored words and the word on offer.
+// Byte window over one page's stream.
 module pdec_byte_window #(
   parameter int FRONT_BYTES = 8,
   parameter int CONSUME_MAX = 16,

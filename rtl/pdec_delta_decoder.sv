@@ -1,4 +1,4 @@
-// Delta running sum over lane groups, with the block minimum and the lane prefix one stage ahead of the carried sum.
+// Delta running sum over lane groups.
 module pdec_delta_decoder #(
   parameter int LANES = 4
 ) (

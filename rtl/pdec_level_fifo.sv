@@ -1,4 +1,4 @@
-// Level queue of one stream on a 64 x 64 register file, sixteen 4-bit levels an entry, kept by page.
+// Level queue of one stream, sixteen levels to a register file entry.
 module pdec_level_fifo #(
   parameter int LANES = 4
 ) (

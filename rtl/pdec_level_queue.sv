@@ -1,4 +1,4 @@
-// Repetition and definition level queues between the level decoders and the record assembler.
+// Repetition and definition level queues.
 module pdec_level_queue #(
   parameter int LANES = 4
 ) (

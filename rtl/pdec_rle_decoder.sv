@@ -87,31 +87,15 @@ module pdec_rle_decoder #(
   logic [2:0]             bit_offset;
   logic [OFFSET_BITS-1:0] lane_offset [ITEMS+1];   // k items of the page width
 
-  // ITEM LIMITS
-  logic [2:0]     items_cap;
-  logic [31:0]    items_minus [ITEMS+1];
-  logic [28:0]    items_high_minus_one;
-  logic [31:0]    run_taken;
-  logic [31:0]    run_remaining;
-
-  assign items_cap = (items_left < 32'(ITEMS)) ? items_left[2:0] : ITEM_COUNT;
-  assign items_high_minus_one = items_left[31:3] - 29'd1;
-
-  // Subtracting a count of at most ITEMS only borrows out of the low three
-  // bits, so each candidate is a 4-bit subtract and a select of the shared
-  // decrement of the upper bits.
-  always_comb begin
-    for (int k = 0; k <= ITEMS; k++) begin
-      logic [3:0] low;
-      low = {1'b0, items_left[2:0]} - 4'(k);
-      items_minus[k] = {low[3] ? items_high_minus_one : items_left[31:3], low[2:0]};
-    end
-  end
-
-  // A repeat run keeps its full count when its first items leave in the header
-  // cycle, so that cycle needs no subtract on the decoded count.
-  assign run_taken = run_header_taken ? 32'(ITEMS) : 32'd0;
-  assign run_remaining = run_left - run_taken;
+  // COUNT UPDATES
+  // A count drops by at most 15 a cycle, which borrows out of its low four
+  // bits at most once, so the upper bits only choose between themselves and
+  // their decrement, which does not wait for the group size.
+  function automatic logic [31:0] minus_small(input logic [31:0] value, input logic [3:0] amount);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} - {1'b0, amount};
+    return {low[4] ? value[31:4] - 28'd1 : value[31:4], low[3:0]};
+  endfunction
 
   // ITEM COUNTS AS THERMOMETERS
   // Bit k of each vector says that k items are allowed. The group size is the
@@ -227,12 +211,11 @@ module pdec_rle_decoder #(
   logic        case_long_packed;
   logic        case_packed;
   logic        ran_out;
-  logic [2:0]  repeat_step;
   logic [2:0]  short_packed_step;
   logic [2:0]  short_step;
   logic [2:0]  packed_step;
-  logic [2:0]  repeat_run_step;
   logic [2:0]  step;
+  logic [ITEMS:0] chosen;
   logic        emit;
   logic        emit_repeat;
   logic        emit_last;
@@ -252,10 +235,18 @@ module pdec_rle_decoder #(
   assign packed_choice = first_of(fits & items_allow & run_allow);
   assign repeat_choice = first_of(items_allow & run_allow);
 
-  assign repeat_step = count_small ? ((count_low < items_cap) ? count_low : items_cap) : items_cap;
+  logic [ITEMS:1] count_allow;
+  logic [ITEMS:0] header_choice;
+
+  always_comb begin
+    for (int k = 1; k <= ITEMS; k++) begin
+      count_allow[k] = ~count_small | (count_low >= 3'(k));
+    end
+  end
+
+  assign header_choice = first_of(items_allow & count_allow);
   assign short_packed_step = count_of(short_choice);
   assign short_step = (front[6:1] != 6'd0) ? short_packed_step : 3'd0;
-  assign repeat_run_step = count_of(repeat_choice);
   assign packed_step = count_of(packed_choice);
 
   assign case_width        = working & (phase == WIDTH) & (fill != 7'd0) & (front[7:0] <= 8'd16);
@@ -277,18 +268,23 @@ module pdec_rle_decoder #(
     end
   end
 
+  // The chosen group size as a one-hot vector; bit 0 means no items.
   always_comb begin
-    step = 3'd0;
+    chosen = '0;
+    chosen[0] = 1'b1;
     if (case_repeat) begin
-      step = repeat_step;
-    end else if (case_short_packed) begin
-      step = short_step;
+      chosen = header_choice;
+    end else if (case_short_packed && front[6:1] != 6'd0) begin
+      chosen = short_choice;
     end else if (case_packed) begin
-      step = packed_step;
+      chosen = packed_choice;
     end else if (working && phase == REPEAT) begin
-      step = repeat_run_step;
+      chosen = repeat_choice;
     end
   end
+
+  assign step = count_of(chosen);
+
 
   logic [CONSUME_MAX:0] packed_select;
   logic [CONSUME_MAX:0] short_select;
@@ -349,12 +345,8 @@ module pdec_rle_decoder #(
   end
 
   // PAGE END
-  // The page ends when a group takes the last items. Each case decides that
-  // from its own choice vector or, for a repeat header, from the decoded count
-  // directly, rather than from the group size after it is formed.
+  // The page ends when a group takes the last items.
   logic [ITEMS:1] items_exact;
-  logic           items_small;
-  logic           repeat_ends_page;
   logic           other_end;
 
   always_comb begin
@@ -363,22 +355,8 @@ module pdec_rle_decoder #(
     end
   end
 
-  assign items_small = items_left <= 32'(ITEMS);
-  assign repeat_ends_page = items_small & (~count_small | (items_left[2:0] <= count_low));
 
-  always_comb begin
-    if (case_repeat) begin
-      page_done = repeat_ends_page;
-    end else if (case_short_packed) begin
-      page_done = (front[6:1] != 6'd0) & |(short_choice[ITEMS:1] & items_exact);
-    end else if (case_packed) begin
-      page_done = |(packed_choice[ITEMS:1] & items_exact);
-    end else if (working && phase == REPEAT) begin
-      page_done = |(repeat_choice[ITEMS:1] & items_exact);
-    end else begin
-      page_done = 1'b0;
-    end
-  end
+  assign page_done = |(chosen[ITEMS:1] & items_exact);
 
   assign other_end = ran_out | (phase != IDLE & output_free & items_left == 32'd0)
                      | (working & phase == WIDTH & fill != 7'd0 & front[7:0] > 8'd16);
@@ -396,10 +374,14 @@ module pdec_rle_decoder #(
     phase_next = phase;
     if (case_width) begin
       phase_next = HEADER;
+    end else if (case_repeat && count_small) begin
+      phase_next = HEADER;
     end else if (case_repeat) begin
-      phase_next = count_small ? HEADER : REPEAT;
+      phase_next = REPEAT;
+    end else if (case_short_packed && front[6:1] == 6'd0) begin
+      phase_next = HEADER;
     end else if (case_short_packed) begin
-      phase_next = (front[6:1] != 6'd0) ? PACKED : HEADER;
+      phase_next = PACKED;
     end else if (case_long_packed) begin
       phase_next = PACKED;
     end else if (working && phase == PACKED && run_left == 32'd0) begin
@@ -429,8 +411,8 @@ module pdec_rle_decoder #(
   always_ff @(posedge clk) begin
     if (window_start) begin
       items_left <= in_count;
-    end else if (step != 3'd0) begin
-      items_left <= items_minus[step];
+    end else if (!chosen[0]) begin
+      items_left <= minus_small(items_left, {1'b0, step});
     end
 
     if (case_repeat) begin
@@ -444,9 +426,9 @@ module pdec_rle_decoder #(
       run_left         <= packed_saturated;
       run_header_taken <= 1'b0;
     end else if (case_packed) begin
-      run_left <= run_left - 32'(packed_step);
+      run_left <= minus_small(run_left, {1'b0, packed_step});
     end else if (working && phase == REPEAT) begin
-      run_left         <= run_remaining - 32'(repeat_run_step);
+      run_left         <= minus_small(run_left, {1'b0, step} + (run_header_taken ? 4'(ITEMS) : 4'd0));
       run_header_taken <= 1'b0;
     end
 

@@ -1,4 +1,4 @@
-// Multi-operand sum: a carry-save tree of 3:2 compressors ahead of one carry-propagate adder.
+// Multi-operand sum through a carry-save tree.
 module pdec_sum_tree #(
   parameter int OPERANDS = 3,
   parameter int WIDTH    = 64

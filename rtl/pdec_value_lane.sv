@@ -1,4 +1,4 @@
-// Value lane with its own dictionary copy, giving every item a registered value three edges after it arrives.
+// Value lane with its own dictionary copy.
 module pdec_value_lane (
   input  logic        clk,
   input  logic        reset,

@@ -1,4 +1,4 @@
-// Value stream decoder for plain, dictionary page, index and delta pages, issuing lane groups in page order.
+// Value stream decoder that issues lane groups in page order.
 module pdec_value_unpacker #(
   parameter int LANES = 4
 ) (
@@ -150,22 +150,15 @@ module pdec_value_unpacker #(
   logic [OFFSET_BITS-1:0] lane_offset [LANES+1];
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
 
-  // ITEM LIMITS
-  logic [31:0] items_minus [LANES+1];
-  logic [28:0] items_high_minus_one;
-
-  assign items_high_minus_one = items_left[31:3] - 29'd1;
-
-  // Subtracting a count of at most LANES only borrows out of the low three
-  // bits, so each candidate is a 4-bit subtract and a select of the shared
-  // decrement of the upper bits.
-  always_comb begin
-    for (int k = 0; k <= LANES; k++) begin
-      logic [3:0] low;
-      low = {1'b0, items_left[2:0]} - 4'(k);
-      items_minus[k] = {low[3] ? items_high_minus_one : items_left[31:3], low[2:0]};
-    end
-  end
+  // COUNT UPDATES
+  // A count drops by at most 15 a cycle, which borrows out of its low four
+  // bits at most once, so the upper bits only choose between themselves and
+  // their decrement, which does not wait for the group size.
+  function automatic logic [31:0] minus_small(input logic [31:0] value, input logic [3:0] amount);
+    logic [4:0] low;
+    low = {1'b0, value[3:0]} - {1'b0, amount};
+    return {low[4] ? value[31:4] - 28'd1 : value[31:4], low[3:0]};
+  endfunction
 
   // GROUP SIZE
   // Bit k of each vector says that k values are allowed. The group size is
@@ -623,10 +616,10 @@ module pdec_value_unpacker #(
     end else if (unpack_take) begin
       bit_offset <= bit_offset_next;
       if (items_taken) begin
-        items_left <= items_minus[step];
+        items_left <= minus_small(items_left, {1'b0, step});
       end
       if (emit_write) begin
-        items_left    <= items_left - 32'(dictionary_taken);
+        items_left    <= minus_small(items_left, {2'd0, dictionary_taken});
         write_address <= write_address + 8'd1;
       end
       if (first_load) begin
@@ -678,7 +671,7 @@ module pdec_value_unpacker #(
           miniblock_index <= miniblock_index + 4'd1;
           miniblock_left  <= {quotient, 5'd0};
         end else begin
-          miniblock_left <= miniblock_left - 32'(step);
+          miniblock_left <= minus_small(miniblock_left, {1'b0, step});
         end
       end
     end
