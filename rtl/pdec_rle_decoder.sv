@@ -213,7 +213,6 @@ module pdec_rle_decoder #(
   logic        ran_out;
   logic [2:0]  short_packed_step;
   logic [2:0]  short_step;
-  logic [2:0]  packed_step;
   logic [2:0]  step;
   logic [ITEMS:0] chosen;
   logic        emit;
@@ -247,7 +246,6 @@ module pdec_rle_decoder #(
   assign header_choice = first_of(items_allow & count_allow);
   assign short_packed_step = count_of(short_choice);
   assign short_step = (front[6:1] != 6'd0) ? short_packed_step : 3'd0;
-  assign packed_step = count_of(packed_choice);
 
   assign case_width        = working & (phase == WIDTH) & (fill != 7'd0) & (front[7:0] <= 8'd16);
   assign case_repeat       = working & (phase == HEADER) & ~header_packed & repeat_present;
@@ -285,6 +283,24 @@ module pdec_rle_decoder #(
 
   assign step = count_of(chosen);
 
+  // COUNT CANDIDATES
+  // Every count that a group can leave is formed from the registers, and the
+  // one-hot choice selects one, so no subtract waits for the group size.
+  logic [31:0] items_minus [ITEMS+1];
+  logic [31:0] run_minus [ITEMS+1];
+  logic [31:0] items_chosen;
+  logic [31:0] run_chosen;
+
+  always_comb begin
+    items_chosen = 32'd0;
+    run_chosen = 32'd0;
+    for (int k = 0; k <= ITEMS; k++) begin
+      items_minus[k] = minus_small(items_left, 4'(k));
+      run_minus[k] = minus_small(run_left, 4'(k) + (run_header_taken ? 4'(ITEMS) : 4'd0));
+      items_chosen = items_chosen | (chosen[k] ? items_minus[k] : 32'd0);
+      run_chosen = run_chosen | (chosen[k] ? run_minus[k] : 32'd0);
+    end
+  end
 
   logic [CONSUME_MAX:0] packed_select;
   logic [CONSUME_MAX:0] short_select;
@@ -412,7 +428,7 @@ module pdec_rle_decoder #(
     if (window_start) begin
       items_left <= in_count;
     end else if (!chosen[0]) begin
-      items_left <= minus_small(items_left, {1'b0, step});
+      items_left <= items_chosen;
     end
 
     if (case_repeat) begin
@@ -426,9 +442,9 @@ module pdec_rle_decoder #(
       run_left         <= packed_saturated;
       run_header_taken <= 1'b0;
     end else if (case_packed) begin
-      run_left <= minus_small(run_left, {1'b0, packed_step});
+      run_left <= run_chosen;
     end else if (working && phase == REPEAT) begin
-      run_left         <= minus_small(run_left, {1'b0, step} + (run_header_taken ? 4'(ITEMS) : 4'd0));
+      run_left         <= run_chosen;
       run_header_taken <= 1'b0;
     end
 
