@@ -17,7 +17,7 @@ $(PNR_DIR)/stamps/floorplan: $(SYNTH_ODB) flow/floorplan.tcl flow/macros.py flow
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/stamps/floorplan
 	@mkdir -p $(PNR_DIR)/logs
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null \
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/2_floorplan.log flow/floorplan.tcl > $(PNR_DIR)/logs/2_floorplan.out 2>&1 \
 	  || (rm -f $@; false)
 
 # POWER GRID
@@ -26,7 +26,7 @@ $(PNR_DIR)/stamps/pdn: $(PNR_DIR)/2_floorplan.odb flow/pdn.tcl FORCE
 
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/stamps/pdn
 	@mkdir -p $(PNR_DIR)/logs
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null \
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/3_pdn.log flow/pdn.tcl > $(PNR_DIR)/logs/3_pdn.out 2>&1 \
 	  || (rm -f $@; false)
 
 # Signoff takes these feed points as its supply sources.
@@ -46,7 +46,7 @@ $(PNR_DIR)/stamps/global: $(PNR_DIR)/3_pdn.odb $(FLOW_SDC) flow/place.tcl FORCE 
 
 $(PNR_DIR)/4_1_global.odb: $(PNR_DIR)/stamps/global
 	@mkdir -p $(PNR_DIR)/logs
-	$(PNR_ENV) PLACE_STEP=global $(OPENROAD) -log $(PNR_DIR)/logs/4_1_global.log flow/place.tcl > /dev/null \
+	$(PNR_ENV) PLACE_STEP=global $(OPENROAD) -log $(PNR_DIR)/logs/4_1_global.log flow/place.tcl > $(PNR_DIR)/logs/4_1_global.out 2>&1 \
 	  || (rm -f $@; false)
 
 $(PNR_DIR)/stamps/scan: $(PNR_DIR)/4_1_global.odb flow/scan_stitch.py FORCE
@@ -61,14 +61,14 @@ $(PNR_DIR)/stamps/legal: $(PNR_DIR)/4_2_scan.odb flow/legalise.tcl FORCE
 	$(stamp)
 
 $(PNR_DIR)/4_2_legal.odb: $(PNR_DIR)/stamps/legal
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/4_2_legal.log flow/legalise.tcl > /dev/null \
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/4_2_legal.log flow/legalise.tcl > $(PNR_DIR)/logs/4_2_legal.out 2>&1 \
 	  || (rm -f $@; false)
 
 $(PNR_DIR)/stamps/place: $(PNR_DIR)/4_2_scan.odb $(FLOW_SDC) flow/place.tcl FORCE
 	$(stamp)
 
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/stamps/place
-	$(PNR_ENV) PLACE_STEP=detail $(OPENROAD) -log $(PNR_DIR)/logs/4_place.log flow/place.tcl > /dev/null \
+	$(PNR_ENV) PLACE_STEP=detail $(OPENROAD) -log $(PNR_DIR)/logs/4_place.log flow/place.tcl > $(PNR_DIR)/logs/4_place.out 2>&1 \
 	  && grep "^tns\|^worst slack" $(PNR_DIR)/logs/4_place.log \
 	  || (rm -f $@; false)
 

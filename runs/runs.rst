@@ -89,3 +89,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - see record
      - placement_repair.rst
+   * - placement, commit 7cb994d
+     - placement, two repair_timing passes
+     - -61.5
+     - -12.9
+     - not run
+     - 0
+     - not run
+     - 115,765 cells after synthesis
+     - placement_final.rst
+   * - placement, commit 0d8b129
+     - placement, two repair_timing passes
+     - -22.9
+     - -0.31
+     - not run
+     - 0
+     - not run
+     - 24,966 (54%, macros included)
+     - placement_final.rst

@@ -12,7 +12,7 @@ lanes and nine SRAM macros.
 The design is not signed off. The RTL, testbench, reference model, constraints
 and the flow through placement are in place; clock tree, routing and the
 whole sign-off run are still open (see Status). The figures below are for the
-RTL of commit d06707c, the last change to rtl/, unless the run record says
+RTL of commit 0d8b129, the last change to rtl/, unless the run record says
 otherwise.
 
 ## Targets and results
@@ -22,23 +22,23 @@ Nothing here has passed a whole sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off; -47 ps or better at placement | -23.7 ps, TNS -0.8 ns after placement and two setup repair passes, ideal clocks | placement run in runs/placement_repair.rst |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off; -47 ps or better at placement | -22.9 ps, TNS -0.31 ns after placement and two setup repair passes, ideal clocks (commit 0d8b129) | `make place`, runs/placement_final.rst |
 | hold at SS and FF | no violation | not run (no clock tree yet) | |
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | bench, `test=workload` |
 | bench runs | all pass | 12 of 12, also from random start states | signoff `--only bench` |
 | coverage (lines, branches) | 90% | passes | signoff `--only coverage` |
 | mutants | 26 of 30 and 14 of 20 | see Status | signoff `--only mutants` |
-| cells | about 50,000 placed (limit file: 100,000) | 115,773 after synthesis (104,900 without buffers and ties) | `make synth`, runs/lanes.rst |
+| cells | about 50,000 placed (limit file: 100,000) | 118,218 after synthesis (107,003 without buffers and ties) | `make synth`, runs/lanes.rst and runs/placement_final.rst |
 | outline | 4:1, pins on the long edges, 53% utilisation | 434.2 x 108.5 um die, 53.0% with scan flops | `make floorplan`, `make check-floorplan` |
 | global route overflow | 0 | 0 (M2 to M7) | `make place` |
-| Vt mix | SLVT at most 35% of cells | 14.1% after synthesis | `make synth` |
+| Vt mix | SLVT at most 35% of cells | 14.7% after synthesis | `make synth` |
 | routing layers | signals M1 to M7, supply M8 and M9 | grid on M1, M2, M5, M8, M9; signals not routed yet | `make pdn` |
 | static IR drop | 2.4% at the workload (3% at 1.25 times) | not run yet | |
 | DRC, LVS | no class of error beyond a stock block's | not run yet | |
 
 ## Layout
 
-![Placed design](runs/placement_repair.png)
+![Placed design](runs/placement_final.png)
 
 The nine macros stand upright against the north edge: the four page-buffer
 macros at the west end, then the two level queues and the three dictionary
@@ -95,8 +95,9 @@ Open:
 
 - Mutants: 25 of 30 in the draw over all modules, 26 needed; the control
   draw passes. signoff/pending gives each survivor and its reason.
-- Placed setup timing: -23.7 ps after two repair passes (the goal at
-  placement is -47 ps or better, met); sign-off needs 0 after routing.
+- Placed setup timing: -22.9 ps after two repair passes on commit 0d8b129
+  (the goal at placement is -47 ps or better, met); sign-off needs 0 after
+  routing.
 - Clock tree, routing, fill, GDS, the whole sign-off run in both modes, and IR
   drop under the workload and the virus. The project's own sign-off scripts
   (`make own-checks`: Vt mix, skew and insertion, four-state reset
