@@ -649,7 +649,8 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
      - lists up to four levels deep, empty and null lists, null leaves
    * - ``test=dictionary``
      - dictionary pages of both widths up to their limits, single-value
-       runs, padding indices, with the outputs held at every chunk boundary
+       runs, padding indices, pages queued in the value decoder, with the
+       outputs held and then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries
    * - ``test=v2``
@@ -658,8 +659,8 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
      - every status code but OFFSET, and their precedence
    * - ``test=config``
      - configuration packets in flight, empty and back-to-back chunks,
-       chunks that end on a full word, with the outputs held at every chunk
-       boundary
+       chunks that end on a full word, chunk starts that change the value
+       width, with the outputs held and then slowed at every chunk boundary
    * - ``test=stall_value``
      - random back-pressure on the value output alone, over the nesting,
        dictionary, delta, v2, errors and config cases

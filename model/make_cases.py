@@ -487,6 +487,21 @@ def case_dictionary():
         descriptor, pages = pyarrow_chunk(shape, records, data_page_version=version, use_dictionary=True,
                                           data_page_size=2000)
         stream.chunk(descriptor, pages)
+
+    # The page of surplus indices again, then pages of nulls. These need no
+    # value, so the assembler passes them and their first words queue up
+    # behind the index page. That fills the value decoder's page-order queue,
+    # and the plain page after them waits at its first word.
+    shape = Shape(INT64, (), True)
+    descriptor = shape.descriptor()
+    stream.start(descriptor)
+    stream.page(encoder.data_page_v1(count, b"", encoder.rle_run(0, count, 1), bytes([0]) + b"\x02" * count,
+                                     descriptor, RLE_DICTIONARY))
+    stream.page(encoder.page([None] * 4, shape))
+    stream.page(encoder.page([None] * 5, shape))
+    stream.page(encoder.page([None] * 3, shape, version=2))
+    stream.page(encoder.page([rng.randint(-2**63, 2**63 - 1) for _ in range(12)], shape))
+    stream.end()
     return stream
 
 
@@ -595,6 +610,17 @@ def case_config():
     stream.page(encoder.dictionary_page(dictionary, shape.descriptor()))
     records = [rng.choice(dictionary) for _ in range(600)]
     stream.pages(paginate(records, shape, encoding=RLE_DICTIONARY, dictionary=dictionary))
+    stream.end()
+
+    # Chunk starts on open chunks that switch the slots between INT64 and
+    # INT32. Three pages a chunk keep each chunk's boundary stall clear of the
+    # next one.
+    for number in range(8):
+        shape = Shape((INT64, INT32)[number % 2])
+        values = int_values(64 if shape.physical_type == INT64 else 32)
+        stream.start(shape.descriptor())
+        for _ in range(3):
+            stream.page(encoder.page([values(rng) for _ in range(48 + number)], shape))
     stream.end()
 
     # Pages outside any chunk

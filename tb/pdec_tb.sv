@@ -10,6 +10,8 @@ module pdec_tb;
   localparam int     SILENCE_LIMIT  = 20000;   // cycles without a transfer before the watchdog stops a run
   localparam longint CYCLE_LIMIT    = 1000000;
   localparam int     BOUNDARY_STALL = 1000;    // cycles of output stall at a chunk boundary
+  localparam int     BOUNDARY_SLOW  = 512;     // cycles of slow output after that stall
+  localparam int     BOUNDARY_PACE  = 6;       // cycles for each word of a slow output
 
   // CLOCK AND RESET
   logic        clk;
@@ -53,6 +55,7 @@ module pdec_tb;
   logic [10:0] boundary_left;
   logic [1:0]  boundary_kind;
   logic [31:0] boundary_index;
+  logic        boundary_hold;
   logic        value_stall;
   logic        meta_stall;
   logic [63:0] last_transfer;
@@ -230,9 +233,14 @@ module pdec_tb;
   // later chunk start begins to arrive, so that the next chunk's dictionary
   // page comes in behind a full pipeline. The value output is held at the
   // first such boundary, both outputs at the second, the meta output at the
-  // third, and so on.
-  assign value_stall = boundary_left != 0 && boundary_kind != 2'd2;
-  assign meta_stall = boundary_left != 0 && boundary_kind != 2'd0;
+  // third, and so on. After the hold, a held output is ready in only one
+  // cycle of BOUNDARY_PACE for a while. The assembler then moves one step at
+  // a time, so the last slots of a chunk can still be in its pipeline when a
+  // chunk start on that chunk is taken.
+  assign boundary_hold = boundary_left > 11'(BOUNDARY_SLOW)
+                         || (boundary_left != 0 && boundary_left % 11'(BOUNDARY_PACE) != 0);
+  assign value_stall = boundary_hold && boundary_kind != 2'd2;
+  assign meta_stall = boundary_hold && boundary_kind != 2'd0;
 
   always @(posedge clk) begin
     cycle <= cycle + 64'd1;
@@ -244,7 +252,7 @@ module pdec_tb;
       boundary_left <= '0;
       boundary_index <= '0;
     end else if (boundary_stalls && source_boundary) begin
-      boundary_left <= 11'(BOUNDARY_STALL);
+      boundary_left <= 11'(BOUNDARY_STALL + BOUNDARY_SLOW);
       boundary_kind <= 2'(boundary_index % 3);
       boundary_index <= boundary_index + 32'd1;
     end else if (boundary_left != 0) begin

@@ -27,7 +27,7 @@ Nothing here has passed a whole sign-off run yet.
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | bench, `test=workload` |
 | bench runs | all pass | 12 of 12, also from random start states | signoff `--only bench` |
 | coverage (lines, branches) | 90% | passes | signoff `--only coverage` |
-| mutants | 26 of 30 and 14 of 20 | see Status | signoff `--only mutants` |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | signoff `--only mutants` |
 | cells | about 50,000 placed (limit file: 100,000) | 118,218 after synthesis (107,003 without buffers and ties) | `make synth`, runs/lanes.rst and runs/placement_final.rst |
 | outline | 4:1, pins on the long edges, 53% utilisation | 434.2 x 108.5 um die, 53.0% with scan flops | `make floorplan`, `make check-floorplan` |
 | global route overflow | 0 | 0 (M2 to M7) | `make place` |
@@ -87,14 +87,14 @@ Closed:
 - The testbench: twelve runs pass, including reset in mid-traffic and random
   start states; workload throughput 95.72% of ideal.
 - Coverage at 90% of lines and branches.
+- Mutants: 26 of 30 in the draw over all modules and 20 of 20 in control
+  logic. The four survivors cannot be reached by a bench input.
 - Synthesis, scan swap and stitch (16 chains), floorplan, power grid with the
   bump map, placement with setup repair; the constraint, floorplan and scan
   checks, each with a negative run.
 
 Open:
 
-- Mutants: 25 of 30 in the draw over all modules, 26 needed; the control
-  draw passes. signoff/pending gives each survivor and its reason.
 - Placed setup timing: -22.9 ps after two repair passes on commit 0d8b129
   (the goal at placement is -47 ps or better, met); sign-off needs 0 after
   routing.
