@@ -21,6 +21,8 @@ endef
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
+include flow/views.mk
 include flow/checks.mk
 
 # CONTINUOUS INTEGRATION

@@ -1,0 +1,70 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+read_db $build/5_1_tree.odb
+
+# LIBRARIES
+# Setup is repaired at the slow corner and hold at both. The macros have only
+# a typical view, which stands in at both corners.
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_*_@_nldm_220122.lib.gz SIMPLE_*_@_nldm_211120.lib.gz
+                   AO_*_@_nldm_211120.lib.gz OA_*_@_nldm_211120.lib.gz SEQ_*_@_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list * $vt @ $tag] $group]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# WIRES
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M4 M5}
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# CONSTRAINTS
+# The port delays refer to the register nearest the mean clock arrival, which
+# needs propagated clocks with wire estimates, so the SDC is read twice.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# TIMING REPAIR
+# Setup repair works on the worst endpoint only (-repair_tns 0), because a
+# pass over all 3,400 failing endpoints of the present RTL takes hours. It is
+# bounded, since it stalls for hundreds of passes on a clock gate enable that
+# sizing cannot mend. Hold is repaired with a margin of 15 ps, for the gap
+# between placed wire estimates and the extracted layout that sign-off times.
+group_path -name scan_enable -from [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 0 -max_passes 150 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
+report_design_area
+
+write_db $build/5_cts.odb

@@ -1,0 +1,87 @@
+# Clock tree, routing and finishing stages
+
+FINAL_DIR      := $(PNR_DIR)/final
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+STREAM_GDS      = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+.PHONY: cts route finish gds signoff
+
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+finish: $(FINAL_DIR)/$(DESIGN).odb
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+# CLOCK TREE
+# The tree, its balance and the SRAM taps are saved before timing repair, so
+# that a change to the repair does not rebuild the tree.
+$(PNR_DIR)/stamps/tree: $(PNR_DIR)/4_place.odb $(FLOW_SDC) flow/cts.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/5_1_tree.odb: $(PNR_DIR)/stamps/tree
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/5_1_tree.log flow/cts.tcl > $(PNR_DIR)/logs/5_1_tree.out 2>&1 \
+	  || (rm -f $@; false)
+	grep "^clock final\|^sram clock" $(PNR_DIR)/logs/5_1_tree.log
+
+$(PNR_DIR)/stamps/cts: $(PNR_DIR)/5_1_tree.odb $(FLOW_SDC) flow/cts_repair.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/cts
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/5_cts.log flow/cts_repair.tcl > $(PNR_DIR)/logs/5_cts.out 2>&1 \
+	  || (rm -f $@; false)
+	grep "^tns\|^worst slack" $(PNR_DIR)/logs/5_cts.log
+
+# ROUTING
+# The stage stops at global routing while any overflow is left.
+$(PNR_DIR)/stamps/route: $(PNR_DIR)/5_cts.odb $(FLOW_SDC) flow/route.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/stamps/route
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/6_route.log flow/route.tcl > $(PNR_DIR)/logs/6_route.out 2>&1 \
+	  || (rm -f $@; grep "GRT-0116\|GRT-0118\|Error" $(PNR_DIR)/logs/6_route.log; false)
+	grep "Total .*Overflow\|^Total \|DRT-0199\|Number of violations" $(PNR_DIR)/logs/6_route.log | tail -4
+
+# FILL, DATABASE, NETLIST
+$(PNR_DIR)/stamps/finish: $(PNR_DIR)/6_route.odb $(FLOW_SDC) flow/finish.tcl FORCE
+	$(stamp)
+
+$(FINAL_DIR)/$(DESIGN).odb: $(PNR_DIR)/stamps/finish
+	@mkdir -p $(FINAL_DIR)
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/7_finish.log flow/finish.tcl > $(PNR_DIR)/logs/7_finish.out 2>&1 \
+	  || (rm -f $@; false)
+	grep "^tns\|^worst slack" $(PNR_DIR)/logs/7_finish.log
+
+$(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).odb
+
+# GDS
+# The fakeram and fakeregfile macros have no layout in the kit and stay
+# empty cells.
+$(PNR_DIR)/stamps/gds: $(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py FORCE
+	$(stamp)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/stamps/gds
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).tmp.gds \
+	  --top $(DESIGN) --tech $(KLAYOUT_TECH) --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --black-box 'fake(ram|regfile)_.*' > $(PNR_DIR)/logs/7_gds.log 2>&1 \
+	  || (cat $(PNR_DIR)/logs/7_gds.log; rm -f $(FINAL_DIR)/$(DESIGN).tmp.gds; false)
+	tail -2 $(PNR_DIR)/logs/7_gds.log
+	mv $(FINAL_DIR)/$(DESIGN).tmp.gds $@
+
+# SIGN-OFF
+# Every stage is rebuilt as needed from the checkout, then the sign-off
+# command runs on the whole configuration and the project's own checks run
+# after it, whatever its verdict. Both must pass.
+# The own checks are looked for first, so that a missing target fails the
+# run before hours of building.
+.PHONY: own-checks-present
+own-checks-present:
+	@$(MAKE) -n own-checks > /dev/null 2>&1 \
+	  || (echo "signoff: there is no own-checks target, so the project's own checks cannot run"; false)
+
+signoff: own-checks-present $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(PNR_DIR)/bumps.toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -1,0 +1,127 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+read_db $build/5_cts.odb
+
+# LIBRARIES
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_*_@_nldm_220122.lib.gz SIMPLE_*_@_nldm_211120.lib.gz
+                   AO_*_@_nldm_211120.lib.gz OA_*_@_nldm_211120.lib.gz SEQ_*_@_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list * $vt @ $tag] $group]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M4 M5}
+set_wire_rc -clock -layer M5
+
+# CONSTRAINTS
+# The port delays refer to the register nearest the mean clock arrival, which
+# is only found once the clock nets have wire estimates. The estimate in turn
+# needs a propagated clock, so the SDC is read twice.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+group_path -name scan_enable -from [get_ports scan_en]
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7, under the M8 and M9 mesh, and clocks on M4 to M7,
+# as the tree was built for M5 wires. Clocks let down to M2 read 70 ps of
+# skew at SS after global routing, against 54 ps on M4 to M7. At the
+# placement's congestion check M2 and M3 were about 30% used and M4 to M7
+# under 13%, so part of M2 and M3 is held back for pin access and the
+# detailed router's detours, and a little of the upper layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# The router stops with an error while any overflow is left, so that
+# detailed routing never starts on a congested route.
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/6_congestion.rpt
+
+# HOLD REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin 15 -verbose
+
+# PORT HOLD
+# repair_timing leaves the hold misses on paths from input ports, whose
+# minimum delay of 0 counts from the mean clock arrival. The scan chain heads
+# missed by up to 77 ps at SS after the tree. Each such endpoint gets a chain
+# of delay buffers in front of its pin, sized at 20 ps a stage, where its
+# setup slack has room for twice that.
+set block [ord::get_db_block]
+set hold_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_ends 0
+set port_buffers 0
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 15] {
+  set pin [$path_end pin]
+  set stages [expr {int(ceil((15e-12 - [$path_end slack]) / 20e-12))}]
+  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$setup ne "" && [$setup slack] < 2 * $stages * 20e-12} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set i 0} {$i < $stages} {incr i} {
+    set name porthold_[incr port_buffers]
+    set buffer [odb::dbInst_create $block $hold_cell $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr port_ends
+}
+global_connect
+puts "port hold: $port_buffers delay buffers on $port_ends endpoints"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS
+# The technology LEF gives no antenna rules and the kit has no diode, so the
+# check is expected to come back clean and nothing is repaired.
+check_antennas -report_file $reports/6_antenna_global.rpt
+
+# DECAP
+# Decap cells carry M1 obstructions, so they are placed before detailed
+# routing, where the router sees them. Plain fillers follow after routing.
+# Each gap takes the implant of its neighbours, so every Vt flavour is
+# offered (DPL-0050 otherwise).
+set decaps {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decaps DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement -prefix DECAP $decaps
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/6_antenna.rpt
+report_design_area
+
+write_db $build/6_route.odb
