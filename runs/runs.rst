@@ -107,3 +107,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 24,966 (54%, macros included)
      - placement_final.rst
+   * - first clock tree, commit 0d8b129
+     - clock tree, setup and hold repair
+     - -118
+     - -22.1
+     - -129 ps at SS (ports), 15,415 hold buffers
+     - not run
+     - not run
+     - 26,894 (58%, macros included)
+     - clock_tree_first.rst
