@@ -63,9 +63,11 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # RESET
 # rst_n is asserted and released at any time and enters only the two-flop
 # synchroniser. It carries an input delay like the other inputs, so that the
-# flow sees its first stage as constrained, but the exception bounds the path
-# to one functional cycle in place of the clock edge and cuts its hold check.
+# flow sees its first stage as constrained, and the exception bounds the path
+# to one functional cycle and cuts its hold check. The bound keeps the clock
+# latency at both ends, since the input delay already counts from the mean
+# arrival.
 set_input_delay {*}$outside -max 420 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 937 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

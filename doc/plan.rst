@@ -499,7 +499,20 @@ Clock gates are explicit ``pdec_clock_gate`` instances (ICG cell, test
 enable on ``scan_en``) on every register group that holds still for whole
 cycles: the lanes, the delta decoder, the unpacker stages, the packer words
 and the head stores. The internal reset is ORed into every gate's enable, so
-that the synchronous reset reaches registers behind a closed gate.
+that the synchronous reset reaches registers behind a closed gate. The gates
+of each unit take it from a copy of the reset flop of their own
+(``gate_reset``), because the tree that carries the reset to every register
+arrives too late for them.
+
+A gate sits above its own sub-tree, so once the tree is built its clock pin
+arrives 150 to 290 ps ahead of the registers that launch its enable. We
+therefore drive every enable from registers through a few gates and hold it
+to at least 300 ps of slack at placement with ideal clocks. Where the exact
+load condition comes late, the gate opens on an early condition that covers
+it (the page phase, a stage's valid flag, the entry at the write pointer)
+and the late condition holds the register on its data input. A register
+whose contents are never read in the extra cycles, such as a free FIFO entry
+or an output group whose valid flag is being cleared, loads in them instead.
 
 Reset
 -----

@@ -35,14 +35,22 @@ module pdec #(
 );
 
   // RESET
-  logic port_reset;
-  logic reset;
+  // The clock gates of each unit below take their own copy of the logic
+  // reset, in the order of instantiation, with the lanes last.
+  localparam int GATE_UNITS = 10 + LANES;
 
-  pdec_reset_sync u_reset_sync (
+  logic                  port_reset;
+  logic                  reset;
+  logic [GATE_UNITS-1:0] gate_reset;
+
+  pdec_reset_sync #(
+    .GATE_COPIES (GATE_UNITS)
+  ) u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .port_reset (port_reset),
-    .reset      (reset)
+    .reset      (reset),
+    .gate_reset (gate_reset)
   );
 
   // PAGE INGRESS
@@ -71,6 +79,7 @@ module pdec #(
     .clk                (clk),
     .port_reset         (port_reset),
     .reset              (reset),
+    .gate_reset         (gate_reset[0]),
     .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tkeep       (s_axis_tkeep),
@@ -112,6 +121,7 @@ module pdec #(
   pdec_page_buffer u_page_buffer (
     .clk                (clk),
     .reset              (reset),
+    .gate_reset         (gate_reset[1]),
     .scan_en            (scan_en),
     .head_write_valid   (head_write_valid),
     .head_write_half    (head_write_half),
@@ -149,6 +159,7 @@ module pdec #(
   pdec_header_parser u_header_parser (
     .clk                (clk),
     .reset              (reset),
+    .gate_reset         (gate_reset[2]),
     .scan_en            (scan_en),
     .head_bytes_0       (head_bytes_0),
     .head_bytes_1       (head_bytes_1),
@@ -209,6 +220,7 @@ module pdec #(
   pdec_page_reader u_page_reader (
     .clk                   (clk),
     .reset                 (reset),
+    .gate_reset            (gate_reset[3]),
     .scan_en               (scan_en),
     .half_full             (half_full),
     .half_packet_bytes     (half_packet_bytes),
@@ -295,6 +307,7 @@ module pdec #(
   ) u_rep_decoder (
     .clk          (clk),
     .reset        (reset),
+    .gate_reset   (gate_reset[4]),
     .scan_en      (scan_en),
     .in_valid     (rep_valid),
     .in_ready     (rep_ready),
@@ -317,6 +330,7 @@ module pdec #(
   ) u_def_decoder (
     .clk          (clk),
     .reset        (reset),
+    .gate_reset   (gate_reset[5]),
     .scan_en      (scan_en),
     .in_valid     (def_valid),
     .in_ready     (def_ready),
@@ -400,6 +414,7 @@ module pdec #(
   ) u_value_unpacker (
     .clk                      (clk),
     .reset                    (reset),
+    .gate_reset               (gate_reset[6]),
     .scan_en                  (scan_en),
     .value_valid              (value_valid),
     .value_ready              (value_ready),
@@ -436,6 +451,7 @@ module pdec #(
     pdec_value_lane u_value_lane (
       .clk                      (clk),
       .reset                    (reset),
+      .gate_reset               (gate_reset[10 + lane]),
       .scan_en                  (scan_en),
       .item_valid               (lane_item_valid[lane]),
       .item_is_index            (lane_is_index),
@@ -452,12 +468,14 @@ module pdec #(
   end
 
   // RECORD ASSEMBLER
+  logic                  slot_pending;
   logic                  slot_valid;
   logic                  slot_ready;
   logic [2:0]            slot_count;
   logic [LANES*64-1:0]   slot_data;
   logic                  slot_wide;
   logic                  slot_chunk_end;
+  logic                  meta_pending;
   logic                  meta_valid;
   logic                  meta_ready;
   logic [11:0]           offset_count;
@@ -473,6 +491,7 @@ module pdec #(
   ) u_record_assembler (
     .clk                  (clk),
     .reset                (reset),
+    .gate_reset           (gate_reset[7]),
     .scan_en              (scan_en),
     .command_valid        (command_valid),
     .command_ready        (command_ready),
@@ -500,12 +519,14 @@ module pdec #(
     .value_last           (value_group_last),
     .value_end_code       (value_group_end_code),
     .value_space_ok       (value_space_ok),
+    .slot_pending         (slot_pending),
     .slot_valid           (slot_valid),
     .slot_ready           (slot_ready),
     .slot_count           (slot_count),
     .slot_data            (slot_data),
     .slot_wide            (slot_wide),
     .slot_chunk_end       (slot_chunk_end),
+    .meta_pending         (meta_pending),
     .meta_valid           (meta_valid),
     .meta_ready           (meta_ready),
     .offset_count         (offset_count),
@@ -523,8 +544,10 @@ module pdec #(
   ) u_value_packer (
     .clk                 (clk),
     .reset               (reset),
+    .gate_reset          (gate_reset[8]),
     .port_reset          (port_reset),
     .scan_en             (scan_en),
+    .slot_pending        (slot_pending),
     .slot_valid          (slot_valid),
     .slot_ready          (slot_ready),
     .slot_count          (slot_count),
@@ -543,8 +566,10 @@ module pdec #(
   ) u_meta_packer (
     .clk                (clk),
     .reset              (reset),
+    .gate_reset         (gate_reset[9]),
     .port_reset         (port_reset),
     .scan_en            (scan_en),
+    .meta_pending       (meta_pending),
     .meta_valid         (meta_valid),
     .meta_ready         (meta_ready),
     .offset_count       (offset_count),

@@ -6,6 +6,7 @@ module pdec_byte_window #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     gate_reset,
   input  logic                     scan_en,
 
   input  logic                     in_valid,
@@ -32,6 +33,7 @@ module pdec_byte_window #(
   logic [5:0]            newest_bytes;
   logic                  newest_last;
   logic [7:0]            read_position;      // bytes of slot 0 already used
+  logic                  slot_passed;        // read position at 32 or more, apart from the shift selects
 
   // WINDOW
   // The word on offer belongs to the page unless the newest stored word is its
@@ -81,7 +83,7 @@ module pdec_byte_window #(
   logic [COUNT_BITS-1:0] kept;
   logic                  accept;
 
-  assign drop = active & (read_position >= 8'd32) & (stored != '0);
+  assign drop = active & slot_passed & (stored != '0);
   assign kept = stored - COUNT_BITS'(drop);
   assign in_ready = ~active | draining | (~newest_last & (kept < COUNT_BITS'(SLOTS)));
   assign accept = in_valid & in_ready;
@@ -90,15 +92,20 @@ module pdec_byte_window #(
   // READ POSITION
   // The byte count arrives late, decoded from the front bytes, so every
   // candidate position is formed from registers and the count only selects.
+  // The high position bits fan out to the whole byte shift, so the flag that
+  // slot 0 is used up is selected the same way into a flop of its own.
   logic [7:0] position_base;
   logic [7:0] position_next;
+  logic       passed_next;
 
   assign position_base = drop ? read_position - 8'd32 : read_position;
 
   always_comb begin
     position_next = 8'd0;
+    passed_next   = 1'b0;
     for (int k = 0; k <= CONSUME_MAX; k++) begin
       position_next = position_next | (consume_select[k] ? position_base + 8'(k) : 8'd0);
+      passed_next   = passed_next | (consume_select[k] & (position_base + 8'(k) >= 8'd32));
     end
   end
 
@@ -111,12 +118,14 @@ module pdec_byte_window #(
       newest_last   <= 1'b0;
       newest_bytes  <= 6'd0;
       read_position <= 8'd0;
+      slot_passed   <= 1'b0;
     end else if (start) begin
       active        <= 1'b1;
       stored        <= COUNT_BITS'(1);
       newest_bytes  <= in_bytes;
       newest_last   <= in_last;
       read_position <= 8'd0;
+      slot_passed   <= 1'b0;
     end else if (active) begin
       if (finish) begin
         active   <= 1'b0;
@@ -128,6 +137,7 @@ module pdec_byte_window #(
         newest_last  <= in_last;
       end
       read_position <= position_next;
+      slot_passed   <= passed_next;
     end else if (draining & accept & in_last) begin
       draining <= 1'b0;
     end
@@ -135,12 +145,15 @@ module pdec_byte_window #(
 
   // STORED WORDS
   // A new word goes behind the words kept; slot s takes slot s + 1 on a drop.
+  // A slot at or above the kept count holds nothing that is read again, so
+  // it takes any word on offer, ahead of the handshake. The slot that the
+  // handshake fills is among them, and only a drop selects the next slot.
   for (genvar s = 0; s < SLOTS; s++) begin : stored_word
-    logic take_input;
     logic take_next;
+    logic slot_free;
     logic slot_clock;
 
-    assign take_input = (start & (s == 0)) | (active & accept & (kept == COUNT_BITS'(s)));
+    assign slot_free = ~active | (kept <= COUNT_BITS'(s));
     if (s + 1 < SLOTS) begin : shift
       assign take_next = drop & (stored > COUNT_BITS'(s + 1));
     end else begin : newest
@@ -149,7 +162,7 @@ module pdec_byte_window #(
 
     pdec_clock_gate slot_gate (
       .clk         (clk),
-      .enable      (take_input | take_next | reset),
+      .enable      ((in_valid & slot_free) | take_next | gate_reset),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -158,7 +171,7 @@ module pdec_byte_window #(
 
     if (s + 1 < SLOTS) begin : with_shift
       always_ff @(posedge slot_clock) begin
-        word <= take_input ? in_data : slots[256*(s+1) +: 256];
+        word <= take_next ? slots[256*(s+1) +: 256] : in_data;
       end
     end else begin : last_slot
       always_ff @(posedge slot_clock) begin

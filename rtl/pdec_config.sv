@@ -2,8 +2,10 @@
 module pdec_config (
   input  logic        clk,
   input  logic        reset,
+  input  logic        gate_reset,
   input  logic        scan_en,
 
+  input  logic        config_early,     // high in every cycle that config_valid can be, from registers
   input  logic        config_valid,
   input  logic [95:0] config_data,
   output logic [63:0] config_descriptor,
@@ -84,15 +86,19 @@ module pdec_config (
     end
   end
 
+  // The opcode arrives through the skid mux, so the gate opens for any
+  // packet start and the start itself holds the descriptor.
   pdec_clock_gate descriptor_gate (
     .clk         (clk),
-    .enable      (chunk_start || reset),
+    .enable      (config_early || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clock)
   );
 
   always_ff @(posedge descriptor_clock) begin
-    descriptor <= config_descriptor;
+    if (chunk_start || reset) begin
+      descriptor <= config_descriptor;
+    end
   end
 
 endmodule

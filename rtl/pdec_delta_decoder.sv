@@ -4,6 +4,7 @@ module pdec_delta_decoder #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                gate_reset,
   input  logic                scan_en,
 
   input  logic                in_valid,
@@ -118,7 +119,7 @@ module pdec_delta_decoder #(
 
   pdec_clock_gate prefix_gate (
     .clk         (clk),
-    .enable      (prefix_load | reset),
+    .enable      (prefix_load | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (prefix_clock)
   );
@@ -194,7 +195,7 @@ module pdec_delta_decoder #(
 
   pdec_clock_gate sum_gate (
     .clk         (clk),
-    .enable      (prefix_move | reset),
+    .enable      (prefix_move | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (sum_clock)
   );

@@ -2,6 +2,7 @@
 module pdec_header_parser (
   input  logic             clk,
   input  logic             reset,
+  input  logic             gate_reset,
   input  logic             scan_en,
 
   // HEAD STORES AND HALF STATUS
@@ -698,10 +699,20 @@ module pdec_header_parser (
   end
 
   logic [5:0] word_capture;
+  logic [5:0] word_scope;        // the parse is inside the word's struct
   logic [5:0][31:0] word_field;
 
   assign word_capture = {capture_v2_rep, capture_v2_def, capture_v2_num,
                          capture_dict_num, capture_data_num, capture_size};
+
+  // Each word's gate opens on registers for as long as the parse is inside
+  // the struct that holds its field, and the capture picks the cycle.
+  assign word_scope[0] = (state == STATE_PARSE) && capture_level_1;
+  assign word_scope[1] = (state == STATE_PARSE) && capture_level_2 && (sub == SUB_DATA);
+  assign word_scope[2] = (state == STATE_PARSE) && capture_level_2 && (sub == SUB_DICT);
+  assign word_scope[3] = (state == STATE_PARSE) && capture_level_2 && (sub == SUB_V2);
+  assign word_scope[4] = word_scope[3];
+  assign word_scope[5] = word_scope[3];
 
   for (genvar f = 0; f < 6; f++) begin : word_register
     logic        word_clock;
@@ -709,13 +720,15 @@ module pdec_header_parser (
 
     pdec_clock_gate word_gate (
       .clk         (clk),
-      .enable      (word_capture[f] || reset),
+      .enable      (word_scope[f] || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );
 
     always_ff @(posedge word_clock) begin
-      stored <= field_value;
+      if (word_capture[f] || reset) begin
+        stored <= field_value;
+      end
     end
 
     assign word_field[f] = stored;
@@ -746,16 +759,20 @@ module pdec_header_parser (
     end
   end
 
+  // The parse decides a move late in the cycle, so the gate opens on the
+  // state alone and the move holds the window.
   pdec_clock_gate window_gate (
     .clk         (clk),
-    .enable      (window_move || reset),
+    .enable      ((state == STATE_LOAD) || (state == STATE_PARSE) || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
 
   always_ff @(posedge window_clock) begin
-    window         <= window_next;
-    window_nonzero <= window_nonzero_next;
+    if (window_move || reset) begin
+      window         <= window_next;
+      window_nonzero <= window_nonzero_next;
+    end
   end
 
   logic stop_parse;
@@ -925,7 +942,7 @@ module pdec_header_parser (
 
   pdec_clock_gate first_word_gate (
     .clk         (clk),
-    .enable      ((state == STATE_FINISH) || reset),
+    .enable      ((state == STATE_FINISH) || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (first_word_clock)
   );

@@ -3,6 +3,7 @@ module pdec_ingress (
   input  logic             clk,
   input  logic             port_reset,
   input  logic             reset,
+  input  logic             gate_reset,
   input  logic             scan_en,
 
   // PAGE INPUT
@@ -57,9 +58,11 @@ module pdec_ingress (
   logic              read_pointer;
   logic [1:0]        entry_count;        // confirmed beats
   logic [1:0]        entry_count_next;
+  logic              beat_waiting;
   logic              pop;
 
   assign landing_entry = write_pointer ^ landed;
+  assign beat_waiting  = (entry_count != 2'd0) || landed;
 
   for (genvar i = 0; i < 2; i++) begin : skid_entry
     logic         entry_clock;
@@ -70,7 +73,7 @@ module pdec_ingress (
 
     pdec_clock_gate entry_gate (
       .clk         (clk),
-      .enable      ((s_axis_tready && (landing_entry == 1'(i))) || reset),
+      .enable      ((s_axis_tready && (landing_entry == 1'(i))) || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -157,7 +160,7 @@ module pdec_ingress (
   assign page_beat  = first_beat ? !beat_config : !packet_config;
   assign beat_half  = first_beat ? next_half : fill_half;
   assign beat_index = first_beat ? 9'd0 : beat_count;
-  assign pop        = ((entry_count != 2'd0) || landed) &&
+  assign pop        = beat_waiting &&
                       (in_packet || (beat_config ? config_space : !half_full[next_half]));
 
   // Kept byte count as an adder tree
@@ -263,7 +266,12 @@ module pdec_ingress (
   end
 
   // PAGE BUFFER WRITES
-  assign head_write_valid   = pop && page_beat && (beat_index < 9'd4);
+  // The head write leaves out the first beat's tag, which comes through the
+  // skid mux too late for the head store's clock gates. The half is free
+  // whenever a first beat may be written, so a configuration packet only
+  // fills a head store that the next page overwrites.
+  assign head_write_valid   = beat_waiting && (in_packet ? (!packet_config && (beat_count < 9'd4))
+                                                         : !half_full[next_half]);
   assign head_write_half    = beat_half;
   assign head_write_beat    = beat_index[1:0];
   assign head_write_data    = beat_data;
@@ -286,7 +294,9 @@ module pdec_ingress (
   pdec_config config_decoder (
     .clk               (clk),
     .reset             (reset),
+    .gate_reset        (gate_reset),
     .scan_en           (scan_en),
+    .config_early      (beat_waiting && first_beat),
     .config_valid      (config_take),
     .config_data       (beat_data[95:0]),
     .config_descriptor (decoded_descriptor),
@@ -306,7 +316,9 @@ module pdec_ingress (
   ) config_fifo (
     .clk         (clk),
     .reset       (reset),
+    .gate_reset  (gate_reset),
     .scan_en     (scan_en),
+    .write_early (beat_waiting && first_beat),
     .write_valid (config_take && config_operation),
     .write_data  ({page_sequence, (beat_data[7:0] == 8'd1), decoded_descriptor[43:0]}),
     .read_valid  (config_valid),
@@ -331,7 +343,10 @@ module pdec_ingress (
     logic [13:0] stored_bytes;
     logic        stored_error;
 
-    assign start_write = pop && first_beat && page_beat && (beat_half == 1'(h));
+    // The chunk state is taken whenever a first beat may start a page in this
+    // half, ahead of the tag. The half is free then, and the last cycle taken
+    // is the one in which its page starts.
+    assign start_write = beat_waiting && first_beat && (next_half == 1'(h)) && !full;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -359,7 +374,7 @@ module pdec_ingress (
 
     pdec_clock_gate start_gate (
       .clk         (clk),
-      .enable      (start_write || reset),
+      .enable      (start_write || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (start_clock)
     );
@@ -374,7 +389,7 @@ module pdec_ingress (
 
     pdec_clock_gate end_gate (
       .clk         (clk),
-      .enable      (end_write[h] || reset),
+      .enable      (end_write[h] || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (end_clock)
     );

@@ -28,9 +28,19 @@ module pdec_level_fifo #(
   // POINTERS
   logic [6:0] write_pointer;
   logic [6:0] read_pointer;
-  logic [6:0] used;
+  logic [6:0] write_pointer_next;
+  logic [6:0] read_pointer_next;
+  logic       room;               // at most 62 entries used, as its own flop
 
-  assign used = write_pointer - read_pointer;
+  // The decoder's output clock gate waits on in_ready, so the room compare is
+  // made on the next pointers into a flop rather than after the pointers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= 1'b1;
+    end else begin
+      room <= (write_pointer_next - read_pointer_next) <= 7'd62;
+    end
+  end
 
   // PAGE RECORDS
   // One record a page, pushed with its last entry: the pointer after that entry,
@@ -59,7 +69,7 @@ module pdec_level_fifo #(
   logic                      write_enable;
   logic [63:0]               write_data;
 
-  assign in_ready = ~pending & (used <= 7'd62) & (record_count != 3'(RECORDS));
+  assign in_ready = ~pending & room & (record_count != 3'(RECORDS));
   assign accept = in_valid & in_ready;
 
   always_comb begin
@@ -100,6 +110,8 @@ module pdec_level_fifo #(
     end
   end
 
+  assign write_pointer_next = write_pointer + 7'(write_enable);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       assembly       <= 64'd0;
@@ -107,9 +119,7 @@ module pdec_level_fifo #(
       pending        <= 1'b0;
       write_pointer  <= 7'd0;
     end else begin
-      if (write_enable) begin
-        write_pointer <= write_pointer + 7'd1;
-      end
+      write_pointer <= write_pointer_next;
       if (pending) begin
         assembly       <= 64'd0;
         assembly_count <= 5'd0;
@@ -150,7 +160,6 @@ module pdec_level_fifo #(
   logic         append;
   logic [127:0] buffer_next;
   logic [5:0]   buffer_count_next;
-  logic [6:0]   read_pointer_next;
   logic         in_flight_next;
   logic [2:0]   drop_pending;
   logic [2:0]   drop_count_next;

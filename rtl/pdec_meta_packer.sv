@@ -4,10 +4,12 @@ module pdec_meta_packer #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   gate_reset,
   input  logic                   port_reset,
   input  logic                   scan_en,
 
   // ENTRIES
+  input  logic                   meta_pending,     // high in every cycle that meta_valid can be, from a register
   input  logic                   meta_valid,
   output logic                   meta_ready,
   input  logic [11:0]            offset_count,
@@ -39,12 +41,17 @@ module pdec_meta_packer #(
   } word_t;
 
   logic        fire;
+  logic        fire_early;
   logic        flushing;
   logic        out_accept;
   logic        skid_valid;
 
   assign fire       = meta_valid && meta_ready;
   assign out_accept = !skid_valid;
+
+  // The entry handshake waits for the value side, which is too late for the
+  // clock gates. They open on the pending entry and the handshake holds the data.
+  assign fire_early = meta_pending && meta_ready;
 
   // STATUS WORD
   logic         status_held;
@@ -117,6 +124,7 @@ module pdec_meta_packer #(
     logic [1:0]          entering_count;
     logic [127:0]        entering_data  [2];
     logic [2:0]          entering_items [2];
+    logic                entering_early;
 
     assign count = fire ? offset_count[3*k +: 3] : 3'd0;
 
@@ -154,9 +162,11 @@ module pdec_meta_packer #(
 
     logic partial_clock;
 
+    assign entering_early = (fire_early && (offset_count[3*k +: 3] != 3'd0)) || (flushing && (fill != 2'd0));
+
     pdec_clock_gate partial_gate (
       .clk         (clk),
-      .enable      ((count != 3'd0) || close_partial || reset),
+      .enable      (entering_early || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (partial_clock)
     );
@@ -179,6 +189,7 @@ module pdec_meta_packer #(
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_queue
       logic         load;
+      logic         load_early;
       logic         entry_clock;
       logic [127:0] next_data;
       logic [2:0]   next_items;
@@ -201,9 +212,11 @@ module pdec_meta_packer #(
         end
       end
 
+      assign load_early = entering_early || ((e + 1 < DEPTH) && (e + 1 < int'(queue_count)) && out_accept);
+
       pdec_clock_gate gate (
         .clk         (clk),
-        .enable      (load || reset),
+        .enable      (load_early || gate_reset),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
@@ -281,10 +294,15 @@ module pdec_meta_packer #(
     end
 
     logic word_clock;
+    logic byte_staged;
+
+    // The byte position waits for the arbiter, so the gate opens on a staged
+    // byte and the move picks the byte.
+    assign byte_staged = (staged >= 5'd8) || (flushing && (staged != 5'd0));
 
     pdec_clock_gate word_gate (
       .clk         (clk),
-      .enable      (move || reset),
+      .enable      (byte_staged || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );
@@ -398,9 +416,14 @@ module pdec_meta_packer #(
     stay = out_valid ? out_word : move_word;
   end
 
+  // Any request opens the skid gate, ahead of the arbiter's priority chain.
+  logic requested;
+
+  assign requested = status_held || (|offset_pending) || (|bitmap_pending);
+
   pdec_clock_gate skid_gate (
     .clk         (clk),
-    .enable      (granted || reset),
+    .enable      ((requested && out_accept) || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );

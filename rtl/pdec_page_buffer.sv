@@ -2,6 +2,7 @@
 module pdec_page_buffer (
   input  logic          clk,
   input  logic          reset,
+  input  logic          gate_reset,
   input  logic          scan_en,
 
   // WRITE PORT
@@ -36,7 +37,7 @@ module pdec_page_buffer (
 
       pdec_clock_gate beat_gate (
         .clk         (clk),
-        .enable      ((head_write_valid && (head_write_half == 1'(h)) && (head_write_beat == 2'(b))) || reset),
+        .enable      ((head_write_valid && (head_write_half == 1'(h)) && (head_write_beat == 2'(b))) || gate_reset),
         .test_enable (scan_en),
         .gated_clk   (beat_clock)
       );

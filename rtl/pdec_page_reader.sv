@@ -2,6 +2,7 @@
 module pdec_page_reader (
   input  logic             clk,
   input  logic             reset,
+  input  logic             gate_reset,
   input  logic             scan_en,
 
   // HALF STATUS
@@ -288,6 +289,7 @@ module pdec_page_reader (
   logic        command_space;
   logic        drained;
   logic        command_push;
+  logic        command_early;     // the setup state may push a command
   logic [2:0]  command_push_kind;
   logic        load_slots;
   logic        load_value_only;
@@ -304,6 +306,7 @@ module pdec_page_reader (
   assign command_space = (command_fill != 2'd2);
   assign drained       = (outstanding == 5'd0);
   assign slot_free_all = (slot_valid == 3'b000);
+  assign command_early = (setup_state == SETUP_CONFIG) || (setup_state == SETUP_ACT) || (setup_state == SETUP_PUSH);
 
   always_comb begin
     command_push      = 1'b0;
@@ -526,7 +529,7 @@ module pdec_page_reader (
 
   pdec_clock_gate slot_gate (
     .clk         (clk),
-    .enable      (load_slots || load_value_only || reset),
+    .enable      (load_slots || load_value_only || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (slot_clock)
   );
@@ -886,7 +889,7 @@ module pdec_page_reader (
 
   pdec_clock_gate a_word_gate (
     .clk         (clk),
-    .enable      ((r_valid && read_data_valid) || reset),
+    .enable      ((r_valid && read_data_valid) || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (a_word_clock)
   );
@@ -918,7 +921,7 @@ module pdec_page_reader (
 
     pdec_clock_gate previous_gate (
       .clk         (clk),
-      .enable      ((a_valid && (a_source == 2'(s))) || reset),
+      .enable      ((a_valid && (a_source == 2'(s))) || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (previous_clock)
     );
@@ -959,21 +962,29 @@ module pdec_page_reader (
     logic [$clog2(DEPTH + 1)-1:0] fill;
     logic         read_lane;
     logic         flush_lane;
+    logic         write_early;
     logic [301:0] write_data;
 
     assign read_lane     = a_valid && a_emit && (a_source == 2'(s));
     assign flush_lane    = f2_valid && (f2_source == 2'(s));
     assign fifo_write[s] = read_lane || flush_lane;
+
+    // The early write leaves out a_emit, so that it does not share a net with
+    // the wide write data select.
+    assign write_early   = (a_valid && (a_source == 2'(s))) || flush_lane;
     assign write_data    = read_lane ? {a_mode, a_width, a_count, a_last, a_bytes, aligned}
                                      : {f2_mode, f2_width, f2_count, 1'b1, f2_bytes, previous[s]};
 
     pdec_stream_fifo #(
-      .DEPTH (DEPTH),
-      .WIDTH (302)
+      .DEPTH      (DEPTH),
+      .WIDTH      (302),
+      .LATE_READY (s == STREAM_VALUE)
     ) fifo (
       .clk         (clk),
       .reset       (reset),
+      .gate_reset  (gate_reset),
       .scan_en     (scan_en),
+      .write_early (write_early),
       .write_valid (fifo_write[s]),
       .write_data  (write_data),
       .read_valid  (fifo_valid[s]),
@@ -1072,12 +1083,15 @@ module pdec_page_reader (
   end
 
   pdec_stream_fifo #(
-    .DEPTH (2),
-    .WIDTH (61)
+    .DEPTH      (2),
+    .WIDTH      (61),
+    .LATE_READY (1'b1)
   ) command_fifo (
     .clk         (clk),
     .reset       (reset),
+    .gate_reset  (gate_reset),
     .scan_en     (scan_en),
+    .write_early (command_early),
     .write_valid (command_push),
     .write_data  (command_entry),
     .read_valid  (command_valid),
@@ -1100,13 +1114,15 @@ module pdec_page_reader (
 
   pdec_clock_gate chunk_descriptor_gate (
     .clk         (clk),
-    .enable      ((command_push && (command_push_kind == COMMAND_CHUNK_START)) || reset),
+    .enable      ((setup_state == SETUP_CONFIG) || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (chunk_descriptor_clock)
   );
 
   always_ff @(posedge chunk_descriptor_clock) begin
-    chunk_descriptor <= config_descriptor[43:0];
+    if ((command_push && (command_push_kind == COMMAND_CHUNK_START)) || reset) begin
+      chunk_descriptor <= config_descriptor[43:0];
+    end
   end
 
   assign command_descriptor = {20'd0, chunk_descriptor};

@@ -4,6 +4,7 @@ module pdec_record_assembler #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    gate_reset,
   input  logic                    scan_en,
 
   // COMMANDS
@@ -41,6 +42,7 @@ module pdec_record_assembler #(
   output logic                    value_space_ok,
 
   // VALUE SLOTS
+  output logic                    slot_pending,     // a slot group waits, from a register
   output logic                    slot_valid,
   input  logic                    slot_ready,
   output logic [2:0]              slot_count,
@@ -49,6 +51,7 @@ module pdec_record_assembler #(
   output logic                    slot_chunk_end,
 
   // META ENTRIES
+  output logic                    meta_pending,     // a meta entry waits, from a register
   output logic                    meta_valid,
   input  logic                    meta_ready,
   output logic [11:0]             offset_count,
@@ -198,6 +201,7 @@ module pdec_record_assembler #(
   ) queue (
     .clk                (clk),
     .reset              (reset),
+    .gate_reset         (gate_reset),
     .scan_en            (scan_en),
     .in_valid           (value_valid),
     .in_count           (value_count),
@@ -943,23 +947,25 @@ module pdec_record_assembler #(
   logic values2_clock;
   logic offsets_clock;
 
+  // The stall reaches every stage register, so the gates open on the stage
+  // state alone and the stall holds the data.
   pdec_clock_gate values1_gate (
     .clk         (clk),
-    .enable      (running || reset),
+    .enable      (in_run || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (values1_clock)
   );
 
   pdec_clock_gate values2_gate (
     .clk         (clk),
-    .enable      ((advance && stage1.valid) || reset),
+    .enable      (stage1.valid || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (values2_clock)
   );
 
   pdec_clock_gate offsets_gate (
     .clk         (clk),
-    .enable      ((advance && stage2.valid) || reset),
+    .enable      (stage2.valid || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (offsets_clock)
   );
@@ -994,12 +1000,14 @@ module pdec_record_assembler #(
   end
 
   // OUTPUTS
+  assign slot_pending   = stage2.valid;
   assign slot_valid     = stage2.valid && meta_ready;
   assign slot_count     = stage2.value_count;
   assign slot_data      = stage2_values;
   assign slot_wide      = wide;
   assign slot_chunk_end = stage2.valid && stage2.close;
 
+  assign meta_pending   = stage3.valid;
   assign meta_valid     = stage3.valid && slot_ready;
   assign bitmap_count   = stage3.bitmap_count;
   assign bitmap_data    = stage3.bitmap_bits;

@@ -5,6 +5,7 @@ module pdec_rle_decoder #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  gate_reset,
   input  logic                  scan_en,
 
   input  logic                  in_valid,
@@ -62,6 +63,7 @@ module pdec_rle_decoder #(
   ) window (
     .clk            (clk),
     .reset          (reset),
+    .gate_reset     (gate_reset),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
@@ -467,6 +469,7 @@ module pdec_rle_decoder #(
 
   // OUTPUT GROUP
   logic output_clock;
+  logic output_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -484,9 +487,14 @@ module pdec_rle_decoder #(
     end
   end
 
+  // The item register loads in every free cycle of a page, because the
+  // group decision comes too late for the gate. A cycle without a group
+  // clears out_valid, so the items taken then are never read.
+  assign output_open = (phase != IDLE) & output_free;
+
   pdec_clock_gate output_gate (
     .clk         (clk),
-    .enable      ((emit & output_free) | reset),
+    .enable      (output_open | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );

@@ -2,6 +2,7 @@
 module pdec_value_lane (
   input  logic        clk,
   input  logic        reset,
+  input  logic        gate_reset,
   input  logic        scan_en,
 
   input  logic        item_valid,
@@ -43,7 +44,7 @@ module pdec_value_lane (
 
   pdec_clock_gate index_gate (
     .clk         (clk),
-    .enable      (item_valid | dictionary_write_valid | reset),
+    .enable      (item_valid | dictionary_write_valid | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (index_clock)
   );
@@ -114,7 +115,7 @@ module pdec_value_lane (
 
   pdec_clock_gate value_gate (
     .clk         (clk),
-    .enable      ((index_valid & ~index_is_index) | reset),
+    .enable      ((index_valid & ~index_is_index) | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (value_clock)
   );
@@ -160,7 +161,7 @@ module pdec_value_lane (
 
   pdec_clock_gate lane_gate (
     .clk         (clk),
-    .enable      (read_valid | value_valid | reset),
+    .enable      (read_valid | value_valid | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (lane_clock)
   );

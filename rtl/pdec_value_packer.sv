@@ -4,10 +4,12 @@ module pdec_value_packer #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 gate_reset,
   input  logic                 port_reset,
   input  logic                 scan_en,
 
   // SLOTS
+  input  logic                 slot_pending,     // high in every cycle that slot_valid can be, from a register
   input  logic                 slot_valid,
   output logic                 slot_ready,
   input  logic [2:0]           slot_count,
@@ -49,6 +51,7 @@ module pdec_value_packer #(
   word_t                   out_word;
 
   logic                    fire;
+  logic                    fire_early;
   logic                    arriving;
   logic                    head_decided;
   logic                    push_output;
@@ -63,6 +66,10 @@ module pdec_value_packer #(
 
   assign slot_ready = (int'(queue_count) + MOST_WORDS
                        - ((queue_count != 2'd0 && !skid_valid) ? 1 : 0)) <= DEPTH;
+
+  // The slot handshake waits for the meta side, which is too late for the
+  // clock gates. They open on the pending slot and the handshake holds the data.
+  assign fire_early = slot_pending && slot_ready;
 
   // PACKING
   logic [UNITS_IN*32-1:0]  incoming;
@@ -128,7 +135,7 @@ module pdec_value_packer #(
 
   pdec_clock_gate partial_gate (
     .clk         (clk),
-    .enable      (fire || reset),
+    .enable      (fire_early || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (partial_clock)
   );
@@ -156,9 +163,12 @@ module pdec_value_packer #(
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic  load;
+    logic  load_early;
     logic  entry_clock;
     word_t next;
     word_t stored;
+
+    assign load_early = fire_early || ((e + 1 < DEPTH) && (e + 1 < int'(queue_count)) && !skid_valid);
 
     always_comb begin
       load = 1'b0;
@@ -181,7 +191,7 @@ module pdec_value_packer #(
 
     pdec_clock_gate gate (
       .clk         (clk),
-      .enable      (load || reset),
+      .enable      (load_early || gate_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -222,7 +232,7 @@ module pdec_value_packer #(
 
   pdec_clock_gate skid_gate (
     .clk         (clk),
-    .enable      (push_output || reset),
+    .enable      (((queue_count != 2'd0) && !skid_valid) || gate_reset),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );

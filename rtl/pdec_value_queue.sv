@@ -5,6 +5,7 @@ module pdec_value_queue #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 gate_reset,
   input  logic                 scan_en,
 
   // GROUPS FROM THE LANES
@@ -108,6 +109,8 @@ module pdec_value_queue #(
       end
     end
 
+    // The lane compare with the group size is too late for the gate, so the
+    // gate opens for the bank's row and the write holds the entry.
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       logic        write_entry;
       logic        entry_clock;
@@ -117,7 +120,7 @@ module pdec_value_queue #(
 
       pdec_clock_gate gate (
         .clk         (clk),
-        .enable      (write_entry || reset),
+        .enable      ((in_valid && (row == 3'(r))) || gate_reset),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );

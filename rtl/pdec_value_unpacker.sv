@@ -4,6 +4,7 @@ module pdec_value_unpacker #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                gate_reset,
   input  logic                scan_en,
 
   // VALUE STREAM
@@ -115,6 +116,7 @@ module pdec_value_unpacker #(
   ) window (
     .clk            (clk),
     .reset          (reset),
+    .gate_reset     (gate_reset),
     .scan_en        (scan_en),
     .in_valid       (window_in_valid),
     .in_ready       (window_in_ready),
@@ -732,16 +734,21 @@ module pdec_value_unpacker #(
     end
   end
 
+  // The group decision comes too late for the gate, so the wide fields are
+  // gated on the page phase and load whenever the stage takes. A take
+  // without a group clears r_valid, so those bits are never read.
   pdec_clock_gate raw_gate (
     .clk         (clk),
-    .enable      (r_load | reset),
+    .enable      ((phase != IDLE) | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (r_clock)
   );
 
   always_ff @(posedge r_clock) begin
-    r_min_delta <= min_delta;
-    r_bits      <= emit_first ? RAW_BITS'(min_delta) : aligned_front[RAW_BITS-1:0];
+    if (unpack_take || reset) begin
+      r_min_delta <= min_delta;
+      r_bits      <= emit_first ? RAW_BITS'(min_delta) : aligned_front[RAW_BITS-1:0];
+    end
   end
 
   // LANE FIELDS
@@ -799,15 +806,17 @@ module pdec_value_unpacker #(
 
   pdec_clock_gate unpack_gate (
     .clk         (clk),
-    .enable      (r_move | reset),
+    .enable      (r_valid | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (u_clock)
   );
 
   always_ff @(posedge u_clock) begin
-    u_min_delta <= r_min_delta;
-    for (int j = 0; j < LANES; j++) begin
-      u_values[64*j +: 64] <= extracted[j];
+    if (u_take || reset) begin
+      u_min_delta <= r_min_delta;
+      for (int j = 0; j < LANES; j++) begin
+        u_values[64*j +: 64] <= extracted[j];
+      end
     end
   end
 
@@ -828,6 +837,7 @@ module pdec_value_unpacker #(
   ) delta (
     .clk                (clk),
     .reset              (reset),
+    .gate_reset         (gate_reset),
     .scan_en            (scan_en),
     .in_valid           (u_valid),
     .in_ready           (delta_in_ready),
@@ -867,6 +877,7 @@ module pdec_value_unpacker #(
   ) index (
     .clk          (clk),
     .reset        (reset),
+    .gate_reset   (gate_reset),
     .scan_en      (scan_en),
     .in_valid     (index_in_valid),
     .in_ready     (index_in_ready),
@@ -890,12 +901,15 @@ module pdec_value_unpacker #(
   logic [2:0] order_count;
   logic       order_push;
   logic       order_pop;
-  logic       head_index;
+  logic [1:0] order_head_next;
+  logic       head_index;         // the head page decodes indices, for the handshakes
+  logic       items_from_index;   // the same flag read from the queue, for the item mux
   logic       head_wide;
 
   assign order_full = order_count == 3'(ORDER_DEPTH);
   assign order_push = value_take & at_page_start;
-  assign head_index = order_entry[order_head][1];
+  assign order_head_next = order_head + 2'(order_pop);
+  assign items_from_index = order_entry[order_head][1];
   assign head_wide = order_entry[order_head][0];
 
   always_ff @(posedge clk) begin
@@ -904,7 +918,7 @@ module pdec_value_unpacker #(
       order_tail  <= 2'd0;
       order_count <= 3'd0;
     end else begin
-      order_head  <= order_head + 2'(order_pop);
+      order_head  <= order_head_next;
       order_tail  <= order_tail + 2'(order_push);
       order_count <= order_count + 3'(order_push) - 3'(order_pop);
     end
@@ -913,6 +927,17 @@ module pdec_value_unpacker #(
   always_ff @(posedge clk) begin
     if (order_push) begin
       order_entry[order_tail] <= {route_index, value_width[3]};
+    end
+  end
+
+  // The index flag of the head entry is also kept as a flop, so the
+  // handshakes below do not wait for the queue read and the wide item mux
+  // that it drives. The new head entry may be the one being pushed.
+  always_ff @(posedge clk) begin
+    if (order_push && (order_tail == order_head_next)) begin
+      head_index <= route_index;
+    end else begin
+      head_index <= order_entry[order_head_next][1];
     end
   end
 
@@ -937,7 +962,7 @@ module pdec_value_unpacker #(
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_item_valid[j] = issue & ~head_write & (3'(j) < head_count);
-      lane_items[64*j +: 64] = head_index ? {48'd0, i_items[16*j +: 16]} : d_values[64*j +: 64];
+      lane_items[64*j +: 64] = items_from_index ? {48'd0, i_items[16*j +: 16]} : d_values[64*j +: 64];
     end
   end
 
