@@ -36,34 +36,15 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 group_path -name scan_enable -from [get_ports scan_en]
 
-# GLOBAL ROUTE
-# Signals stay on M2 to M7, under the M8 and M9 mesh, and clocks on M4 to M7,
-# as the tree was built for M5 wires. Clocks let down to M2 read 70 ps of
-# skew at SS after global routing, against 54 ps on M4 to M7. At the
-# placement's congestion check M2 and M3 were about 30% used and M4 to M7
-# under 13%, so part of M2 and M3 is held back for pin access and the
-# detailed router's detours, and a little of the upper layers.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
-
-# The router stops with an error while any overflow is left, so that
-# detailed routing never starts on a congested route.
-global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/6_congestion.rpt
-
-# HOLD REPAIR ON ROUTED WIRES
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-
 # PORT HOLD
 # repair_timing leaves the hold misses on paths from input ports, whose
 # minimum delay of 0 counts from the mean clock arrival. The scan chain heads
-# missed by up to 77 ps at SS after the tree. Each such endpoint gets a chain
+# missed by up to 129 ps at SS after the tree. Each such endpoint gets a chain
 # of delay buffers in front of its pin, sized at 20 ps a stage, where its
-# setup slack has room for twice that.
+# setup slack has room for twice that. The chains go in ahead of global
+# routing, on placement estimates: inserted by OpenDB during incremental
+# routing they crashed the session.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set hold_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_ends 0
@@ -91,11 +72,34 @@ foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_pa
 }
 global_connect
 puts "port hold: $port_buffers delay buffers on $port_ends endpoints"
+detailed_placement
 
-# Hold repair runs after the port chains, whose endpoints it cannot mend, and
-# is bounded. On the first run it mended 97% of the hold TNS in 1,600
-# iterations and then added 2,900 buffers in 2,200 more without any gain.
-repair_timing -hold -hold_margin 10 -max_iterations 1000 -verbose
+# GLOBAL ROUTE
+# Signals stay on M2 to M7, under the M8 and M9 mesh, and clocks on M4 to M7,
+# as the tree was built for M5 wires. Clocks let down to M2 read 70 ps of
+# skew at SS after global routing, against 54 ps on M4 to M7. At the
+# placement's congestion check M2 and M3 were about 30% used and M4 to M7
+# under 13%, so part of M2 and M3 is held back for pin access and the
+# detailed router's detours, and a little of the upper layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# The router stops with an error while any overflow is left, so that
+# detailed routing never starts on a congested route.
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/6_congestion.rpt
+
+# HOLD REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+
+# The repair is bounded. On the first run it mended 97% of the hold TNS in
+# 1,600 iterations and then added 2,900 buffers in 2,200 more without any
+# gain, stuck on a scan chain head fed from a port.
+repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_incremental.rpt
 estimate_parasitics -global_routing
