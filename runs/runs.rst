@@ -116,3 +116,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 26,894 (58%, macros included)
      - clock_tree_first.rst
+   * - placement, commit 25e1759 (early clock gate enables)
+     - placement, two repair_timing passes
+     - -2.0
+     - -0.003
+     - not run
+     - 0
+     - not run
+     - 25,274 (54%, macros included)
+     - clock_gate_enables.rst
