@@ -8,14 +8,8 @@ suppress_message STA 1212
 
 read_db $build/6_route.odb
 
-# FILL
-# The decap cells went in before detailed routing. The gaps left are too
-# narrow for them and get plain fillers, which hold only the supply rails.
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement -prefix FILLER $fillers
+# PLACEMENT CHECK
+# Decaps and fillers went in before detailed routing, so no gap is left.
 global_connect
 check_placement -verbose
 

@@ -36,44 +36,6 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 group_path -name scan_enable -from [get_ports scan_en]
 
-# PORT HOLD
-# repair_timing leaves the hold misses on paths from input ports, whose
-# minimum delay of 0 counts from the mean clock arrival. The scan chain heads
-# missed by up to 129 ps at SS after the tree. Each such endpoint gets a chain
-# of delay buffers in front of its pin, sized at 20 ps a stage, where its
-# setup slack has room for twice that. The chains go in ahead of global
-# routing, on placement estimates: inserted by OpenDB during incremental
-# routing they crashed the session.
-estimate_parasitics -placement
-set block [ord::get_db_block]
-set hold_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_ends 0
-set port_buffers 0
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 15] {
-  set pin [$path_end pin]
-  set stages [expr {int(ceil((15e-12 - [$path_end slack]) / 20e-12))}]
-  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  if {$setup ne "" && [$setup slack] < 2 * $stages * 20e-12} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [[$iterm getInst] getLocation] x y
-  for {set i 0} {$i < $stages} {incr i} {
-    set name porthold_[incr port_buffers]
-    set buffer [odb::dbInst_create $block $hold_cell $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  incr port_ends
-}
-global_connect
-puts "port hold: $port_buffers delay buffers on $port_ends endpoints"
-detailed_placement
-
 # GLOBAL ROUTE
 # Signals stay on M2 to M7, under the M8 and M9 mesh, and clocks on M4 to M7,
 # as the tree was built for M5 wires. Clocks let down to M2 read 70 ps of
@@ -90,16 +52,62 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # detailed routing never starts on a congested route.
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/6_congestion.rpt
 
-# HOLD REPAIR ON ROUTED WIRES
+# HOLD ON ROUTED WIRES
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 
-# The repair is bounded. On the first run it mended 97% of the hold TNS in
-# 1,600 iterations and then added 2,900 buffers in 2,200 more without any
-# gain, stuck on a scan chain head fed from a port.
-repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
+# Hold is repaired at the clock tree stage and again by ECO on the routed
+# database. A repair here needed 1,600 iterations and 3,200 buffers to mend
+# 97% of the hold TNS (-13.1 ns), which took 20 to 60 minutes in two runs,
+# and -max_iterations did not stop it.
+
+# PORT HOLD
+# repair_timing leaves the hold misses on paths from input ports, whose
+# minimum delay of 0 counts from the mean clock arrival. The scan chain heads
+# missed by up to 129 ps at SS after the tree. Each such endpoint gets a chain
+# of delay buffers in front of its pin, sized at 20 ps a stage, where its
+# setup slack has room for twice that. The endpoints are
+# listed first, because each search and each edit of the netlist frees the
+# path ends that OpenSTA returned before (a segmentation fault in
+# sta::Path::vertex otherwise).
+set hold_ends {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 15] {
+  lappend hold_ends [list [sta::sta_to_db_pin [$path_end pin]] [$path_end slack]]
+}
+
+set port_ends {}
+foreach end $hold_ends {
+  lassign $end iterm slack
+  set stages [expr {int(ceil((15e-12 - $slack) / 20e-12))}]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$setup ne "" && [$setup slack] < 2 * $stages * 20e-12} continue
+  lappend port_ends [list $iterm $stages]
+}
+
+set block [ord::get_db_block]
+set hold_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach end $port_ends {
+  lassign $end iterm stages
+  lassign [[$iterm getInst] getLocation] x y
+  for {set i 0} {$i < $stages} {incr i} {
+    set name porthold_[incr port_buffers]
+    set buffer [odb::dbInst_create $block $hold_cell $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "port hold: $port_buffers delay buffers on [llength $port_ends] endpoints"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_incremental.rpt
 estimate_parasitics -global_routing
@@ -114,14 +122,15 @@ check_antennas -report_file $reports/6_antenna_global.rpt
 
 # DECAP
 # Decap cells carry M1 obstructions, so they are placed before detailed
-# routing, where the router sees them. Plain fillers follow after routing.
-# Each gap takes the implant of its neighbours, so every Vt flavour is
-# offered (DPL-0050 otherwise).
+# routing, where the router sees them. Each gap takes the implant of its
+# neighbours, so every Vt flavour is offered (DPL-0050 otherwise), and the
+# narrow fillers close the gaps that no sum of decap widths fits (DPL-0002).
 set decaps {}
 foreach vt {R L SL} {
   foreach size {10 6 4 2 1} {
     lappend decaps DECAPx${size}_ASAP7_75t_$vt
   }
+  lappend decaps FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement -prefix DECAP $decaps
 global_connect
