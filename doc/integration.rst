@@ -179,8 +179,13 @@ on ``clk``. The chain order is in the hand-off netlist.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database, after the virus
-ECO, into ``build/pdec/handoff/``.
+``make views`` builds the abstract, the timing models and the constraints
+from the final database into ``build/pdec/views/``. The layout, netlist and
+parasitics come from the finishing stages into ``build/pdec/final/``. After
+the virus ECO the same views are built from the ECO database. The timing
+models are written one corner a session, from the functional SDC without its
+driving cell, and carry neither the derates nor the port budgets, which the
+integrating level applies.
 
 .. list-table::
    :header-rows: 1

@@ -71,3 +71,16 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
   analyze_power_grid -net $net -corner slow
 }
+
+# PICTURE
+# Supply nets and the layers above M4 are hidden, so that the cells
+# and the signal wiring show.
+set hidden {Nets/Power Nets/Ground}
+foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+  lappend hidden Layers/$layer
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -width 3000 {*}$options $final/pdec_large.png
