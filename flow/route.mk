@@ -80,8 +80,11 @@ own-checks-present:
 	@$(MAKE) -n own-checks > /dev/null 2>&1 \
 	  || (echo "signoff: there is no own-checks target, so the project's own checks cannot run"; false)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: own-checks-present $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(PNR_DIR)/bumps.toml
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
