@@ -125,3 +125,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 25,274 (54%, macros included)
      - clock_gate_enables.rst
+   * - first routing, commit 0d8b129
+     - global route; detailed route unfinished
+     - -152.6 (global route)
+     - -93.3
+     - -65 ps after port chains
+     - 0
+     - 39,175 after the first iteration
+     - 169,983 decaps and fillers placed
+     - routing_first.rst
