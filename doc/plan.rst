@@ -488,6 +488,13 @@ targets are:
 * port registers within 30 ps of the mean arrival at every corner
 * skew among registers, SRAMs aside, at most 50 ps at SS
 
+The tree builder alone leaves the gated branches well apart (142 ps of
+register skew at SS on the first tree). The flow therefore takes the SRAM
+clock pins off ``clk`` before the tree is built, and afterwards delays early
+clock gates, then early leaves, with chains of small buffers until the
+registers lie within the target. The tree's cells are then kept from timing
+repair, which would otherwise skew them for setup.
+
 The SRAM clock pins are tapped early, by about 40 ps at FF and about 75 ps at
 SS. At FF this covers most of the macros' 50 ps hold requirement, and each
 SRAM input has room for one hold buffer for the rest. At SS it gives the
@@ -505,7 +512,8 @@ of each unit take it from a copy of the reset flop of their own
 arrives too late for them.
 
 A gate sits above its own sub-tree, so once the tree is built its clock pin
-arrives 150 to 290 ps ahead of the registers that launch its enable. We
+arrives 110 to 180 ps ahead of the registers that launch its enable (SS, on
+the first tree). We
 therefore drive every enable from registers through a few gates and hold it
 to at least 300 ps of slack at placement with ideal clocks. Where the exact
 load condition comes late, the gate opens on an early condition that covers
