@@ -3,8 +3,9 @@ First routing
 
 ``make route`` (8 threads) on the clock tree of commit 0d8b129
 (clock_tree_first.rst), with the routing scripts of commit 841f458. It took
-seven attempts to reach detailed routing, and detailed routing had not
-finished when this record was written.
+seven attempts to reach detailed routing, and detailed routing was ended by
+the kernel's out-of-memory killer in its second iteration, 80 minutes after
+the stage started.
 
 Attempts
 --------
@@ -78,9 +79,9 @@ violations, most of them on M2::
 
 The router peaked at 46 GB of the machine's 47 GB in that iteration, so the
 second placement pipeline (the early-enable RTL, commit 25e1759) was stopped
-to keep it alive. The second iteration stood at 29,396 violations at 30%
-after 12 minutes. At this rate the router needs hours, and the whole
-sign-off run could not be made in this session.
+to give it room. The second iteration reached 21,544 violations at 70%
+after 29 minutes, at 47.3 GB, and the process was then killed for lack of
+memory. No routed database was written.
 
 Causes and next steps
 ---------------------
@@ -93,5 +94,8 @@ Causes and next steps
   with them most hold buffers.
 * A larger global-route adjustment on M2 and M3 would spread the demand
   before detailed routing, at the cost of more M4 to M7 wire.
-* The router's memory grows with its thread count; with other jobs beside it
-  the next run should keep 8 threads and nothing else large on the machine.
+* The router's memory grows with its thread count and with the design. At
+  8 threads this design needs more than the machine's 47 GB, so the next run
+  takes fewer threads (the router held 7 GB before its first iteration and
+  47 GB at 8 threads) or a design with far fewer hold buffers and pins on
+  M2.

@@ -126,11 +126,11 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - 25,274 (54%, macros included)
      - clock_gate_enables.rst
    * - first routing, commit 0d8b129
-     - global route; detailed route unfinished
+     - global route; detailed route killed for lack of memory
      - -152.6 (global route)
      - -93.3
      - -65 ps after port chains
      - 0
-     - 39,175 after the first iteration
+     - 39,175 after the first iteration, 21,544 at 70% of the second
      - 169,983 decaps and fillers placed
      - routing_first.rst

@@ -11,8 +11,9 @@ lanes and nine SRAM macros.
 
 The design is not signed off. The RTL is frozen at commit 25e1759 (see
 Status). The flow runs through clock tree and global routing. Detailed
-routing of the first full pass (RTL of commit 0d8b129) did not finish in its
-session, so no whole sign-off run, GDS, DRC, LVS or IR result exists yet. The
+routing of the first full pass (RTL of commit 0d8b129) ran out of memory in
+its second iteration, so no whole sign-off run, GDS, DRC, LVS or IR result
+exists yet. The
 block is flat, so there is one level (`pdec`) and no flat-timing script
 across levels.
 
@@ -35,7 +36,7 @@ Nothing here has passed a whole sign-off run yet.
 | cells | about 50,000 placed (limit file: 100,000 planned, 1.5 times allowed after synthesis) | 119,985 after synthesis (commit 25e1759) | `make synth`, runs/lanes.rst |
 | outline | 4:1, pins on the long edges, 53% utilisation | 436.3 x 109.1 um die, 53% with scan flops | `make floorplan`, `make check-floorplan` |
 | global route overflow | 0 | 0 (M2 to M7) | `make route`, runs/routing_first.rst |
-| detailed route | no violation | 39,175 after the first iteration; unfinished | runs/routing_first.rst |
+| detailed route | no violation | 39,175 after the first iteration, 21,544 at 70% of the second, then killed for lack of memory (47 GB at 8 threads) | runs/routing_first.rst |
 | Vt mix | SLVT at most 35% of cells | 15.3% after synthesis (commit 25e1759) | `make synth` |
 | routing layers | signals M1 to M7, supply M8 and M9 | grid on M1, M2, M5, M8, M9; signals on M2 to M7 in global routing | `make pdn`, `make route` |
 | static IR drop | 2.4% at the workload (3% at 1.25 times) | not run yet | |
@@ -113,9 +114,10 @@ Open:
 
 - Detailed routing, fill, GDS, the whole sign-off run in both modes, IR drop
   under the workload and the virus, and the own checks on a routed design.
-  The first detailed routing (RTL of commit 0d8b129) ran out of session time
-  with 29,000 violations in its second iteration and 46 GB of memory
-  (runs/routing_first.rst). The next pass is on the frozen RTL.
+  The first detailed routing (RTL of commit 0d8b129) was killed for lack of
+  memory in its second iteration, at 47 GB on 8 threads with 21,544
+  violations (runs/routing_first.rst). The next pass is on the frozen RTL,
+  with fewer router threads or fewer hold buffers.
 - Timing after the tree: on the frozen RTL, before repair, setup is -69 ps at
   SS on the level and index decoders; hold needs 15,000 buffers, mostly on
   scan inputs whose chains cross clock branches. Chain ordering by clock leaf
