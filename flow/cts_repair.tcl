@@ -38,15 +38,33 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# SCAN ORDER
+# Each chain keeps its registers and ports and is ordered anew, latest
+# clock first, because most hold misses after the tree were QN-to-SI steps
+# into a later-clocked register. Steps over 8 um get a buffer beside the
+# launching register, so that the longer chain wires do not slow the
+# functional paths.
+set ::scan_order_band 10.0
+set ::scan_order_isolate 8.0
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup repair works on the worst endpoint only (-repair_tns 0), because a
 # pass over all 3,400 failing endpoints of the present RTL takes hours. It is
 # bounded, since it stalls for hundreds of passes on a clock gate enable that
-# sizing cannot mend. Hold is repaired with a margin of 15 ps, for the gap
-# between placed wire estimates and the extracted layout that sign-off times.
+# sizing cannot mend. On the frozen RTL -max_passes alone did not stop it:
+# after 150 passes its last phase ran for two hours at -52 ps without a gain,
+# so that phase is skipped and the iterations are bounded too.
+#
+# Hold is repaired with a margin of 15 ps, for the gap between placed wire
+# estimates and the extracted layout that sign-off times. Paths from input
+# ports get their delay chains first.
 group_path -name scan_enable -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_passes 150 -verbose
+repair_timing -setup -repair_tns 0 -max_passes 150 -max_iterations 300 -skip_last_gasp -verbose
+source [file dirname [info script]]/port_hold.tcl
+port_hold porthold_cts 15e-12
 repair_timing -hold -hold_margin 15 -verbose
 
 # LEGALISATION

@@ -6,9 +6,10 @@ KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 STREAM_GDS      = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: cts route finish gds signoff
+.PHONY: cts grt route finish gds signoff
 
 cts: $(PNR_DIR)/5_cts.odb
+grt: $(PNR_DIR)/6_1_grt.odb
 route: $(PNR_DIR)/6_route.odb
 finish: $(FINAL_DIR)/$(DESIGN).odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -25,7 +26,7 @@ $(PNR_DIR)/5_1_tree.odb: $(PNR_DIR)/stamps/tree
 	  || (rm -f $@; false)
 	grep "^clock final\|^sram clock" $(PNR_DIR)/logs/5_1_tree.log
 
-$(PNR_DIR)/stamps/cts: $(PNR_DIR)/5_1_tree.odb $(FLOW_SDC) flow/cts_repair.tcl FORCE
+$(PNR_DIR)/stamps/cts: $(PNR_DIR)/5_1_tree.odb $(FLOW_SDC) flow/cts_repair.tcl flow/scan_order.tcl flow/port_hold.tcl FORCE
 	$(stamp)
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/cts
@@ -34,14 +35,26 @@ $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/cts
 	grep "^tns\|^worst slack" $(PNR_DIR)/logs/5_cts.log
 
 # ROUTING
-# The stage stops at global routing while any overflow is left.
-$(PNR_DIR)/stamps/route: $(PNR_DIR)/5_cts.odb $(FLOW_SDC) flow/route.tcl FORCE
+# Global routing stops while any overflow is left; detailed routing starts
+# from its saved database, at ROUTE_THREADS (the router's memory grows with
+# its threads).
+ROUTE_THREADS ?= 6
+
+$(PNR_DIR)/stamps/grt: $(PNR_DIR)/5_cts.odb $(FLOW_SDC) flow/global_route.tcl flow/port_hold.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/6_1_grt.odb: $(PNR_DIR)/stamps/grt
+	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/6_1_grt.log flow/global_route.tcl > $(PNR_DIR)/logs/6_1_grt.out 2>&1 \
+	  || (rm -f $@; grep "GRT-0116\|GRT-0118\|Error" $(PNR_DIR)/logs/6_1_grt.log; false)
+	grep "Total .*Overflow\|^Total \|^tns\|^worst slack" $(PNR_DIR)/logs/6_1_grt.log | tail -6
+
+$(PNR_DIR)/stamps/route: $(PNR_DIR)/6_1_grt.odb flow/detail_route.tcl FORCE
 	$(stamp)
 
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/stamps/route
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/6_route.log flow/route.tcl > $(PNR_DIR)/logs/6_route.out 2>&1 \
-	  || (rm -f $@; grep "GRT-0116\|GRT-0118\|Error" $(PNR_DIR)/logs/6_route.log; false)
-	grep "Total .*Overflow\|^Total \|DRT-0199\|Number of violations" $(PNR_DIR)/logs/6_route.log | tail -4
+	$(PNR_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/6_route.log flow/detail_route.tcl > $(PNR_DIR)/logs/6_route.out 2>&1 \
+	  || (rm -f $@; grep "Error" $(PNR_DIR)/logs/6_route.log; false)
+	grep "DRT-0199\|Number of violations" $(PNR_DIR)/logs/6_route.log | tail -2
 
 # FILL, DATABASE, NETLIST
 $(PNR_DIR)/stamps/finish: $(PNR_DIR)/6_route.odb $(FLOW_SDC) flow/finish.tcl FORCE

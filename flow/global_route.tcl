@@ -42,10 +42,12 @@ group_path -name scan_enable -from [get_ports scan_en]
 # skew at SS after global routing, against 54 ps on M4 to M7. At the
 # placement's congestion check M2 and M3 were about 30% used and M4 to M7
 # under 13%, so part of M2 and M3 is held back for pin access and the
-# detailed router's detours, and a little of the upper layers.
+# detailed router's detours, and a little of the upper layers. With 0.4 and
+# 0.3 the first detailed routing pass left 39,175 violations, 80% of them on
+# M2 (eolKeepOut, recheck, short), so more of M2 and M3 is held back.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # The router stops with an error while any overflow is left, so that
@@ -64,50 +66,9 @@ global_route -start_incremental
 # and -max_iterations did not stop it.
 
 # PORT HOLD
-# repair_timing leaves the hold misses on paths from input ports, whose
-# minimum delay of 0 counts from the mean clock arrival. The scan chain heads
-# missed by up to 129 ps at SS after the tree. Each such endpoint gets a chain
-# of delay buffers in front of its pin, sized at 20 ps a stage, where its
-# setup slack has room for twice that. The endpoints are
-# listed first, because each search and each edit of the netlist frees the
-# path ends that OpenSTA returned before (a segmentation fault in
-# sta::Path::vertex otherwise).
-set hold_ends {}
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 15] {
-  lappend hold_ends [list [sta::sta_to_db_pin [$path_end pin]] [$path_end slack]]
-}
-
-set port_ends {}
-foreach end $hold_ends {
-  lassign $end iterm slack
-  set stages [expr {int(ceil((15e-12 - $slack) / 20e-12))}]
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  if {$setup ne "" && [$setup slack] < 2 * $stages * 20e-12} continue
-  lappend port_ends [list $iterm $stages]
-}
-
-set block [ord::get_db_block]
-set hold_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_buffers 0
-foreach end $port_ends {
-  lassign $end iterm stages
-  lassign [[$iterm getInst] getLocation] x y
-  for {set i 0} {$i < $stages} {incr i} {
-    set name porthold_[incr port_buffers]
-    set buffer [odb::dbInst_create $block $hold_cell $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
-global_connect
-puts "port hold: $port_buffers delay buffers on [llength $port_ends] endpoints"
+# The scan chain heads missed hold by up to 129 ps at SS after the tree.
+source [file dirname [info script]]/port_hold.tcl
+port_hold porthold_grt 15e-12
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_incremental.rpt
 estimate_parasitics -global_routing
@@ -136,9 +97,5 @@ filler_placement -prefix DECAP $decaps
 global_connect
 check_placement -verbose
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $reports/6_antenna.rpt
 report_design_area
-
-write_db $build/6_route.odb
+write_db $build/6_1_grt.odb
