@@ -134,3 +134,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - 39,175 after the first iteration, 21,544 at 70% of the second
      - 169,983 decaps and fillers placed
      - routing_first.rst
+   * - clock tree, commit 25e1759, scan chains ordered by clock arrival
+     - clock tree, setup and hold repair
+     - -56.0
+     - -31.5
+     - -15.2 ps (port path), 5,768 hold, port and scan buffers
+     - not run
+     - not run
+     - 26,738 (57%, macros included)
+     - scan_order.rst
