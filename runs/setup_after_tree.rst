@@ -35,7 +35,10 @@ and the reconvergence credit is zero. A second loss sits at the port itself.
 The SDCs give every input, ``clk`` included, a BUFx2 driving cell, which
 drives both tree roots and the SRAM taps. Its delay reads 53 to 72 ps with
 derates and slews, and OpenSTA gives no reconvergence credit on the port, so
-a path between the two roots loses up to 19 ps there.
+a path between the two roots loses up to 19 ps there. The specification's
+port limits give every input a BUFx2 driver, clocks included, so that loss
+stays. A strong root buffer right at the port, shared by both trees, would
+put the common part ahead of the split.
 
 Trials
 ------
@@ -85,8 +88,6 @@ worst paths, whose capture registers start critical paths of their own.
 Next
 ----
 
-- Give ``clk`` an input transition in place of the driving cell, in all
-  three SDCs. The top's tree drives the pin, not a BUFx2.
 - Build one tree for gates and registers, and balance the free registers at
   a higher level than the leaves, so that fewer delay buffers are needed.
 - Add the useful-skew step to the clock tree stage ahead of hold repair.
