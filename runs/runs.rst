@@ -143,3 +143,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 26,738 (57%, macros included)
      - scan_order.rst
+   * - second routing, commit 25e1759
+     - detailed route, 0 router violations after six iterations
+     - -103.5 (global route)
+     - -110.4
+     - -17.1 ps after port chains (global route)
+     - 0
+     - 0 (router)
+     - 26,740 (57%, macros included); 170,855 decaps and fillers
+     - routing_second.rst
