@@ -71,3 +71,7 @@ The router took 43.8 GB of the machine's 47 GB in the second iteration, so a
 24 GB swap file was added to the machine (not to the flow) to keep the kernel
 from ending it as it ended the first routing. No page was swapped out in the
 run.
+
+The picture runs/routed_first.png is the finish stage's
+``build/pdec/final/pdec_large.png``, scaled to 1,000 pixels wide with
+ImageMagick (``convert -resize 1000x -colors 256``).

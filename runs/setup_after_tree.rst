@@ -76,6 +76,15 @@ Trials
      - -50.2
      - -9.2
      - 1,390 buffers on 1,074 registers; hold -23.1 ps, 169 endpoints failing
+   * - the same, port registers kept, no register moved past the earliest
+       arrival at SS plus 48 ps, BUFx2 taken as 18 ps
+     - -55.1
+     - -15.3
+     - 999 buffers on 897 registers; hold -15.2 ps, 103 endpoints failing
+   * - the same, BUFx2 taken as 25 ps
+     - -55.1
+     - -23.6
+     - 483 buffers on 483 registers
 
 With one tree, the gated registers arrive after the free ones by the gate
 and its subtree, and the balance stage padded the free leaves with 5,540
@@ -91,6 +100,10 @@ Next
 - Build one tree for gates and registers, and balance the free registers at
   a higher level than the leaves, so that fewer delay buffers are needed.
 - Add the useful-skew step to the clock tree stage ahead of hold repair.
+  The repaired database already spreads its registers over 66.9 ps at SS
+  (470.1 to 537.0 ps), against 42.1 ps when the tree was built, so the bound
+  of the last two rows held no register past the latest one, and the cause
+  of that spread is still to be found.
 - The worst paths (the definition-level decoder's item counts and the value
   unpacker's window position) are about 25 cells deep and need logic work if
   the steps above leave them short.

@@ -1,0 +1,85 @@
+First whole sign-off run
+========================
+
+``make signoff SIGNOFF_FLAGS=--record`` (12 cores) on the routed database of
+the second routing (routing_second.rst), frozen RTL of commit 25e1759, flow
+of commit 446e266. It rebuilt the final database, netlist, SPEF and GDS, ran
+``signoff run signoff/pdec.toml`` whole in both modes (``func`` and
+``shift``) at SS, TT and FF, and then the project's own checks. The run's
+figures are in runs/signoff.csv. The verdict::
+
+   SIGNOFF FAIL pdec (not signed off): 25 passed; failed: rtl, ir, slack,
+   electrical; not applicable: frozen, antenna, levels, faults, record
+
+Each failing item now has a row in signoff/pending.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, rebuilt, design, bench, coverage, mutants, goals
+     - pass
+     - coverage 97.3% of lines, 96.7% of branches; mutants 27 of 30 and 20 of
+       20; throughput 95.72%
+   * - size, structure, crossings, equiv, gatesim
+     - pass
+     - 119,985 cells after synthesis; the bench passes on both netlists
+   * - rtl
+     - fail
+     - 17 outputs, 3,674 register next states and 28 SRAM inputs not shown
+       equal to the RTL; 100 RTL registers and 22 netlist registers have no
+       partner
+   * - placement, macros, grid, routing, antenna
+     - pass (antenna not applicable)
+     - 133,700 placed cells, 56.8% utilisation, 0 router violations,
+       786,761 um of wire
+   * - drc, lvs
+     - pass
+     - DRC on 108 of the die's 540 windows; the three SRAM kinds are black
+       boxes
+   * - power
+     - pass
+     - 130.8 mW at the workload, 89.8 mW of it in the SRAMs, clock 13.3 mW
+   * - ir
+     - fail
+     - VDD 4.77%, VSS 3.84% against 2.4%, worst at the level queue's
+       definition SRAM
+   * - corners, parasitics, clocks, sdc, constrained, exceptions
+     - pass
+     - clock slew 32.0 ps at TT; port registers within 32.4 ps of the mean;
+       register skew 59.7 ps
+   * - slack
+     - fail
+     - setup -93.5 ps at SS (2,154 endpoints, TNS -53.45 ns); hold -24.5 ps
+       at FF (145 endpoints), -15.6 ps at TT, -0.8 ps at SS, the same in
+       shift mode
+   * - electrical
+     - fail
+     - 663 pins over the 320 ps slew limit at SS, worst 508 ps, on a few
+       high-fanout nets in the value unpacker
+
+Causes
+------
+
+- Setup: the tree builder makes one tree for the 109 clock gates and another
+  for the free registers, both from the port, so a path between them has no
+  common clock path and the derates cost about 48 ps (setup_after_tree.rst).
+  The flow's own timing at the finish stage (flow SDC) read -93.5 ps as well.
+- Hold: repaired at the clock tree stage on placement estimates, with a
+  15 ps margin. The worst endpoints are SRAM write-data inputs, which need
+  50 ps.
+- Slew: repair_design last ran at placement. The 170-load net ``net28031``
+  in the value unpacker has far more routed wire than its estimate.
+- IR: the SRAMs draw 69% of the power at one access a cycle, and the worst
+  drop sits at one of them.
+- rtl: synthesis merges and renames registers, and the proof falls back on
+  random runs that do not align them. The bench passes on the final netlist.
+
+Not done in this run: the virus workload's power and drop, which come from a
+second configuration (signoff/pdec_virus.toml, ``--only power,ir``), and
+whatever the own checks report after the sign-off command.

@@ -1,0 +1,4 @@
+include = ["signoff/pdec.toml"]
+
+[power]
+workload = "test=virus"

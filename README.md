@@ -10,43 +10,49 @@ block is flat, in ASAP7, on one clock at 1.067 GHz (937 ps), with three value
 lanes and nine SRAM macros.
 
 The design is not signed off. The RTL is frozen at commit 25e1759 (see
-Status). The flow runs through clock tree and global routing. Detailed
-routing of the first full pass (RTL of commit 0d8b129) ran out of memory in
-its second iteration, so no whole sign-off run, GDS, DRC, LVS or IR result
-exists yet. The
-block is flat, so there is one level (`pdec`) and no flat-timing script
-across levels.
+Status). The flow runs from synthesis to a routed database with no router
+violation, and a whole sign-off run (both modes, every corner) was made on
+it. That run passes DRC, LVS, routing, the bench on both netlists, coverage
+and mutants, and fails setup, hold, slew, IR drop and the netlist-to-RTL
+proof, each listed in signoff/pending. The block is flat, so there is one
+level (`pdec`) and no flat-timing script across levels.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records under runs/).
-Nothing here has passed a whole sign-off run yet.
+"Sign-off run" is the first whole run on the routed database
+(runs/signoff_first.rst, figures in runs/signoff.csv).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off; -47 ps or better at placement | placement, ideal clocks: -2.0 ps, TNS -0.003 ns (commit 25e1759); after the tree and repair on commit 0d8b129: -118 ps; after global routing: -152.6 ps, all on clock gate enables and the level decoders | runs/clock_gate_enables.rst, runs/clock_tree_first.rst, runs/routing_first.rst |
-| clock gate enables after the tree | no violation | 45 of 109 failing (-214 ps worst) on commit 0d8b129; on commit 25e1759 every enable has 94 ps or more after the tree, before repair | runs/clock_tree_first.rst, runs/clock_gate_enables.rst |
-| hold at SS and FF | no violation | -129 ps at SS after the tree and 15,415 hold buffers (0d8b129), -65 ps after global routing and port chains | runs/clock_tree_first.rst, runs/routing_first.rst |
-| register skew | at most 50 ps at SS | 42.5 ps SS, 34.5 ps FF (0d8b129); 42.1 ps SS, 31.6 ps FF (25e1759); flow estimates, not extracted | `make cts` |
-| SRAM clock | about 40 ps early at FF | 32 to 48 ps early | `make cts` |
-| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | bench, `test=workload` |
-| bench runs | all pass | 12 of 12, also from random start states | signoff `--only bench` |
-| coverage (lines, branches) | 90% | 97.3% of lines, 96.7% of branches (commit 25e1759) | signoff `--only coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 (commit 25e1759) | signoff `--only mutants` |
-| cells | about 50,000 placed (limit file: 100,000 planned, 1.5 times allowed after synthesis) | 119,985 after synthesis (commit 25e1759) | `make synth`, runs/lanes.rst |
-| outline | 4:1, pins on the long edges, 53% utilisation | 436.3 x 109.1 um die, 53% with scan flops | `make floorplan`, `make check-floorplan` |
-| global route overflow | 0 | 0 (M2 to M7) | `make route`, runs/routing_first.rst |
-| detailed route | no violation | 39,175 after the first iteration, 21,544 at 70% of the second, then killed for lack of memory (47 GB at 8 threads) | runs/routing_first.rst |
-| Vt mix | SLVT at most 35% of cells | 15.3% after synthesis (commit 25e1759) | `make synth` |
-| routing layers | signals M1 to M7, supply M8 and M9 | grid on M1, M2, M5, M8, M9; signals on M2 to M7 in global routing | `make pdn`, `make route` |
-| static IR drop | 2.4% at the workload (3% at 1.25 times) | not run yet | |
-| DRC, LVS | no class of error beyond a stock block's | not run yet | |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off | -93.5 ps, 2,154 endpoints, TNS -53.45 ns (placement with ideal clocks: -2.0 ps) | sign-off run; runs/setup_after_tree.rst |
+| hold at SS and FF | no violation | -24.5 ps at FF (145 endpoints), -0.8 ps at SS, on SRAM inputs first | sign-off run |
+| clock gate enables after the tree | no violation | 94 ps or more on every enable before repair (flow SDC, placement estimates) | runs/clock_gate_enables.rst |
+| register skew | at most 50 ps at SS | 59.7 ps (sign-off figure); 42.1 ps at SS when the tree was built | sign-off run; `make cts` |
+| port registers | within 30 ps of the mean | 32.4 ps (sign-off passes at 5% of the period) | sign-off run |
+| clock slew | at most 60 ps at TT | 32.0 ps | sign-off run |
+| SRAM clock | about 40 ps early at FF | 35 to 48 ps early when the tree was built | `make cts` |
+| slew, capacitance, fanout | Liberty's limits | 663 pins over the 320 ps slew limit at SS, worst 508 ps | sign-off run |
+| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | sign-off run |
+| bench runs | all pass | 12 of 12 on the RTL, and on both netlists from random starts | sign-off run |
+| coverage (lines, branches) | 90% | 97.3% of lines, 96.7% of branches | sign-off run |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off run |
+| netlist against RTL | proved equal | equiv passes (final against synthesised); rtl fails on 3,674 unpartnered register next states | sign-off run |
+| cells | about 50,000 placed (limit file: 100,000 planned, 1.5 times allowed after synthesis) | 119,985 after synthesis, 133,700 placed | sign-off run |
+| outline | 4:1, pins on the long edges, 53% utilisation | 440.6 x 110.2 um die, 56.8% placed | sign-off run |
+| global route overflow | 0 | 0 (M2 to M7) | runs/routing_second.rst |
+| detailed route | no violation | 0 after six iterations | runs/routing_second.rst |
+| Vt mix | SLVT at most 35% of cells | 10.7% of placed cells | `make own-checks` |
+| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off run |
+| power at the workload | | 130.8 mW (SRAMs 89.8 mW, clock 13.3 mW) | sign-off run |
+| static IR drop | 2.4% at the workload (3% at 1.25 times) | VDD 4.77%, VSS 3.84% | sign-off run |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 108 of 540 windows) | sign-off run |
 
 ## Layout
 
-![Placed design](runs/placement_final.png)
+![Routed design](runs/routed_first.png)
 
-The placed design of commit 0d8b129 (cells on M1 and M2, supply hidden). The
+The routed design of the frozen RTL (layers up to M4, supply hidden). The
 nine macros stand upright against the north edge: the four page-buffer
 macros at the west end, then the two level queues and the three dictionary
 copies. The turned bands of the first plan failed pin access on both fakeram
@@ -65,10 +71,12 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make test` | model tests; `signoff --only lock,design,bench,coverage,mutants`; synthesis, floorplan, power grid, global placement and the scan stitch; the constraint check and its negative run; `signoff --early` on the placed database; the floorplan and scan-chain checks and their negative runs |
 | `make synth` | Yosys synthesis to `build/pdec/synth/pdec.v` and the scan-flop database |
 | `make floorplan`, `make pdn`, `make place` | the OpenROAD stages, each saved as a database under `build/pdec/`; `make place` adds setup repair and legalisation |
-| `make cts` | the clock tree with its balance and SRAM taps (`5_1_tree.odb`), then setup and hold repair (`5_cts.odb`) |
-| `make route`, `make finish`, `make gds` | global and detailed routing with decaps and fillers, then the final database, DEF, netlist, SPEF and a layout picture under `build/pdec/final/`, and the GDS |
+| `make cts` | the clock tree with its balance and SRAM taps (`5_1_tree.odb`), then the scan chains ordered by clock arrival, setup repair, port hold chains and hold repair (`5_cts.odb`) |
+| `make grt`, `make route` | global routing with port hold chains, decaps and fillers (`6_1_grt.odb`), then detailed routing at `ROUTE_THREADS` (6) threads (`6_route.odb`); the router peaks at about 44 GB |
+| `make finish`, `make gds` | the final database, DEF, netlist, SPEF and a layout picture under `build/pdec/final/`, and the GDS |
 | `make views` | the abstract LEF, a Liberty model for SS, TT and FF and the SDCs under `build/pdec/views/` |
 | `make signoff` | everything above as needed, then `signoff run signoff/pdec.toml` and the project's own checks (`make own-checks`), whatever the first verdict |
+| `signoff run signoff/pdec_virus.toml --only power,ir` | power and static drop of the same database under the virus run |
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every workload run, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
@@ -96,40 +104,46 @@ Closed:
   review table with R1 to R21 and S1 to S4).
 - The reference model, checked against pyarrow-written files (172 tests).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
-- The testbench: twelve runs pass, including reset in mid-traffic and random
-  start states; workload throughput 95.72% of ideal.
+- The testbench: twelve runs pass on the RTL and on both netlists, including
+  reset in mid-traffic and random start states; workload throughput 95.72%
+  of ideal.
 - Coverage at 90% of lines and branches, in CI.
 - Mutants: 27 of 30 in the draw over all modules and 20 of 20 in control
   logic on the frozen RTL. The three survivors cannot be reached by a bench
   input: a count bit above the value queue's depth, a record counter bit that
   needs over two million records in one chunk, and a clock inverted at one
   gate, which zero-delay simulation does not show.
-- Synthesis, scan swap and stitch (16 chains), floorplan, power grid with the
-  bump map, placement with setup repair (-2.0 ps on the frozen RTL); the
-  constraint, floorplan and scan checks, each with a negative run.
-- The clock tree stage: SRAM clocks on their own early taps, gated and free
-  branches balanced to 42 ps at SS, setup and hold repair.
+- Synthesis, scan swap and stitch (16 chains, ordered again by clock arrival
+  after the tree), floorplan, power grid with the bump map, placement, clock
+  tree, routing with no router violation, GDS; DRC, LVS, routing, grid,
+  placement, macros, clocks, constraints and exceptions pass in the sign-off
+  run (runs/signoff_first.rst).
 
-Open:
+Open (each in signoff/pending):
 
-- Detailed routing, fill, GDS, the whole sign-off run in both modes, IR drop
-  under the workload and the virus, and the own checks on a routed design.
-  The first detailed routing (RTL of commit 0d8b129) was killed for lack of
-  memory in its second iteration, at 47 GB on 8 threads with 21,544
-  violations (runs/routing_first.rst). The next pass is on the frozen RTL,
-  with fewer router threads or fewer hold buffers.
-- Timing after the tree: on the frozen RTL, before repair, setup is -69 ps at
-  SS on the level and index decoders; hold needs 15,000 buffers, mostly on
-  scan inputs whose chains cross clock branches. Chain ordering by clock leaf
-  and a hold ECO on the routed database are planned.
+- Setup: -93.5 ps at SS after routing. The gate tree and the register tree
+  share no clock path, which costs about 48 ps between them. A shared tree
+  read -51.7 ps before repair against -69.2 ps, and a useful-skew step took
+  the repaired TNS from -31.5 to between -9.2 and -23.6 ns, depending on how
+  far registers may move (runs/setup_after_tree.rst). Neither is in the flow yet.
+- Hold: -24.5 ps at FF on SRAM inputs, left for an ECO on the routed
+  database.
+- Slew: 663 pins over the limit on a few high-fanout value-unpacker nets;
+  design repair does not run after placement.
+- IR drop: 4.77% on VDD against 2.4%, at an SRAM.
+- Netlist against RTL: the rtl proof fails where synthesis merged or renamed
+  registers; equiv and gatesim pass.
+- Register skew reads 59.7 ps in the sign-off run against the plan's 50 ps.
+- The virus run's power and drop, and the own checks on the routed design,
+  were started after this run; their results are not recorded yet.
 - The macros stand upright against the north edge instead of the two turned
   bands of the plan, because the turned fakeram macros failed pin access.
 - The design has about 120,000 cells after synthesis against the planned
   50,000, at three lanes, the smallest count that the plan allows.
 - The hand-off views (`make views`) have been built only from a placed copy
   of the database.
+- Detailed routing needs about 44 GB of memory; on this 47 GB machine a swap
+  file was added for it (not used in the run).
 
 RTL freeze is declared at commit 25e1759 (early clock gate enables). Later
-RTL changes need a reason from a report, a review or a failing test. The
-routing run of this session was started on the RTL of commit 0d8b129, before
-the freeze.
+RTL changes need a reason from a report, a review or a failing test.
