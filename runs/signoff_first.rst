@@ -80,6 +80,76 @@ Causes
 - rtl: synthesis merges and renames registers, and the proof falls back on
   random runs that do not align them. The bench passes on the final netlist.
 
-Not done in this run: the virus workload's power and drop, which come from a
-second configuration (signoff/pdec_virus.toml, ``--only power,ir``), and
-whatever the own checks report after the sign-off command.
+Virus
+-----
+
+``signoff run signoff/pdec_virus.toml --only power,ir`` on the same database
+took the virus run as the workload::
+
+   PASS  power        3 of 3 items passed, 440 s
+   FAIL  ir           0 of 2 items passed, 802 s
+         fail drop/VDD: 4.7874 % (at most 2.4), 33.5 mV at u_level_queue.definition.memory.memory (257.062, 94.704)
+         fail drop/VSS: 3.8574 % (at most 2.4), 27 mV at u_level_queue.definition.memory.memory (257.062, 94.704)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - power (mW)
+     - SRAMs (mW)
+     - clock (mW)
+     - VDD drop
+     - VSS drop
+   * - workload
+     - 130.8
+     - 89.8
+     - 13.3
+     - 4.77%
+     - 3.84%
+   * - virus
+     - 136.8
+     - 89.9
+     - 13.0
+     - 4.79%
+     - 3.86%
+
+The limits fix each SRAM's power at one access a cycle, so the virus adds
+only its logic's 6 mW and the drop barely moves.
+
+Own checks
+----------
+
+``make own-checks`` ran after the sign-off command, on the final database
+with its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - Vt mix
+     - pass
+     - SLVT 10.7% of 133,700 cells
+   * - clock skew and insertion
+     - fail at SS and FF
+     - skew 59.7 ps at SS (48.8 TT, 42.1 FF), insertion 456.5 ps mean at SS;
+       port registers to 32.4 ps from the mean at SS; the page-buffer SRAM
+       ``sram_half[0].high_slice`` clocked 9.3 ps late at FF instead of about
+       40 ps early
+   * - shift-mode timing behind the clock gates
+     - fail at FF
+     - hold -0.5 ps on 3 scan inputs; setup has 5.17 ns to spare at SS
+   * - four-state reset simulation
+     - pass
+     - 8 control outputs known in all 300 cycles after reset
+   * - outline, floorplan and scan chains
+     - pass
+     - 17 of 17; 16 chains of 1,218 to 1,219 flops
+
+The late SRAM clock is the likely cause of the worst hold misses, which sit
+on that SRAM's write-data inputs.
+
+Still running when this record was written: the virus-against-workload power
+check (gate-level simulation of every bench run) and the scan shift
+simulation of the final netlist.

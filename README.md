@@ -133,9 +133,13 @@ Open (each in signoff/pending):
 - IR drop: 4.77% on VDD against 2.4%, at an SRAM.
 - Netlist against RTL: the rtl proof fails where synthesis merged or renamed
   registers; equiv and gatesim pass.
-- Register skew reads 59.7 ps in the sign-off run against the plan's 50 ps.
-- The virus run's power and drop, and the own checks on the routed design,
-  were started after this run; their results are not recorded yet.
+- The virus run draws 136.8 mW against 130.8 mW for the workload and drops
+  4.79% (signoff/pdec_virus.toml). The SRAMs' fixed 89.9 mW dominates both.
+- Own checks on the routed design: Vt mix, reset simulation, outline and
+  scan chains pass; clock skew fails (59.7 ps at SS, one page-buffer SRAM
+  clocked late at FF) and shift-mode hold misses by 0.5 ps on 3 scan inputs.
+  The virus power check and the scan shift simulation of the final netlist
+  were still running when this was written.
 - The macros stand upright against the north edge instead of the two turned
   bands of the plan, because the turned fakeram macros failed pin access.
 - The design has about 120,000 cells after synthesis against the planned
