@@ -24,7 +24,7 @@ if {$::env(LATE_CLOCK_CELLS) > 0} {
   }
   puts "clock_skew: $::env(LATE_CLOCK_CELLS) delay cells ahead of [get_full_name $late_pin]"
 }
-set parasitics [read_parasitics $::env(CHECK_SPEF)]
+set parasitics [read_parasitics $::env(CHECK_SPEF) $::env(LATE_CLOCK_CELLS)]
 
 set faults {}
 if {![get_property [get_clocks clk] is_propagated]} {

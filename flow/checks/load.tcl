@@ -23,8 +23,9 @@ proc read_design {database corner} {
 
 # Reads the extracted SPEF, or estimates the wires of a database that is not
 # routed yet when the caller asks for that by the word "estimate". Returns
-# what was used, for the report.
-proc read_parasitics {spef} {
+# what was used, for the report. A negative run that planted cells in memory
+# passes their count, since their nets cannot be in the SPEF.
+proc read_parasitics {spef {planted 0}} {
   global platform
   if {$spef eq "estimate"} {
     source $platform/setRC.tcl
@@ -43,7 +44,9 @@ proc read_parasitics {spef} {
   sta::redirect_string_begin
   report_parasitic_annotation
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
+      || $unannotated > $planted || $partial > $planted} {
     error "$spef does not cover the database: [string trim $annotation]"
   }
   return "parasitics extracted ([file tail $spef])"

@@ -35,7 +35,7 @@ def main():
     if args.swap_to_slvt:
         others = [inst for inst in block.getInsts()
                   if (match := KIT_CELL.match(inst.getMaster().getName())) and match.group("vt") != "SL"
-                  and not PHYSICAL.match(match.group("stem"))]
+                  and not PHYSICAL.match(match.group("stem")) and not inst.isDoNotTouch()]
         chosen = others[:round(len(others) * args.swap_to_slvt / 100.0)]
         for inst in chosen:
             stem = KIT_CELL.match(inst.getMaster().getName()).group("stem")
