@@ -150,6 +150,13 @@ with its own extraction:
 The late SRAM clock is the likely cause of the worst hold misses, which sit
 on that SRAM's write-data inputs.
 
+The negative runs (``make <check>-negative``, one planted fault each) failed
+their checks as planted for shift timing, reset simulation, outline and scan
+chains on the routed database. The Vt-mix and clock-skew negative runs first
+stopped for other reasons (a swap refused on dont_touch tree cells, and
+planted cells without parasitics), were fixed in commit 2d1c4c2, and then
+failed as planted (SLVT 53.7%; skew over 50 ps from the planted cells).
+
 Still running when this record was written: the virus-against-workload power
 check (gate-level simulation of every bench run) and the scan shift
 simulation of the final netlist.
