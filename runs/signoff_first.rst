@@ -147,8 +147,21 @@ with its own extraction:
      - pass
      - 17 of 17; 16 chains of 1,218 to 1,219 flops
 
-The late SRAM clock is the likely cause of the worst hold misses, which sit
-on that SRAM's write-data inputs.
+The late SRAM clock is the cause of the worst hold miss, on that SRAM's
+write-data input ``wd_in[61]`` (FF, extracted, func SDC)::
+
+   53.7   11.8   25.9   93.2 ^ clkbuf_1_0_1_clk/Y (BUFx12_ASAP7_75t_L)
+    3.6   16.9   84.0  177.2 ^ clkdelay_1303/Y (BUFx2_ASAP7_75t_L)
+   ...                  (four more BUFx2 stages)
+    5.5   19.0   19.4  265.8 ^ clkdelay_1357/Y (BUFx2_ASAP7_75t_L)
+   25.2   24.3   28.3  294.1 ^ sramclk_4/Y (BUFx8_ASAP7_75t_L)
+          18.7    2.1  296.2 ^ u_page_buffer.sram_half[0].high_slice.memory/clk
+                      -24.5   slack (VIOLATED)
+
+The tap's six delay stages were sized on placement estimates at the clock
+tree stage. After routing, the first stage alone takes 84 ps, so the pin
+arrives after the launching registers (255 ps) instead of about 40 ps
+before them.
 
 The negative runs (``make <check>-negative``, one planted fault each) failed
 their checks as planted for shift timing, reset simulation, outline and scan
