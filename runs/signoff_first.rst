@@ -170,6 +170,17 @@ stopped for other reasons (a swap refused on dont_touch tree cells, and
 planted cells without parasitics), were fixed in commit 2d1c4c2, and then
 failed as planted (SLVT 53.7%; skew over 50 ps from the planted cells).
 
-Still running when this record was written: the virus-against-workload power
-check (gate-level simulation of every bench run) and the scan shift
-simulation of the final netlist.
+The virus-against-workload power check simulated every bench run on the
+final netlist and took each run's power at TT with the extracted parasitics.
+It scales the SRAMs' power by the accesses that each run makes, where the
+sign-off power check takes one access a cycle::
+
+   run           cells mW  SRAM mW  total mW  annotated %   cycles  active %
+   virus            46.76    26.30     73.06        100.0    11454        98
+   workload         40.84    15.26     56.10        100.0    36585        99
+   stall_both       24.25     6.05     30.30        100.0    91710        97
+   POWER CHECK PASS: virus 73.06 mW, strongest workload workload 56.10 mW, margin +16.96 mW
+
+The scan shift simulation pushed a pattern through all 16 chains of the
+final netlist (19,503 flops, 1,283 cycles) with no error. ``make own-checks``
+ended with 6 passed and 2 failed (clock skew, shift timing).

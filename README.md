@@ -135,11 +135,11 @@ Open (each in signoff/pending):
   registers; equiv and gatesim pass.
 - The virus run draws 136.8 mW against 130.8 mW for the workload and drops
   4.79% (signoff/pdec_virus.toml). The SRAMs' fixed 89.9 mW dominates both.
-- Own checks on the routed design: Vt mix, reset simulation, outline and
-  scan chains pass; clock skew fails (59.7 ps at SS, one page-buffer SRAM
-  clocked late at FF) and shift-mode hold misses by 0.5 ps on 3 scan inputs.
-  The virus power check and the scan shift simulation of the final netlist
-  were still running when this was written.
+- Own checks on the routed design: Vt mix, reset simulation, outline, scan
+  chains, the scan shift simulation and the virus power check pass (virus
+  73.1 mW against 56.1 mW for the workload, with SRAM power scaled by
+  accesses); clock skew fails (59.7 ps at SS, one page-buffer SRAM clocked
+  late at FF) and shift-mode hold misses by 0.5 ps on 3 scan inputs.
 - The macros stand upright against the north edge instead of the two turned
   bands of the plan, because the turned fakeram macros failed pin access.
 - The design has about 120,000 cells after synthesis against the planned
