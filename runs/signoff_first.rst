@@ -164,8 +164,9 @@ arrives after the launching registers (255 ps) instead of about 40 ps
 before them.
 
 The negative runs (``make <check>-negative``, one planted fault each) failed
-their checks as planted for shift timing, reset simulation, outline and scan
-chains on the routed database. The Vt-mix and clock-skew negative runs first
+their checks as planted for shift timing, reset simulation, outline, scan
+chains, the scan shift simulation (one flop stopped) and the power check (a
+light run taken as the virus) on the routed database. The Vt-mix and clock-skew negative runs first
 stopped for other reasons (a swap refused on dont_touch tree cells, and
 planted cells without parasitics), were fixed in commit 2d1c4c2, and then
 failed as planted (SLVT 53.7%; skew over 50 ps from the planted cells).
