@@ -152,3 +152,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - 0 (router)
      - 26,740 (57%, macros included); 170,855 decaps and fillers
      - routing_second.rst
+   * - ECO trial on the second routing (taps, hold)
+     - detailed route stopped at 30% of its first iteration
+     - -93.47 (before the edits)
+     - n/a
+     - 51 hold buffers on placement estimates
+     - not run
+     - not run
+     - 10 tap stages removed
+     - eco_trial.rst

@@ -126,8 +126,10 @@ Open (each in signoff/pending):
   read -51.7 ps before repair against -69.2 ps, and a useful-skew step took
   the repaired TNS from -31.5 to between -9.2 and -23.6 ns, depending on how
   far registers may move (runs/setup_after_tree.rst). Neither is in the flow yet.
-- Hold: -24.5 ps at FF on SRAM inputs, left for an ECO on the routed
-  database.
+- Hold: -24.5 ps at FF on SRAM inputs, where one page-buffer SRAM tap
+  came out 9 ps late instead of 40 ps early after routing. A first ECO trial
+  on the routed database (runs/eco_trial.rst) trimmed the taps but was
+  stopped in detailed routing, which reruns a whole first iteration.
 - Slew: 663 pins over the limit on a few high-fanout value-unpacker nets;
   design repair does not run after placement.
 - IR drop: 4.77% on VDD against 2.4%, at an SRAM.
