@@ -2,49 +2,231 @@ PDEC integration notes
 ======================
 
 PDEC is a flat hard block, one in each of the sixteen slices. It sits between
-the slice's LPDDR5X memory controller, on its north edge, and the DMA engine,
-on its south edge, and runs on the channel clock at 1.067 GHz. Its outline is
-a 4:1 rectangle with pins on the two long edges only. It has three value
-lanes and nine SRAM macros, and the first synthesis gives a core near
-106 x 425 um. The final outline and every measured
-figure are in the run records and the README. The ports and the behaviour at
-them are specified in the interface document.
+the slice's LPDDR5X memory controller on its north edge and the DMA engine on
+its south edge, and runs on the channel clock at 1.067 GHz (937 ps). The
+outline is 440.64 x 110.16 um, with pins on the two long edges only. Inside
+are three value lanes and nine SRAM macros, which stand in one row against
+the north edge. The ports and the behaviour at them are specified in the
+interface document. The block is not signed off yet, and the open items are
+listed with their figures in the sign-off pending list.
+
+The chip team receives the hand-off views below, the routed database, the
+power-virus workload and the static drop results at the margin load.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from one final database into a ``views``
+folder beside it. By default the source is the ECO's database
+(``build/pdec_eco/final/pdec.odb``, made by ``make eco``) and the views go to
+``build/pdec_eco/views/``. With ``VIEWS_SOURCE=build/pdec/final`` they are
+taken from the frozen design into ``build/pdec/views/``. The views are never
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``pdec.gds``
+     - a copy of the GDS that the source stage streamed from the same
+       database
+   * - abstract
+     - ``pdec.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the database
+   * - netlist
+     - ``pdec.v``
+     - ``write_verilog`` on the database, without taps, decaps and fillers
+   * - parasitics
+     - ``pdec_ss.spef``, ``pdec_tt.spef``, ``pdec_ff.spef``
+     - one OpenRCX extraction of the database, copied for each corner
+   * - timing model
+     - ``pdec_ss.lib``, ``pdec_tt.lib``, ``pdec_ff.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - constraints
+     - ``pdec_func.sdc``, ``pdec_shift.sdc``
+     - copies of the committed SDC of each mode
+
+Every view has its own make rule, and its inputs are stamped by content, so a
+view is rebuilt only when the database, the GDS, a script or an SDC changes.
+The views never start the stages that make their source. A missing database
+or GDS fails the target, and so does a GDS older than its database.
+
+Parasitics
+~~~~~~~~~~
+
+ASAP7 ships one set of extraction rules (``rcx_patterns.rules``), with one
+process corner and no separate minimum or maximum wire models. We therefore
+extract the database once, with the flow's extraction script, and copy the
+result to the SS, TT and FF files, which are byte for byte the same. The
+corners differ only in the cell Liberty that the SPEF is read with. The
+extraction stops on any signal net without wires, since such a net would
+time as an ideal wire. On the frozen database the hand-off SPEF equals the
+SPEF that sign-off extracted for itself, apart from the date line.
+
+Timing model
+~~~~~~~~~~~~
+
+Each corner's model is written in an OpenROAD session with only that corner's
+Liberty loaded, the SPEF and propagated clocks. With several corners loaded,
+the fast model would take the slow corner's clock-to-output, and hold misses
+at the top would not show. The model is written from the functional SDC with
+its ``set_driving_cell`` lines removed. Otherwise the clock driver's delay,
+about 25 ps, would be added to every arc, and hold into the block would look
+better at the top than it is.
+
+The clocked arcs are referred to the ``clk`` pin and include the block's
+clock insertion, which the model also states as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``. Each input has a scalar setup and
+hold value for each edge, the worst over every register behind it. Each output
+has a clock-to-output table over its load. The model leaves out:
+
+- the 5% derates (10% on the SRAM arcs) and the clock uncertainty, which the
+  integrating level applies (a model written with zero uncertainty was
+  identical)
+- the port delays, loads and driving cells of the SDC
+- ``scan_en`` and the shift mode, because the functional SDC holds
+  ``scan_en`` at 0 (the scan inputs keep their setup and hold arcs)
+- a hold arc on ``rst_n``, whose hold check is cut in the SDC
+- an early clock-to-output: each output has one value a corner, the late
+  one, so hold at a receiving register reads a later launch than the
+  block's earliest
+- power, and the supply pins' function (``VDD`` and ``VSS`` appear without
+  arcs)
+
+The model's ``area`` is a cell area (26,391 um2 on the frozen database), not
+the outline.
+
+Abstract
+~~~~~~~~
+
+The abstract gives the outline, the signal pins and the supply pins. Every
+layer from M1 to M9 is blocked whole between x = 1.35 and 439.82 um over the
+full height, because signals use M1 to M7 and the supply mesh M8 and M9, so
+no chip wire can cross the block. Strips 1.35 um wide at the west edge and
+0.82 um at the east edge are left open. The supply pins are the M9 straps
+(1.5 um wide, 5 um pitch for each net, 88 of ``VDD`` and 87 of ``VSS`` on
+the frozen database). The abstract carries no antenna data, so nets from the
+chip into the block must be checked for antennas in the merged GDS.
+
+Layout, netlist and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no layout for the fakeram and fakeregfile macros, so they are
+empty cells in the GDS, and DRC and LVS of the merged layout see them as
+black boxes. The
+netlist contains the scan flops and the stitched chains, and the macros as
+instances of ``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeregfile_64x64``. The kit's Verilog model of the register file has the
+wrong ports, and the project's own model (``rtl/models/``) must be used in
+simulation.
+
+Both SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
+whose ``at_mean_arrival`` names the register nearest the mean clock arrival
+as the reference pin of every port delay. They must be read where that
+command is installed, after the netlist and the SPEF, and with
+``::clock_tree_built`` set to 1.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.192 um shape on M5 at the die edge. The
+positions below are those of the frozen database, and the ECO keeps the
+pins. x counts from the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 10 10 20
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - x (um)
+   * - page input
+     - ``s_axis_tdata[255:0]``, ``s_axis_tkeep[31:0]``,
+       ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid`` (in),
+       ``s_axis_tready`` (out)
+     - 292
+     - north
+     - 58.2 to 114.1
+   * - clock, reset and scan enable
+     - ``clk``, ``rst_n``, ``scan_en`` (in)
+     - 3
+     - north
+     - 218.8 to 220.4
+   * - scan input
+     - ``scan_in[15:0]`` (in)
+     - 16
+     - north
+     - 15.0 to 425.6
+   * - value output
+     - ``m_axis_value_tdata[255:0]``, ``m_axis_value_tkeep[31:0]``,
+       ``m_axis_value_tlast``, ``m_axis_value_tvalid`` (out),
+       ``m_axis_value_tready`` (in)
+     - 291
+     - south
+     - 276.6 to 332.3
+   * - validity and offset output
+     - ``m_axis_meta_tdata[127:0]``, ``m_axis_meta_tkeep[15:0]``,
+       ``m_axis_meta_tuser[3:0]``, ``m_axis_meta_tlast``,
+       ``m_axis_meta_tvalid`` (out), ``m_axis_meta_tready`` (in)
+     - 151
+     - south
+     - 372.5 to 401.3
+   * - scan output
+     - ``scan_out[15:0]`` (out)
+     - 16
+     - south
+     - 15.0 to 425.6
+
+That is 311 pins on the north edge and 458 on the south edge. ``scan_in[k]``
+and ``scan_out[k]`` stand within 0.1 um of the same x, above and below chain
+k's strip.
 
 Clock
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
    * - Item
-     - Requirement
+     - Value
    * - ``clk`` in mode ``func``
-     - 937 ps (1.067 GHz), the memory channel's clock
+     - 937 ps (1.067 GHz)
    * - ``clk`` in mode ``shift``
-     - 10 ns (100 MHz) on the same pin
+     - 10 ns (100 MHz), same pin
+   * - driver at the chip
+     - ``BUFx8_ASAP7_75t_R``
    * - uncertainty allowed for
      - 28 ps setup, 8 ps hold
-   * - clock pin
-     - centre of the north edge
+   * - register insertion (mean), SS / TT / FF
+     - 432.7 / 326.6 / 266.1 ps, trunk tree on placement estimates
+       (clock tree design figures of the plan)
 
 The block has one clock domain and no generated clock. Its tree is built
-inside, from the ``clk`` pin, and it contains its own clock gates. The port
-budgets below count from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. The chip's clock tree must therefore balance the
-neighbours' registers against the block's insertion delay, and any skew
-left between them comes out of the port budgets.
+from the ``clk`` pin and contains the block's clock gates. The port
+delays count from the mean clock arrival at the block's registers, not from
+the pin, so the chip's tree must balance the neighbours' registers against
+the block's insertion, and any skew left between them comes out of the port
+budgets. The timing models of the frozen database (second routing, with the
+earlier tree) give the insertion range as 309.5 to 445.3 ps at SS, 235.9 to
+341.6 ps at TT and 193.0 to 281.7 ps at FF (rising edge, earliest and latest
+clock pin).
 
 Reset
 -----
 
-``rst_n`` is active low and can change at any time relative to ``clk``. Both
-edges are synchronised inside by two flops, so ``clk`` must run while
-``rst_n`` is low, and ``rst_n`` must stay low for at least three rising edges.
-Its path from the pin to the first flop is held within one clock period, and
-it has no hold requirement. The outputs are undefined from power-up until
-the first reset has acted, so the chip must apply a reset with the clock
-running before it uses the block.
+``rst_n`` is active low and may change at any time relative to ``clk``. It
+enters only the two-flop synchroniser (``pdec_reset_sync``), whose flops are
+not scanned, so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must
+stay low for at least three rising edges. Its path to the first flop is held
+within one functional period and has no hold requirement. The outputs are
+undefined from power-up until the first reset has acted.
 
 The block can be reset alone while its neighbours run. Up to three transfers
 can still complete on each port after the reset is captured, and none then
@@ -58,101 +240,64 @@ Port timing
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 18 38
+   :widths: 30 16 18 36
 
    * - Ports
      - Outside delay
-     - Inside budget
+     - Inside budget at SS
      - Neighbour
    * - ``s_axis_*`` inputs, ``m_axis_*_tready``
      - 420 ps
      - 489 ps, less derates
-     - memory controller (north) and DMA engine (south)
+     - memory controller (north), DMA engine (south)
    * - ``s_axis_tready``, ``m_axis_*`` outputs
      - 375 ps
      - 534 ps, less derates
-     - memory controller (north) and DMA engine (south)
+     - memory controller (north), DMA engine (south)
    * - scan inputs in ``shift``
-     - 45% of 10 ns
+     - 4.5 ns
      -
      - test controller
    * - scan outputs in ``shift``
-     - 40% of 10 ns
+     - 4.0 ns
      -
      - test controller
 
 The inside budget is the period less the outside delay and the setup
-uncertainty. The minimum outside delay is taken as 0 for hold. Every input
-is modelled as driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded by
+uncertainty. The minimum outside delay is 0 for hold. Every input is
+modelled as driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded by
 5 fF. Every input lands in a register and every output comes from one, and
 there is no combinational path from an input to an output. The ready inputs
 are held to the same 420 ps as the page input, although they come from the
-DMA engine on the south edge.
+south edge.
 
-Pins and edges
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 66 20
-
-   * - Edge
-     - Ports
-     - Pins
-   * - north
-     - ``s_axis_*`` (centred on the edge), ``clk`` and ``rst_n`` (at the
-       centre), ``scan_en`` (beside the input bus), ``scan_in[15:0]`` (one
-       above each scan strip)
-     - 311
-   * - south
-     - ``m_axis_value_*`` (under the dictionary copies),
-       ``m_axis_meta_*`` (east of them), ``scan_out[15:0]`` (one below each
-       scan strip)
-     - 458
-   * - east, west
-     - none
-     - 0
-
-Every pin is on M5 at the die edge. The block uses every metal layer,
-signals on M1 to M7 and its power mesh on M8 and M9, so no chip wiring can
-cross it. The exact pin positions are in the hand-off LEF. The SRAM macros
-stand in one row along the north edge, so the block's supply current is
-highest in its northern half.
-
-Power and bumps
----------------
-
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS and
-0.77 V at FF), with no power domains or switches. It is fed from bumps on the
-chip's 50 um grid, in two rows at y = H/2 - 25 um and H/2 + 25 um, centred in
-x, with VDD and VSS alternating along each row and between the rows. A row
-holds ``floor(W / 50)`` bumps for a die W wide, which is eight at the 428 um of
-the first synthesis. The block's grid lands on each bump through the three M9
-straps of that bump's net inside a 16 um square landing pad.
+The timing models of the frozen database give these ranges (ps, rising
+``clk`` at the pin, clock insertion included, clock-to-output at 5.76 fF):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Estimate at three lanes, eight bumps a row
-     - Workload
-     - 1.25 times
-   * - power (SRAMs at one access a cycle, 25 mW of logic)
-     - 82 mW
-     - 103 mW
-   * - current a rail
-     - 117 mA
-     - 146 mA
-   * - current a bump
-     - 15 mA
-     - 18 mA
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - input setup, worst
+     - 34.2
+     - -25.4
+     - -17.1
+   * - input hold, worst
+     - 322.3
+     - 254.5
+     - 218.0
+   * - clock to output
+     - 514.8 to 586.9
+     - 381.3 to 432.3
+     - 303.7 to 345.1
 
-The block's static drop, measured from the landing pads, is at most 3% of
-the supply at 1.25 times its power, under the sustained workload for the
-frozen design and under the power virus after the ECO. Drops add across the
-hierarchy, so the chip's package, bumps and any chip-level grid must fit in
-their own share of the supply budget, outside the block's 3%. The measured
-power and drop are in the run records.
+The large hold values come from the insertion, because the capturing
+registers are clocked that much after the pin. A neighbour whose registers
+the chip's tree balances to the block's registers launches later than that.
 
 Scan
 ----
@@ -164,54 +309,191 @@ Scan
    * - Port
      - Use
    * - ``scan_en``
-     - 0 in function and 1 to shift, when it also opens every clock gate
+     - 0 in mode ``func``, 1 in mode ``shift``, where it also opens every
+       clock gate
    * - ``scan_in[k]``
      - input of chain k, north edge
    * - ``scan_out[k]``
      - output of chain k, south edge
 
-There are 16 chains of equal length to within one flop, each over one
-vertical strip of the die. The flops have a QN output only, so each chain
-inverts at every stage. The two reset synchroniser flops are not scanned,
-and the SRAM macros are not tested through the chains. Shift runs at 100 MHz
-on ``clk``. The chain order is in the hand-off netlist.
+Sign-off holds ``scan_en`` by case analysis in each mode. There are 16 chains
+of equal length to within one flop, each over one vertical strip of the die.
+The flops have a QN output only, so each chain inverts at every stage. The
+SRAM macros are not tested through the chains. The chain order is in the
+hand-off netlist.
 
-Hand-off views
---------------
+Power and bumps
+---------------
 
-``make views`` builds the abstract, the timing models and the constraints
-from the final database into ``build/pdec/views/``. The layout, netlist and
-parasitics come from the finishing stages into ``build/pdec/final/``. After
-the virus ECO the same views are built from the ECO database. The timing
-models are written one corner a session, from the functional SDC without its
-driving cell, and carry neither the derates nor the port budgets, which the
-integrating level applies.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS and
+0.77 V at FF), with no power domains or switches. It is fed from bumps on the
+chip's 50 um grid, in two rows at y = H/2 - 25 um and H/2 + 25 um, with VDD
+and VSS alternating along each row and between the rows. Each bump's 16 um
+landing pad covers three M9 straps of its net, and sign-off takes each
+strap crossing inside a pad as a source (``signoff/pdec.bumps.toml``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 40 40
 
-   * - View
-     - File
-   * - layout
-     - ``pdec.gds``
-   * - abstract
-     - ``pdec.lef``
-   * - timing model
-     - ``pdec_ss.lib``, ``pdec_tt.lib``, ``pdec_ff.lib``
-   * - netlist with scan
-     - ``pdec.v``
-   * - parasitics
-     - ``pdec.spef``
-   * - constraints
-     - ``pdec_func.sdc``, ``pdec_shift.sdc``
+   * - Row (y of the feed points)
+     - VDD bumps, x (um)
+     - VSS bumps, x (um)
+   * - lower (30.08 um)
+     - 44.07, 144.07, 244.07, 344.07
+     - 96.57, 196.57, 296.57, 396.57
+   * - upper (80.08 um)
+     - 94.07, 194.07, 294.07, 394.07
+     - 46.57, 146.57, 246.57, 346.57
 
-The hand-off also includes the power-virus page stream, which is the
-testbench's ``test=virus`` case in ``tests/cases/virus``, and the static drop
-results, which sign-off writes for each level under ``build/signoff/``.
-Sign-off judges the drop at the measured power against 2.4% of the supply,
-which is the 3% limit at 1.25 times that power, because static drop is linear
-in current.
+The x values are the middle of each pad's three feed points.
+
+The limit is a static drop of at most 3% of the supply at 1.25 times the
+block's power, under the sustained workload for the frozen design and under
+the power virus after the ECO. Drops add across the hierarchy, so the chip's
+package, bumps and grid must fit in their own share of the supply budget,
+outside the block's 3%. Sign-off judges the drop at the measured power
+against 2.4%, which is the same limit because static drop is linear in
+current.
+
+Every power figure below rests on the typical-only Liberty views of the SRAM
+macros and is an estimate. All were read on the second routing's database
+(frozen RTL at commit 4181581, earlier grid and clock tree), before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Figure
+     - Value
+     - Run
+   * - power, ``test=workload``
+     - 103.8 mW
+     - ``signoff run signoff/pdec_ir_estimate.toml --only power,ir``
+   * - static drop, ``test=workload``
+     - VDD 3.69% (25.8 mV), VSS 3.02% (21.1 mV)
+     - same run
+   * - power, ``test=virus``
+     - 109.8 mW
+     - ``signoff run signoff/pdec_virus.toml --only power,ir``
+   * - static drop, ``test=virus``
+     - VDD 3.72% (26.0 mV), VSS 3.05% (21.3 mV)
+     - same run
+   * - drop at 1.25 times the workload
+     - VDD 4.61%, VSS 3.77%
+     - ``make ir-margin`` on the workload run
+   * - drop at 1.25 times the virus
+     - VDD 4.64%
+     - ``make ir-margin`` on the virus run
+   * - drop at the workload, new grid
+     - VDD 2.17%, VSS 1.68%
+     - scratch solve on the same placement with the new grid, described in
+       the run record "Power grid for the drop budget"
+
+The two sign-off runs use a stand-in configuration that gives the register
+file 0.001 mW in place of the specification's zero, because sign-off stops on
+a zero macro power. On whole-run means at TT (the project's power check on
+the same netlist), the virus draws 97.00 mW and the heaviest legal stream
+found 97.79 mW, so the virus does not yet draw the most.
+
+Other hand-off items
+--------------------
+
+- The routed database: ``build/pdec_eco/final/pdec.odb`` after the ECO, and
+  ``build/pdec/final/pdec.odb`` with its DEF for the frozen design.
+- The power-virus workload: the testbench's ``test=virus`` run, whose page
+  stream and expected outputs are in ``tests/cases/virus/`` (``input.hex``,
+  ``value.hex``, ``meta.hex``, ``ideal.hex``), written by
+  ``python3 -m model.make_cases``.
+- The static drop at the margin load: ``make ir-margin`` reads a sign-off
+  run's power and ir results and scales each rail's drop to 1.25 times the
+  power, against 3%. ``IR_SIGNOFF`` names the run folder.
+
+Views of the frozen database
+----------------------------
+
+We built the views once from the second routing's database, with
+``make BUILD=<scratch> VIEWS_SOURCE=<scratch>/pdec/final THREADS=3 views`` in
+a checkout of commit 33b178e with this version of the view scripts. The
+scratch folder's ``pdec/final`` held links to the second routing's final
+files. The whole target took 5 min 7 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - File
+     - Size (bytes)
+     - Time
+     - Peak memory
+   * - ``pdec.gds``
+     - 182,621,764
+     - copy
+     -
+   * - ``pdec.lef``
+     - 137,914
+     - 12.7 s
+     - 0.9 GB
+   * - ``pdec.v``
+     - 17,572,525
+     - 3.2 s
+     - 0.5 GB
+   * - ``pdec_{ss,tt,ff}.spef``
+     - 221,569,863 each
+     - 51.7 s, one extraction
+     - 0.9 GB
+   * - ``pdec_ss.lib``
+     - 681,347
+     - 73.8 s
+     - 2.3 GB
+   * - ``pdec_tt.lib``
+     - 680,022
+     - 81.8 s
+     - 2.3 GB
+   * - ``pdec_ff.lib``
+     - 679,554
+     - 82.1 s
+     - 2.3 GB
+
+The checks that we ran on them:
+
+- The netlist equals the one that the finishing stage wrote.
+- The technology LEF, ``pdec.lef`` and each model were read in OpenROAD with
+  a top netlist that holds one ``pdec`` instance, and ``report_checks``
+  timed the model's setup, hold and clock-to-output arcs at each corner. The
+  LEF has 771 pins and the model 771 pin bits, with the same names.
+- In OpenSTA, the netlist with ``pdec_ss.spef`` and then ``pdec_ff.spef``
+  left 0 drivers unannotated. The table compares its worst slack with
+  sign-off's run on the same database. We have not traced the two
+  differences. The worst hold at FF is on a page-buffer SRAM's write data
+  and rests on the macros' typical-only view, so it is an estimate.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Mode, corner, check
+       - OpenSTA on the views
+       - sign-off
+     * - ``func``, SS, setup
+       - -87.1 ps (TNS -41.9 ns)
+       - -93.5 ps (TNS -53.45 ns)
+     * - ``func``, SS, hold
+       - -0.80 ps
+       - -0.80 ps
+     * - ``func``, FF, hold
+       - -24.50 ps
+       - -24.50 ps
+     * - ``shift``, FF, setup
+       - 920.25 ps
+       - 920.25 ps
+     * - ``shift``, FF, hold
+       - -13.43 ps
+       - -24.50 ps
+
+- ``make views`` stopped with its message when the database was missing,
+  when the GDS was missing, when the GDS was older than the database, and
+  when the database had no wires (the clock tree stage's database).
 
 Known limits
 ------------
@@ -232,5 +514,3 @@ Known limits
   lane rate.
 * A delta block may have at most 16 miniblocks.
 * Holding one output can stop the other output and the input.
-* Figures that rest on the SRAM macros are estimates, because the PDK has
-  only a typical Liberty view for them.
