@@ -312,34 +312,59 @@ def beat_flip(position):
     return encoder.signed(0x5555555555555555 if (position // 4) & 1 else 0xAAAAAAAAAAAAAAAA, 64)
 
 
+VIRUS_SHAPE = Shape(INT64, (True, True, True, True), True)
+VIRUS_DICTIONARY = [beat_flip(0), beat_flip(4)]
+
+
+def virus_index_page(count):
+    """An index page into the two-entry dictionary, count indices of 16 bits."""
+    records = pair_lists(count // 16, lambda position: VIRUS_DICTIONARY[(position // 4) & 1])
+    return beat_aligned(lambda extra: encoder.page(
+        records, VIRUS_SHAPE, encoding=RLE_DICTIONARY, dictionary=VIRUS_DICTIONARY, index_width=16,
+        index_mode="packed", level_mode="packed", extra=extra))
+
+
+def virus_plain_pages():
+    """The fullest plain pages of the virus's records, v1 and v2."""
+    per_page = 1
+    while body_bytes(encoder.page(pair_lists(per_page + 1, beat_flip), VIRUS_SHAPE, level_mode="packed")) <= MAX_BODY:
+        per_page += 1
+    records = pair_lists(per_page, beat_flip)
+    return [beat_aligned(lambda extra: encoder.page(records, VIRUS_SHAPE, version=version, level_mode="packed",
+                                                    extra=extra))
+            for version in (1, 2)]
+
+
 def case_virus():
     """Legal pages that keep every input bit, lane and dictionary copy busy."""
     stream = Stream()
-    shape = Shape(INT64, (True, True, True, True), True)
-    descriptor = shape.descriptor()
+    descriptor = VIRUS_SHAPE.descriptor()
 
-    # Index pages draw far less than plain pages, so the dictionary has two
-    # entries and the index window is one page of 768 indices (256 cycles).
-    # The read checker's negative run drops a read after 200 cycles of it.
-    dictionary = [beat_flip(0), beat_flip(4)]
+    # Index pages draw less than plain pages, so the index window is one page
+    # of 768 indices. It drains in 256 cycles while the first plain page
+    # arrives, and arrives itself while the dictionary is written, before the
+    # first value word. The read checker's negative run drops a read after
+    # 200 cycles of it.
     stream.start(descriptor, reserved=bytes([0xAA]) * 20)
-    stream.page(beat_aligned(lambda extra: encoder.dictionary_page(dictionary, descriptor, extra=extra)),
+    stream.page(beat_aligned(lambda extra: encoder.dictionary_page(VIRUS_DICTIONARY, descriptor, extra=extra)),
                 empty_tail=True, toggle_tuser=True)
-    records = pair_lists(48, lambda position: dictionary[(position // 4) & 1])
-    stream.page(beat_aligned(lambda extra: encoder.page(
-        records, shape, encoding=RLE_DICTIONARY, dictionary=dictionary, index_width=16, index_mode="packed",
-        level_mode="packed", extra=extra)), empty_tail=True, toggle_tuser=True)
+    stream.page(virus_index_page(768), empty_tail=True, toggle_tuser=True)
 
     # Full plain pages, v1 and v2 by turns. Thirty-one pages keep the case
     # under 8,000 beats.
-    per_page = 1
-    while body_bytes(encoder.page(pair_lists(per_page + 1, beat_flip), shape, level_mode="packed")) <= MAX_BODY:
-        per_page += 1
-    records = pair_lists(per_page, beat_flip)
-    pages = [beat_aligned(lambda extra: encoder.page(records, shape, version=version, level_mode="packed",
-                                                     extra=extra))
-             for version in (1, 2)]
+    pages = virus_plain_pages()
     for number in range(31):
+        stream.page(pages[number & 1], empty_tail=True, toggle_tuser=True)
+    stream.end(reserved=bytes(range(20)))
+    return stream
+
+
+def virus_pages_long(rng):
+    """The virus's plain pages and beats without its dictionary, for 62 pages."""
+    stream = Stream()
+    stream.start(VIRUS_SHAPE.descriptor(), reserved=bytes([0xAA]) * 20)
+    pages = virus_plain_pages()
+    for number in range(62):
         stream.page(pages[number & 1], empty_tail=True, toggle_tuser=True)
     stream.end(reserved=bytes(range(20)))
     return stream

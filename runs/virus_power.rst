@@ -3,17 +3,20 @@ Virus against the bench and heavy streams
 
 The power virus (``test=virus``) is the page stream that the ECO is signed
 off under. It must toggle every input bit, nest four list levels deep, read
-every dictionary copy in every cycle of its index windows, and draw more
-than any legal workload that we can find. We checked each of these from runs
-of the routed netlist (``build/pdec/final/pdec.v`` with ``pdec.spef``, TT)
-and of the RTL.
+every dictionary copy in every cycle of its index window, and draw more
+than any legal workload that we can find. The first three hold, and were
+seen again in the virus run of the netlist for this record (all 295 judged
+input bits toggle, four list levels, 256 edges with every copy reading, see
+Input toggles and Nesting and dictionary reads). The fourth does not hold:
+in the steady state, a dictionary window draws less than plain pages on this
+design, so the virus loses by 0.27 mW to a stream of its own plain pages.
 
-The first virus met the first three and drew 73.1 mW, below five page
-streams of the model's encoder. It read indices on half of its cycles, and
-index pages are light. We rewrote the case. The new virus draws 97.0 mW and
-beats every bench run and every stream of the earlier table, the heaviest
-(``nested_lane_flip``, 92.3 mW) by 4.7 mW. It still fails the power check,
-because a stream of its own plain pages played twice as long draws 97.8 mW.
+The first virus drew 73.1 mW. The second one (the case below, unchanged
+since) drew 97.0 mW over its whole run, but lost to
+``nested_pair_flip_long`` (97.8 mW), which plays the same plain pages for
+twice as long. That comparison was not fair, because a whole-run mean
+carries reset, the first fill and the last drain, whose share falls as a
+run grows. The check now compares steady windows.
 
 Virus case
 ----------
@@ -35,103 +38,151 @@ alternates on the beats after the first. The case has 7,981 beats, under the
 8,000 that the model tests allow a case, and 9,684 ideal cycles.
 
 Lists of two keep the meta output busy (7,285 meta words against 7,260 value
-words) without slowing the lanes. The dictionary window is short because an
-index page draws about 60 mW, against about 90 mW for a plain page of the
-same nesting.
+words) without slowing the lanes. The dictionary window is short because it
+draws less than plain pages (see below).
 
-Runs
-----
+Steady window
+-------------
 
-- ``python3 flow/checks/power_check.py build/pdec/final/pdec.v --odb
-  build/pdec/final/pdec.odb --spef build/pdec/final/pdec.spef --threads 4``
-  with its work folder outside the checkout. It simulates the 12 bench runs
-  and 14 model streams on the netlist, four at a time, then takes power from
-  each run's SAIF. The run took one hour.
-- The same with ``--reuse --only
-  nested_lane_flip,plain_lane_flip,nested_plain,nested_pair_flip``, which
-  judges the virus against those runs alone. ``--only`` with an unknown name
-  fails with ``no run named``.
-- ``make input-toggle`` and ``make input-toggle-negative``, with
-  ``POWER_WORK`` at that work folder.
-- ``make dictionary-reads`` and ``make dictionary-reads-negative`` (RTL, 4
-  build threads). The same checker also ran in the virus simulation of the
-  netlist above.
-- ``python3 -m pytest -q tests``: 172 passed.
-- ``signoff run signoff/pdec.toml --only bench``: PASS, 15 of 15 items,
-  throughput 95.72%. The virus takes 10,113 cycles on the RTL.
+The power check (``flow/checks/power_check.py``) judges every run over its
+steady window:
 
-Trial runs
-----------
+- it starts on the edge on which the first value word is taken, when the
+  pipeline is full from the input to the value output
+- it ends on the edge on which the last input beat is taken, when the last
+  page starts to drain
 
-We chose the case from short runs on the same netlist and power script,
-before the full check. The streams hold 12,288 values (4,098 ideal cycles)
-with four list levels and no dictionary. Their means carry more reset and
-drain than the full streams, so they compare only with each other.
+Reset, the first page's fill, any dictionary load ahead of the first value
+and the last drain stay out. Both edges are seen at the ports, so every run
+has them. A bench run of several cases spans from its first case's first
+value word to its last case's last input beat, gaps included, which can only
+lower its mean. A window shorter than 1,000 cycles fails the check, as does
+a run that prints no window.
 
-.. list-table::
-   :header-rows: 1
+We chose this over windows of equal length. An equal length has to be
+chosen below the shortest run, and then drops most of each long run, while
+the steady window uses all of it. On the streams that decide the check the
+two give the same answer, because the virus's dictionary window lies inside
+either.
 
-   * - lists
-     - value pattern
-     - total (mW)
-   * - 2, 2, 2, 8 (``nested_lane_flip``'s pages)
-     - complement every three values
-     - 88.11
-   * - 2, 2, 2, 8
-     - complement every four values
-     - 88.90
-   * - 2, 2, 2, 4
-     - every three
-     - 89.32
-   * - 2, 2, 2, 2
-     - every three
-     - 89.45
-   * - 2, 2, 2, 2
-     - every four
-     - 90.14
-   * - 1, 1, 1, 8
-     - every three
-     - 87.66
-   * - 2, 2, 2, 8, as 16-bit indices
-     - every three
-     - 60.52
+The check binds a small probe into the bench (``power_window``, written by
+the check into its work folder), so the bench is unchanged. The probe prints
+the window's edges, and with ``+stop_at=N`` ends the run on edge N. Each
+run is simulated whole (it must pass), then cut at each edge of its window,
+and the window's SAIF is the difference of the two cuts, net by net. The
+check fails when a cut does not stop on its edge or the two cuts disagree
+in any net. ``power.tcl`` then reads the window SAIFs. The virus's whole-run
+SAIF still feeds the input toggle check. Each run is now simulated about
+twice over.
 
-Drafts of the whole virus, as ``test=virus``:
+Dictionary window against plain pages
+-------------------------------------
+
+We measured the virus's index window (edges 126 to 382, 256 cycles in which
+all three copies read while the next plain page arrives at full rate) on its
+own, against ``virus_pages_long``, a new model stream that plays the
+virus's plain pages and beats (62 pages, empty tail beats, ``tuser``
+toggled) without the dictionary.
 
 .. list-table::
    :header-rows: 1
 
-   * - draft
+   * - window
+     - cells (mW)
+     - SRAM (mW)
      - total (mW)
-     - cycles
-   * - 256-entry dictionary, 384 indices, lists of two, every four
-     - 95.31
-     - 10,025
-   * - the same in two chunks, each with its dictionary
-     - 92.94
-     - 10,547
-   * - the same in one chunk, complement every three
-     - 94.51
-     - 10,025
-   * - 256-entry dictionary, 192 indices
-     - 94.97
-     - 10,027
-   * - two-entry dictionary, 192 indices
-     - 96.45
-     - 10,057
-   * - the same with lists of three leaves
-     - 95.64
-     - 10,001
-   * - the same with leaf lists of one (meta output bound)
-     - 75.31
-     - 14,412
-   * - the plain pages alone, no dictionary
-     - 96.27
-     - 10,036
+   * - ``virus``, index window only
+     - 47.81
+     - 38.75
+     - 86.56
+   * - ``virus_pages_long``, steady window
+     - 70.01
+     - 31.02
+     - 101.03
 
-The final case lengthens the index page from 192 to 768 indices, so that the
-read checker's negative run, which drops a read after 200 full cycles, falls
-inside the window.
+The copies add 7.7 mW of SRAM power, but the cells draw 22.2 mW less. With
+16-bit indices the page reader moves a quarter of the bytes, and the value
+unpacker idles. Power by instance name (``sta::instance_power``, flops keep
+their RTL names, synthesized gates do not) places the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - index window (mW)
+     - plain pages (mW)
+   * - synthesized gates (no RTL name)
+     - 8.83
+     - 18.62
+   * - ``u_value_unpacker``
+     - 1.22
+     - 5.05
+   * - placement buffers
+     - 6.15
+     - 9.41
+   * - ``u_page_reader``
+     - 2.05
+     - 4.46
+   * - ``g_lane`` (value lanes)
+     - 9.96
+     - 10.78
+
+The page buffer, the level queues, the assembler and the packers draw the
+same in both. On this design a page of dictionary indices does not come near
+a plain page, and a virus that reads every copy for 256 cycles draws less in
+its steady window than the same virus without them. The loss is the window's
+share times the gap, 256 of 9,593 cycles times 14.5 mW, about 0.4 mW.
+
+We kept the case as it is. Its index page arrives while the two-entry
+dictionary is written, so its fill lies before the window, and its 768
+indices drain in 256 cycles while the next plain page (255 beats) arrives.
+A shorter index page would leave that page arriving with nothing to drain,
+and a longer one would idle the input inside the window. Moving the index
+page later in the chunk would put its fill inside the window as well. None
+of these was simulated on the netlist.
+
+Power in the steady window
+--------------------------
+
+The figures below come from the check's own steps on the second routing's
+netlist. The virus here is played as a model stream, so the bench's
+one-cycle ``tready`` drops (one in 1,024 cycles) are not in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (edges)
+     - cells (mW)
+     - SRAM (mW)
+     - total (mW)
+   * - ``virus_pages_long``
+     - 308 to 19,375
+     - 70.01
+     - 31.02
+     - 101.03
+   * - ``virus`` as a stream
+     - 126 to 9,719
+     - 69.47
+     - 31.29
+     - 100.76
+   * - ``virus``, index window only
+     - 126 to 382
+     - 47.81
+     - 38.75
+     - 86.56
+
+The virus loses by 0.27 mW (0.3%). The plain part of its window draws
+about 101.15 mW (the window less the index window), a little more than the
+rival, so the loss is the index window's alone. The virus's whole-run mean
+was 97.00 mW in the earlier run, so reset, fill and drain took about 3.8 mW
+from it.
+
+The windows of the virus (``test=virus``, edges 126 to 9,722) and of eight
+model streams were simulated as well, but their power was not measured (see
+Runs). On the RTL, every bench run has a window of at least 1,000 cycles.
+The shortest are ``nesting`` (edges 71 to 1,336) and ``delta`` (132 to
+2,159).
 
 Input toggles
 -------------
@@ -213,16 +264,12 @@ The negative run forces the enable of copy 1 low for one edge after 200 full
 edges and stops with ``DICTIONARY READS FAIL: only copies 101 read on edge
 320, inside a window``.
 
-Power
------
+Whole-run means
+---------------
 
-Power is at TT from each whole simulation, reset and drain included. SRAM
-power is the specification's figure at one access a cycle, scaled by the
-share of cycles with the enable high. The bench runs are ``+test=NAME``.
-The model streams are ``+test=stream +stream=NAME`` on case folders that
-the power check writes. ``nested_pair_flip`` and ``nested_pair_flip_long``
-are new. They play the virus's plain pages alone, for 24,576 and 49,152
-values.
+The earlier check's figures, whole simulations of the same netlist with
+reset and drain included, are kept for comparison. They are the runs of
+commit 76689a5 (four simulations at a time).
 
 .. list-table::
    :header-rows: 1
@@ -318,37 +365,139 @@ values.
      - 25.84, 25.64, 24.94
      - 19,269, 5,505, 18,747
 
-.. code-block:: text
+Trial runs (whole-run means)
+----------------------------
 
-   power_check: virus draws 97.00 mW, not more than nested_pair_flip_long at 97.79 mW
-   POWER CHECK FAIL: virus 97.00 mW, strongest other run nested_pair_flip_long 97.79 mW, margin -0.79 mW, 25 runs compared
+We chose the case from short runs on the same netlist and power script,
+before the full check. The streams hold 12,288 values (4,098 ideal cycles)
+with four list levels and no dictionary. Their means carry more reset and
+drain than the full streams, so they compare only with each other.
 
-Against the runs of the earlier table alone, with ``nested_pair_flip``:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - lists
+     - value pattern
+     - total (mW)
+   * - 2, 2, 2, 8 (``nested_lane_flip``'s pages)
+     - complement every three values
+     - 88.11
+   * - 2, 2, 2, 8
+     - complement every four values
+     - 88.90
+   * - 2, 2, 2, 4
+     - every three
+     - 89.32
+   * - 2, 2, 2, 2
+     - every three
+     - 89.45
+   * - 2, 2, 2, 2
+     - every four
+     - 90.14
+   * - 1, 1, 1, 8
+     - every three
+     - 87.66
+   * - 2, 2, 2, 8, as 16-bit indices
+     - every three
+     - 60.52
 
-   POWER CHECK PASS: virus 97.00 mW, strongest other run nested_pair_flip 94.27 mW, margin +2.74 mW, 4 runs compared
+Drafts of the whole virus, as ``test=virus``:
 
-The virus beats ``nested_lane_flip`` by 4.68 mW (5.1%). Of that, about 2 mW
-comes from lists of two and the four-value pattern, as the trial runs show,
-and the rest from a longer run, in which reset and drain weigh less. The
-dictionary window costs nothing we can measure (96.45 mW with it, 96.27 mW
-without, in the drafts).
+.. list-table::
+   :header-rows: 1
 
-The virus loses to ``nested_pair_flip_long`` because the check compares
-whole-run means. The virus and that stream run the same plain pages, and the
-stream has no index window and twice the length. The virus case cannot grow
-past 8,000 beats, and a stream can always be made longer, so a longer case
-alone does not settle this. A virus with index windows can at best equal the
-heaviest plain stream in the steady state. The negative run
-(``--virus stall_both --reuse``) fails as planted.
+   * - draft
+     - total (mW)
+     - cycles
+   * - 256-entry dictionary, 384 indices, lists of two, every four
+     - 95.31
+     - 10,025
+   * - the same in two chunks, each with its dictionary
+     - 92.94
+     - 10,547
+   * - the same in one chunk, complement every three
+     - 94.51
+     - 10,025
+   * - 256-entry dictionary, 192 indices
+     - 94.97
+     - 10,027
+   * - two-entry dictionary, 192 indices
+     - 96.45
+     - 10,057
+   * - the same with lists of three leaves
+     - 95.64
+     - 10,001
+   * - the same with leaf lists of one (meta output bound)
+     - 75.31
+     - 14,412
+   * - the plain pages alone, no dictionary
+     - 96.27
+     - 10,036
+
+The final case lengthens the index page from 192 to 768 indices, so that the
+read checker's negative run, which drops a read after 200 full cycles, falls
+inside the window.
+
+Runs
+----
+
+All on the second routing's netlist, parasitics and database (``pdec.v``,
+``pdec.spef``, ``pdec.odb`` of that run), TT, with this change to the
+check on commit 33b178e:
+
+- The index window, ``virus_pages_long`` and the virus as a model stream
+  (no ``tready`` drops), through the check's ``simulate`` and ``measure``
+  steps, two simulations at a time, OpenROAD at 3 threads.
+- Power by instance for the index window and ``virus_pages_long``, by an
+  OpenROAD script (3 threads) that sums ``sta::instance_power``.
+- The virus (``test=virus``) and nine model streams through the same
+  steps, two simulations at a time. The simulations passed and gave the
+  windows and their SAIFs, but the power step could not start: the
+  detailed router of the integrated run held 45 of the machine's 47 GB.
+- ``flow/checks/input_toggle.py`` on that virus run's whole SAIF: PASS, all
+  295 judged bits. Its bench log shows the four list levels and
+  ``DICTIONARY READS PASS`` on 256 edges.
+- The window steps on the RTL (``-DRTL_DESIGN``, the check's probe as it
+  stands): the virus's window SAIF holds 19,188 clock toggles over its
+  9,594 cycles. A stream of one plain page fails with ``POWER CHECK FAIL:
+  the run short_plain has no steady window of 1000 cycles: first value word
+  on edge 307, last input beat on edge 267``, and two SAIFs of different
+  runs fail the difference with ``... is not a cut of ...``.
+- ``--reuse --only virus_pages_long,stall_both`` fails with ``POWER CHECK
+  FAIL: .../runs.json does not hold the run stall_both``.
+- The simulator for these runs was built by the check's ``build`` step
+  before the probe's own signals were taken out of the trace. For these
+  runs the probe's ``stop_at`` lines were removed from each cut before the
+  difference. The check as it stands builds its own simulator, and that
+  build was not run (the router held 45 GB of the machine's 47 GB).
+- ``python3 -m pytest -q tests``: 177 passed, four of them new tests of the
+  virus (one index page right after the dictionary, its drain covering the
+  next page's arrival, four list levels, and ``virus_pages_long`` playing
+  exactly the virus's plain pages). The second and the fourth were seen to
+  fail, on an index page of 192 indices and on ``nested_pair_flip_long`` in
+  place of the rival.
+- ``python3 -m model.make_cases virus`` writes the same case files as
+  before, byte for byte, so the bench cases did not change.
 
 Not checked
 -----------
 
-- Power in the steady state of each run, apart from reset and drain, which
-  is what would make the comparison independent of length.
+- The whole check over all 28 runs, and with it the bench runs' windows.
+  Their whole-run means were at most 56.1 mW (below). Even if reset and
+  drain drew nothing, the shortest window (``nesting``, 1,265 of 1,853
+  cycles at 42.27 mW) could reach only 62 mW.
+- The windows' power for the virus as ``test=virus`` and for the eight
+  model streams simulated with it (``nested_pair_flip_long``,
+  ``nested_pair_flip``, ``nested_lane_flip``, ``plain_lane_flip``,
+  ``nested_plain``, ``delta_nested``, ``dictionary_nested``,
+  ``plain_random``), and ``delta_wide64``, whose cuts were not run.
+- The negative run of ``make power-check-negative`` (``--virus
+  stall_both``), which needs the whole check.
+- Signoff's power and ir checks read the whole virus run, which by our own
+  figures draws about 3.8 mW less than the virus's steady window (97.00
+  against 100.76 mW as a model stream).
 - Glitch power, because the netlist runs without delays.
 - SRAM power beyond the specification's access figures, which are estimates.
 - Corners other than TT.
 - Streams of INT32 and FLOAT plain pages, which move half the bytes a value.
+

@@ -17,7 +17,8 @@ from model import encoder  # noqa: E402
 from model.decoder import INT32, INT64, DOUBLE, RLE_DICTIONARY, DELTA_BINARY_PACKED, run_model  # noqa: E402
 from model.encoder import Shape  # noqa: E402
 from model.ideal import stream_ideal  # noqa: E402
-from model.make_cases import Stream, nested_pair_flip, nested_pair_flip_long, paginate, random_records  # noqa: E402
+from model.make_cases import (Stream, nested_pair_flip, nested_pair_flip_long, paginate, random_records,  # noqa: E402
+                              virus_pages_long)
 from model.vectors import write_case  # noqa: E402
 
 LIBERTY_GROUPS = ["INVBUF_{vt}_TT_nldm_220122.lib.gz", "SIMPLE_{vt}_TT_nldm_211120.lib.gz",
@@ -29,12 +30,66 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)
 BENCH_RUNS = ["stall_both", "stall_value", "stall_meta", "workload", "config", "dictionary", "errors", "reset",
               "nesting", "delta", "v2"]
 
+# STEADY WINDOW
+# Runs are compared over their steady window, from the first value word
+# taken to the last input beat taken. Reset, the first fill (with any
+# dictionary load) and the last drain stay out, so the length of a run does
+# not weigh in its mean.
+# A run whose window is shorter than MIN_WINDOW cycles fails the check.
+MIN_WINDOW = 1000
+SAIF_NET = re.compile(r"^(.*)\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+
+# The probe is bound into the bench, which stays as it is. It prints the
+# window's edges, and with +stop_at=N ends the run on edge N, so that a run
+# cut at each edge gives the window's activity as the difference of two SAIFs.
+# Its own signals stay out of the SAIF, because stop_at differs between cuts.
+WINDOW_PROBE = """\
+/* verilator tracing_off */
+module power_window (
+  input logic        clk,
+  input logic [63:0] cycle,
+  input logic        input_beat,
+  input logic        value_word
+);
+  longint stop_at;
+  longint first_value;
+  longint last_input;
+
+  initial begin
+    first_value = -1;
+    last_input = -1;
+    if (!$value$plusargs("stop_at=%d", stop_at))
+      stop_at = -1;
+  end
+
+  always @(posedge clk) begin
+    if (value_word && first_value < 0)
+      first_value = longint'(cycle);
+    if (input_beat)
+      last_input = longint'(cycle);
+    if (longint'(cycle) == stop_at) begin
+      $display("WINDOW STOP %0d", stop_at);
+      $finish;
+    end
+  end
+
+  final
+    $display("WINDOW first_value %0d last_input %0d", first_value, last_input);
+endmodule
+
+bind pdec_tb power_window window (
+  .clk         (clk),
+  .cycle       (cycle),
+  .input_beat  (s_axis_tvalid && s_axis_tready),
+  .value_word  (m_axis_value_tvalid && m_axis_value_tready)
+);
+"""
+
 
 # MODEL STREAMS
-# Heavy legal page streams from the model's encoder, each long enough (7,000
-# to 9,000 ideal cycles) that reset and drain weigh little in its mean power.
-# The virus's plain pages also run for 16,000 cycles (nested_pair_flip_long),
-# because the virus case is held under 8,000 beats.
+# Heavy legal page streams from the model's encoder, 7,000 to 20,000 ideal
+# cycles each. virus_pages_long plays the virus's own plain pages and beats
+# without its dictionary window, which is the strongest rival we know.
 def random64(rng):
     return encoder.signed(rng.getrandbits(64), 64)
 
@@ -171,7 +226,7 @@ def delta_nested(rng):
 
 STREAMS = [plain_random, plain_lane_flip, optional_random_v2, nested_plain, nested_lane_flip, nested_sparse,
            dictionary_random, dictionary_nested, dictionary_reload, delta_wide64, delta_wide32, delta_nested,
-           nested_pair_flip, nested_pair_flip_long]
+           nested_pair_flip, nested_pair_flip_long, virus_pages_long]
 
 
 def write_streams(work, names):
@@ -242,6 +297,9 @@ def build(netlist, work, platform, threads, regfile_model):
     bench = [str(ROOT / name) for name in design["bench"]["files"]] + [str(ROOT / "tb" / "pdec_tb_dictionary_reads.sv")]
     sources = cell_models(netlist, work, platform) + [CHECKS / "icg_model.v", CHECKS / "fakeram_models.v",
                                                       Path(regfile_model), Path(netlist)]
+    probe = work / "power_window.sv"
+    probe.write_text(WINDOW_PROBE)
+    sources.append(probe)
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
                "--top-module", "power_top", "--Mdir", str(work / "model"), "-o", "power_sim",
@@ -253,13 +311,63 @@ def build(netlist, work, platform, threads, regfile_model):
 
 
 def simulate(binary, test, work, streams):
-    activity = work / f"{test}.saif"
+    """The whole run, which must pass, then the same run cut at each edge of
+    its steady window. The window's SAIF is the difference of the two cuts."""
     if test in streams:
         plusargs = ["+test=stream", f"+case_root={work / 'streams'}/", f"+stream={test}"]
     else:
         plusargs = [f"+test={test}"]
+    activity = work / f"{test}.saif"
     run([str(binary)] + plusargs + [f"+activity={activity}"], work / f"{test}.log", 3600, cwd=ROOT)
-    return {"bench_cycles": bench_cycles(test, work), "cycles": saif_cycles(activity)}
+    counts = {"bench_cycles": bench_cycles(test, work), "cycles": saif_cycles(activity)}
+
+    edges = re.search(r"^WINDOW first_value (-?\d+) last_input (-?\d+)$", (work / f"{test}.log").read_text(), re.M)
+    if not edges:
+        fail(f"the run {test} printed no window, see {work / f'{test}.log'}")
+    start, end = int(edges.group(1)), int(edges.group(2))
+    if start < 0 or end - start < MIN_WINDOW:
+        fail(f"the run {test} has no steady window of {MIN_WINDOW} cycles: first value word on edge {start}, "
+             f"last input beat on edge {end}")
+    counts["window"] = [start, end]
+
+    cuts = []
+    for edge in (start, end):
+        cut = work / "window" / f"{test}.{edge}.saif"
+        log = work / "window" / f"{test}.{edge}.log"
+        run([str(binary)] + plusargs + [f"+activity={cut}", f"+stop_at={edge}"], log, 3600, cwd=ROOT)
+        if not re.search(rf"^WINDOW STOP {edge}$", log.read_text(), re.M):
+            fail(f"the run {test} did not stop on edge {edge}, see {log}")
+        cuts.append(cut)
+    saif_difference(cuts[1], cuts[0], work / "window" / f"{test}.saif")
+    for cut in cuts:
+        cut.unlink()
+    return counts
+
+
+def saif_difference(later, earlier, output):
+    """Activity between the ends of two cuts of one run, net by net."""
+    with open(later) as late, open(earlier) as early, open(output, "w") as out:
+        for number, (line, before) in enumerate(zip(late, early), start=1):
+            match = SAIF_NET.match(line.rstrip("\n"))
+            if match:
+                other = SAIF_NET.match(before.rstrip("\n"))
+                if not other or other.group(1) != match.group(1):
+                    fail(f"{later} and {earlier} differ in their nets at line {number}")
+                counts = [int(a) - int(b) for a, b in zip(match.groups()[1:], other.groups()[1:])]
+                if min(counts) < 0:
+                    fail(f"{earlier} is not a cut of {later} at line {number}")
+                fields = " ".join(f"({key} {count})"
+                                  for key, count in zip(("T0", "T1", "TZ", "TX", "TB", "TC"), counts))
+                out.write(f"{match.group(1)}{fields})\n")
+            elif line.startswith("(DURATION "):
+                duration = int(line.split()[1].rstrip(")")) - int(before.split()[1].rstrip(")"))
+                out.write(f"(DURATION {duration})\n")
+            elif line != before:
+                fail(f"{later} and {earlier} differ at line {number}")
+            else:
+                out.write(line)
+        if late.readline() or early.readline():
+            fail(f"{later} and {earlier} differ in length")
 
 
 def bench_cycles(test, work):
@@ -275,9 +383,10 @@ def bench_cycles(test, work):
 
 # POWER
 def measure(runs, args, work):
+    """Power of each run's window SAIF, which power.tcl reads from work/window."""
     environment = dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=args.spef, FUNC_SDC=args.sdc,
                        THREADS=str(args.threads), POWER_RUNS=" ".join(runs),
-                       POWER_WORK=str(work), POWER_TABLE=str(work / "power_table.txt"))
+                       POWER_WORK=str(work / "window"), POWER_TABLE=str(work / "power_table.txt"))
     result = run(["openroad", "-exit", "-no_init", "-threads", str(args.threads), str(CHECKS / "power.tcl")],
                  work / "power.log", 7200, env=environment)
     if result.returncode != 0 or not (work / "power_table.txt").exists():
@@ -340,7 +449,7 @@ def main():
             fail(f"{path} is missing")
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
     work = Path(args.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+    (work / "window").mkdir(parents=True, exist_ok=True)
 
     streams = [make.__name__ for make in STREAMS]
     runs = [args.virus] + [name for name in ["virus"] + BENCH_RUNS + streams if name != args.virus]
@@ -356,7 +465,8 @@ def main():
             fail(f"{summary} is missing")
         cycles = json.loads(summary.read_text())
         for test in runs:
-            if test not in cycles or bench_cycles(test, work) != cycles[test]["bench_cycles"]:
+            if test not in cycles or bench_cycles(test, work) != cycles[test]["bench_cycles"] \
+                    or "window" not in cycles[test]:
                 fail(f"{summary} does not hold the run {test}")
         figures = read_table(runs, work)
     else:
@@ -375,21 +485,21 @@ def main():
         figures = measure(runs, args, work)
 
     # COMPARISON
-    lines = [f"Power at TT of {args.netlist}, {figures['parasitics']}, activity of each whole simulation.",
+    lines = [f"Power at TT of {args.netlist}, {figures['parasitics']}, activity of each run's steady window,",
+             "from the first value word to the last input beat (edges counted from the start of the run).",
              "SRAM power is the specification's figure at one access a cycle, scaled by the accesses measured.",
-             "The active share is the bench's own count of traffic cycles over the simulated cycles.",
              "Runs marked model play a page stream of the model's encoder (test=stream).", "",
-             f"{'run':20s} {'from':6s} {'cells mW':>9s} {'SRAM mW':>8s} {'total mW':>9s} {'annotated %':>12s} "
-             f"{'cycles':>8s} {'active %':>9s}"]
+             f"{'run':22s} {'from':6s} {'cells mW':>9s} {'SRAM mW':>8s} {'total mW':>9s} {'annotated %':>12s} "
+             f"{'cycles':>8s} {'window':>14s}"]
     faults = []
     for name in runs:
         figure = figures[name]
         counts = cycles[name]
-        active = f"{100.0 * counts['bench_cycles'] / counts['cycles']:.0f}" if counts["bench_cycles"] else "-"
+        window = "{} to {}".format(*counts["window"])
         figure["total"] = figure["cells"] + figure["sram"]
         source = "model" if name in streams else "bench"
-        lines.append(f"{name:20s} {source:6s} {figure['cells']:9.2f} {figure['sram']:8.2f} {figure['total']:9.2f} "
-                     f"{figure['annotated']:12.1f} {counts['cycles']:8.0f} {active:>9s}")
+        lines.append(f"{name:22s} {source:6s} {figure['cells']:9.2f} {figure['sram']:8.2f} {figure['total']:9.2f} "
+                     f"{figure['annotated']:12.1f} {counts['cycles']:8.0f} {window:>14s}")
         if figure["annotated"] < args.min_annotated:
             faults.append(f"{name} annotates {figure['annotated']:.1f}% of the pins, under {args.min_annotated:g}%")
     virus = figures[args.virus]["total"]
