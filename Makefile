@@ -24,6 +24,7 @@ include flow/pnr.mk
 include flow/route.mk
 include flow/views.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The model tests, the bench, coverage and mutants on the RTL, then the flow

@@ -5,14 +5,11 @@ synth = "build/pdec/synth/pdec.v"
 odb = "build/pdec_eco/final/pdec.odb"
 gds = "build/pdec_eco/final/pdec.gds"
 
-# The ECO starts from the frozen design's final database. It adds supply
-# metal at the virus hot spots, reroutes the signal nets that new vias
-# displace and may add hold buffers, so the logic keeps its registers, the
-# pins, the outline and the clock tree, and no placed cell moves. Filler and
-# decap cells make room for new buffers and supply vias.
+# The ECO starts from the frozen design's final database and adds supply
+# straps with their via arrays at the virus hot spots: on M8 and M9 where the
+# deck leaves room, otherwise on free M7 tracks joined to M8 by V7 arrays. It
+# adds, moves and removes no cell and changes no shape below M7.
 [frozen]
 start = "build/pdec/final/pdec.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M1"]
-except = ["DECAP*"]
-reason = "filler and decap cells are taken out where the ECO places hold buffers and lands supply vias"
+keep = ["logic", "netlist", "ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
