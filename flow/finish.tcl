@@ -8,9 +8,36 @@ suppress_message STA 1212
 
 read_db $build/6_route.odb
 
+# SUPPLY PINS
+# global_connect skips dont_touch cells (ODB-0383), which left the supply
+# pins of the tree's delay and skew buffers on no net. They are freed for
+# the connection only. Their rails are drawn, so no wire changes.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set open_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+puts "supply pins on no net: $open_pins"
+if {$open_pins > 0} {
+  error "finish: $open_pins supply pins are on no net"
+}
+
 # PLACEMENT CHECK
 # Decaps and fillers went in before detailed routing, so no gap is left.
-global_connect
 check_placement -verbose
 
 # DATABASE AND NETLIST
