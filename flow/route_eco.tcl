@@ -156,6 +156,12 @@ foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 
+# SETUP
+# Threshold swaps only. The flavours share one footprint and pin layout, so a
+# swapped cell keeps its place and wires, and nothing is rerouted for it.
+# Hold is repaired after it.
+repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp -verbose
+
 # HOLD
 # Sign-off read the same extracted hold as the flow at FF, so the margin only
 # covers the wires of the rerouted nets.
@@ -175,11 +181,15 @@ rename design_is_routed_in_db design_is_routed
 # LEGALISATION
 # Only new and resized cells may move. Decaps and fillers come out first and
 # go back into the gaps afterwards.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} continue
-  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[footprint [lindex [dict get $before_cells $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend placed $inst
 }
@@ -212,13 +222,20 @@ check_placement -verbose
 # that the router can also free the old wires that cross it.
 set cells_file [open $build/6_2_1_eco_cells.txt w]
 set moved {}
-set counts {new 0 resized 0 moved 0 fill 0}
+set counts {new 0 resized 0 moved 0 fill 0 swapped 0}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set fill [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
   if {$fill && [dict exists $before_fill $now]} continue
   if {!$fill && [dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  if {!$fill && [dict exists $before_cells $name]} {
+    set was [dict get $before_cells $name]
+    if {[lrange $was 1 end] eq [lrange $now 1 end] && [footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} {
+      dict incr counts swapped
+      continue
+    }
+  }
   if {$fill} {
     dict incr counts fill
   } elseif {![dict exists $before_cells $name]} {
@@ -262,7 +279,7 @@ foreach name [dict keys $changed] {
   puts $nets_file $name
 }
 close $nets_file
-puts "eco cells: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts fill] decap and filler placed again"
+puts "eco cells: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts swapped] threshold swaps, [dict get $counts fill] decap and filler placed again"
 puts "eco nets: [dict size $changed] to reroute"
 
 # Timing with placement estimates on the new nets, before routing.

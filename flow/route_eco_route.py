@@ -15,6 +15,8 @@ window = int(first)
 windows = range(window, int(last or first) + 1)
 part, parts = (int(value) for value in os.environ.get("ECO_PART", "0/1").split("/"))
 tag = f"{window}" if parts == 1 else f"{window}_{part}"
+source = f"{build}/{os.environ.get('ECO_INPUT', '6_2_1_eco')}"
+wires_prefix = f"{build}/{os.environ.get('ECO_WIRES', '6_2_2_eco_wires')}"
 started = time.time()
 
 
@@ -26,11 +28,11 @@ tech = Tech()
 for lef in os.environ["ECO_LEFS"].split():
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(f"{build}/6_2_1_eco_place.def")
+design.readDef(f"{source}_place.def")
 block = design.getBlock()
 layers = tech.getDB().getTech()
 
-with open(f"{build}/6_2_1_eco_nets.txt") as names:
+with open(f"{source}_nets.txt") as names:
     rerouted = {line.strip() for line in names if line.strip()}
 
 # NEW CELLS
@@ -39,7 +41,7 @@ with open(f"{build}/6_2_1_eco_nets.txt") as names:
 # rerouted as well. Decaps and fillers have only M1 obstructions.
 tile = 5000
 near_cells = {}
-with open(f"{build}/6_2_1_eco_cells.txt") as cells:
+with open(f"{source}_cells.txt") as cells:
     for line in cells:
         name, *box = line.split()
         fill = name.startswith("DECAP")
@@ -123,7 +125,7 @@ for name in rerouted:
     middle = (boxes[name][0] + boxes[name][2]) // 2 - die.xMin()
     strip_of[name] = (middle // strip, (middle % strip) * parts // strip)
 mine = {name for name, (index, index_part) in strip_of.items() if index in windows and index_part == part}
-output = f"{build}/6_2_2_eco_wires_{tag}.json"
+output = f"{wires_prefix}_{tag}.json"
 if not mine:
     with open(output, "w") as empty:
         json.dump({}, empty)
@@ -131,8 +133,8 @@ if not mine:
     sys.exit(0)
 
 earlier = {}
-for path in sorted(glob.glob(f"{build}/6_2_2_eco_wires_*.json")):
-    index = [int(value) for value in path[:-5].split("_wires_")[1].split("_")]
+for path in sorted(glob.glob(f"{wires_prefix}_*.json")):
+    index = [int(value) for value in path[len(wires_prefix) + 1:-5].split("_")]
     if (index + [0])[:2] < [window, part]:
         with open(path) as source:
             for name, record in json.load(source).items():
@@ -216,12 +218,35 @@ def inside(box):
 
 
 def touches(box):
-    return box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2
+    if not (box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2):
+        return False
+    return not trimmed or near_guides(box)
+
+
+# A repair round routes a few nets spread over the die. Cells and special
+# shapes away from their guides are deleted as well, so that the router's
+# sweep finds nothing to load there.
+trimmed = os.environ.get("ECO_TRIM") == "1"
+near = {}
+for box in guides:
+    for i in range((box.xMin() - margin) // tile, (box.xMax() + margin) // tile + 1):
+        for j in range((box.yMin() - margin) // tile, (box.yMax() + margin) // tile + 1):
+            near.setdefault((i, j), []).append(box)
+
+
+def near_guides(box):
+    for i in range(box.xMin() // tile, box.xMax() // tile + 1):
+        for j in range(box.yMin() // tile, box.yMax() // tile + 1):
+            for guide in near.get((i, j), ()):
+                if (box.xMax() > guide.xMin() - margin and box.xMin() < guide.xMax() + margin
+                        and box.yMax() > guide.yMin() - margin and box.yMin() < guide.yMax() + margin):
+                    return True
+    return False
 
 
 cells_out = 0
 for inst in list(block.getInsts()):
-    if not inside(inst.getBBox()):
+    if not inside(inst.getBBox()) or (trimmed and not near_guides(inst.getBBox())):
         odb.dbInst.destroy(inst)
         cells_out += 1
 for bterm in list(block.getBTerms()):
@@ -239,7 +264,7 @@ for net in block.getNets():
 log(f"area of work {(x2 - x1) / 1000:.1f} x {(y2 - y1) / 1000:.1f} um, "
     f"{cells_out} cells and {shapes_out} special shapes outside it deleted")
 
-design.evalTclString(f"detailed_route -output_drc {build}/reports/6_2_eco_drc_{tag}.rpt -verbose 1")
+design.evalTclString(f"detailed_route -output_drc {wires_prefix}_drc_{tag}.rpt -verbose 1")
 log("detailed route done")
 
 # WIRES
@@ -247,10 +272,10 @@ log("detailed route done")
 # as shapes, for the strips after this one. The Python decoder cannot
 # return a patch's offsets, so they are read from this session's DEF, in
 # the order that the writer took them from the same wire.
-design.evalTclString(f"write_def {build}/6_2_2_eco_strip.def")
+design.evalTclString(f"write_def {wires_prefix}_strip.def")
 patches = {}
 current = None
-with open(f"{build}/6_2_2_eco_strip.def") as definition:
+with open(f"{wires_prefix}_strip.def") as definition:
     in_nets = False
     for line in definition:
         if line.startswith("NETS "):
@@ -263,7 +288,7 @@ with open(f"{build}/6_2_2_eco_strip.def") as definition:
             if current in mine and "RECT" in line:
                 for offsets in re.findall(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line):
                     patches.setdefault(current, []).append([int(value) for value in offsets])
-os.remove(f"{build}/6_2_2_eco_strip.def")
+os.remove(f"{wires_prefix}_strip.def")
 
 decoder = odb.dbWireDecoder
 wires = {}

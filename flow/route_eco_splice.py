@@ -6,14 +6,17 @@ import sys
 import odb
 
 build = os.environ["BUILD_DIR"]
+source = f"{build}/{os.environ.get('ECO_INPUT', '6_2_1_eco')}"
+wires_prefix = f"{build}/{os.environ.get('ECO_WIRES', '6_2_2_eco_wires')}"
+output = os.environ.get("ECO_OUTPUT", f"{build}/6_2_eco.odb")
 
 db = odb.dbDatabase.create()
-odb.read_db(db, f"{build}/6_2_1_eco_place.odb")
+odb.read_db(db, f"{source}_place.odb")
 tech = db.getTech()
 block = db.getChip().getBlock()
 
 wires = {}
-for path in glob.glob(f"{build}/6_2_2_eco_wires_*.json"):
+for path in glob.glob(f"{wires_prefix}_*.json"):
     with open(path) as source:
         for name, record in json.load(source).items():
             wires[name] = record["steps"]
@@ -87,4 +90,4 @@ if unrouted:
     print("eco splice: unrouted " + " ".join(unrouted[:20]))
     sys.exit(1)
 
-odb.write_db(db, f"{build}/6_2_eco.odb")
+odb.write_db(db, output)
