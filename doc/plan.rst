@@ -1040,6 +1040,57 @@ flops. On the netlist with registers kept, with its scan flops swapped in
 and nothing placed, the sign-off ``rtl`` check proved all 441 outputs,
 19,932 register next states and 1,069 SRAM inputs equal to the RTL.
 
+Closure stages
+--------------
+
+Timing is repaired at four stages, each on the best parasitics it has. Every
+stage writes its database, and make starts again from the first stage whose
+inputs changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Repair
+   * - placement
+     - ``repair_design``, then two setup passes on placement estimates, the
+       second with pin swaps and a 10 ps margin
+   * - clock tree
+     - the trunk tree (see Clocking), the flow SDC read again on propagated
+       clocks, ``repair_design`` with a 40% slew margin, a pass on the worst
+       path, the useful-skew step, a Vt and sizing pass on every failing
+       endpoint, port hold and hold with a 15 ps margin at SS and FF
+   * - global route
+     - the same Vt and sizing pass and a bounded worst-path pass on the
+       global routes, ``repair_design`` with a 20% slew margin, port hold,
+       then decaps
+   * - post-route ECO
+     - on the extracted routed database at SS, TT and FF: the SRAM taps
+       trimmed toward 40 ps ahead of the register mean at FF,
+       ``repair_design`` with a 10% margin, threshold swaps for setup, and
+       hold with a 5 ps margin under the flow SDC and again under the shift
+       SDC with ``scan_en`` free
+
+Placement estimates use M4 and M5 resistance for signals. On the integrated
+run the global routes put 55% of the wire on M2 and M3, yet the platform's
+average resistance moves the worst path by only 4 ps. The rest of the 27 ps
+between the estimate and the global routes on that path is detour and vias,
+so the estimate is left as it is and the global-route stage repairs again.
+
+The ECO changes as little of the routed database as it can. Unchanged cells
+are locked during legalisation, and a threshold swap keeps the footprint and
+pins of its cell, so neither is rerouted. Nets whose pins changed, nets of
+new, moved or resized cells, and nets whose wires cross a new cell lose
+their wires and are routed again, one strip of the die a session, with every
+other net held as fixed metal. The detailed router reads held wires as
+special wires and then misses some end-of-line and corner rules against
+them: on the second routing the reroute left 142 such markers. The stage is
+therefore not yet part of make's chain, and the finish stage reads the
+routed database. Its router check (flow/route_eco_check.tcl) and the
+repair of the nets on each new marker (flow/route_eco_fix.py) are written,
+but a repair session over the whole die took 20 GB and was stopped.
+
 Verification
 ------------
 

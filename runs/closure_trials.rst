@@ -188,3 +188,43 @@ path, but the data window's path from the page reader's stream FIFO is of
 the same kind. With the gap of about 60 ps between placement estimates and
 global routes, this is well short of the 10 ps that detailed routing waits
 for, so the run was not routed.
+
+Placement estimates against global routes
+-----------------------------------------
+
+The integrated run's global-route database was timed three ways in one
+session (4 threads, scratch script): placement estimates with the flow's M4
+and M5 resistance, placement estimates with the platform's average signal
+resistance (3.23e-2, which matches the global routes' layer mix of 55% on
+M2 and M3), and the global routes themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - WNS at SS
+     - TNS at SS
+   * - placement, M4 and M5
+     - -43.6 ps
+     - -3.80 ns
+   * - placement, platform average
+     - -47.4 ps
+     - -6.87 ns
+   * - global routes
+     - -74.3 ps
+     - -16.81 ns
+
+The resistance moves the worst path by 4 ps. On the same path the clock
+arrivals moved by 6 ps (GRT 18.0 ps later at the launch register, 12.2 ps
+at the capture register), and the other 17 ps is in the data path's detours
+and vias. Across all 20,191 clock pins the global routes are 13 ps later on
+average, between 1.2 ps earlier and 23.2 ps later. Calibrating the placement
+resistance would not have let the clock tree stage see the gap, so it was
+not changed. The worst paths end at the value unpacker's read position,
+from the page reader's stream FIFO head (the window's ``in_valid``, which
+masks the word on offer) and from ``read_position`` itself, through the
+byte shift, the byte-count decode and ``consume_select`` (29 cells on the
+worst one). The second is a register's loop onto itself, which useful skew
+cannot help, and at the clock tree stage no repair took these paths past
+-46.6 ps. The run was routed in spite
+of the 10 ps rule (runs/routing_third.rst).

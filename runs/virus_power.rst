@@ -141,6 +141,58 @@ and a longer one would idle the input inside the window. Moving the index
 page later in the chunk would put its fill inside the window as well. None
 of these was simulated on the netlist.
 
+Heavier index pages
+-------------------
+
+We then tried to close the gap with the content of the index page alone, in
+a separate copy of the repository, on the second routing's netlist at TT.
+The block accepts index widths up to 16 bits and the case already uses 16,
+so three lanes take at most 6 bytes of indices a cycle against 24 bytes of
+plain values. An INT64 dictionary of this case holds at most 256 entries, so
+an index has at most eight live bits. Each variant kept the layout of the
+case (dictionary page, one index page of 768 indices, plain pages), was
+decoded by the model without an error and passed ``test=virus`` on the RTL
+with the read checker, except where noted. The window is the 256 edges from
+the first value word, where the index page drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - entries
+     - window total (mW)
+   * - the case: indices 0 and 1 by turns every four values
+     - 2
+     - 86.56
+   * - six-bit indices, complement from word to word
+     - 64
+     - 87.41
+   * - the same at width 6
+     - 64
+     - 85.32
+   * - indices 0x55 and 0xAA by turns every four values
+     - 171
+     - 84.16
+   * - eight-bit indices, complement from word to word
+     - 241
+     - 83.58
+   * - the same at width 8
+     - 241
+     - 82.19
+   * - plain pages of the case, for comparison
+     - 2
+     - 101.46
+
+Bit-packed runs of 8 failed the read checker (``only copies 011 read on edge
+336``). The variants with 171 or 241 entries needed 30 plain pages to stay
+under 8,000 beats, and their level queues filled before the window. To beat
+``virus_pages_long`` the index window would have to draw about 98.3 mW, 11
+mW more than the best variant, whose whole virus run drew 100.74 mW in its
+steady window against 100.72 mW for the case. The case was left as it is,
+since no variant changes the verdict. Moving the index page to the end of
+the chunk was not tried, because it would push the window's drain out of
+the steady window and hide it from the check rather than make it heavier.
+
 Power in the steady window
 --------------------------
 
