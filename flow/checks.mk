@@ -195,13 +195,16 @@ dictionary-reads-negative: $(READS_DIR)/sim
 	$(call run_negative,$(READS_DIR)/sim +test=virus +drop_dictionary_read=200,^DICTIONARY READS FAIL: only copies 101 read)
 
 # STATIC DROP AT THE MARGIN LOAD
-# Reads a sign-off run's power and ir results. The negative run treats the
-# report as lacking its ir section. While signoff stops on the register
-# file's zero macro_mw, the results come from the stand-in configuration.
-IR_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_ir_estimate
+# Reads the power and ir results of the frozen design at the workload and of
+# the ECO under the virus. The negative run treats the first report as
+# lacking its ir section. While signoff stops on the register file's zero
+# macro_mw, the results come from the stand-in configurations.
+IR_SIGNOFF     ?= $(BUILD)/signoff/$(DESIGN)_ir_estimate
+IR_ECO_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_eco_ir_estimate
 
 ir-margin:
-	$(call run_check,IR MARGIN,$(PYTHON) flow/checks/ir_margin.py $(IR_SIGNOFF),ir_margin:)
+	$(call run_check,IR MARGIN,sh -c 'status=0; for run in $(IR_SIGNOFF) $(IR_ECO_SIGNOFF); do \
+	  $(PYTHON) flow/checks/ir_margin.py $$run || status=1; done; exit $$status',ir_margin:)
 
 ir-margin-negative:
 	$(call run_negative,$(PYTHON) flow/checks/ir_margin.py $(IR_SIGNOFF) --drop-section ir,^IR MARGIN FAIL: .* has no ir section)

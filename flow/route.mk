@@ -170,27 +170,35 @@ $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/stamps/gds
 	mv $(FINAL_DIR)/$(DESIGN).tmp.gds $@
 
 # SIGN-OFF
-# Every stage is rebuilt as needed from the checkout, then the sign-off
-# command runs on the whole configuration, the virus IR ECO is built on the
-# final database and signed off as pdec_eco, and the project's own checks run
-# after it, whatever the verdicts. All must pass.
-# The own checks are looked for first, so that a missing target fails the
-# run before hours of building.
-.PHONY: own-checks-present
+# Every stage is rebuilt as needed from the checkout. The frozen design's
+# sign-off runs beside the chain of the ECO level (workload and virus IR
+# runs, the virus IR ECO on the final database, its sign-off as pdec_eco and
+# its IR run), and the project's own checks follow, whatever the verdicts.
+# All must pass. The own checks are looked for first, so that a missing
+# target fails the run before hours of building.
+.PHONY: own-checks-present signoff-frozen signoff-eco-level
 own-checks-present:
 	@$(MAKE) -n own-checks > /dev/null 2>&1 \
 	  || (echo "signoff: there is no own-checks target, so the project's own checks cannot run"; false)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ECO_LEVEL_CORES ?= 6
 
 signoff: own-checks-present $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(PNR_DIR)/bumps.toml
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_ir_estimate.toml --only power,ir -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/$(DESIGN)_virus.toml --only power,ir -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) eco || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco_ir_estimate.toml --only power,ir -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j 2 -O signoff-frozen signoff-eco-level || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-frozen:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco-level:
+	status=0; \
+	signoff run signoff/$(DESIGN)_ir_estimate.toml --only power,ir -j $(ECO_LEVEL_CORES) || status=1; \
+	signoff run signoff/$(DESIGN)_virus.toml --only power,ir -j $(ECO_LEVEL_CORES) || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(ECO_LEVEL_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco_ir_estimate.toml --only power,ir -j $(ECO_LEVEL_CORES) || status=1; \
 	exit $$status
