@@ -215,3 +215,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - see closure_trials.rst
      - closure_trials.rst
+   * - third routing, commit ded4fad (``make route``, 6 threads)
+     - detailed route, finish, sign-off
+     - -60.7 (extracted)
+     - -11.1
+     - met at SS, TT and FF in both modes (+3.0 ps at FF)
+     - 0
+     - 0 (router); signoff drc pass
+     - see routing_third.rst
+     - routing_third.rst
+   * - value unpacker flag register trial (unit alone, then ``make synth``)
+     - synthesis, not applied
+     - +99.3 (unit, ideal clock, no wires)
+     - n/a
+     - not run
+     - n/a
+     - not run
+     - 15,826.1 (124,715 cells after synthesis)
+     - rtl_window_timing.rst
