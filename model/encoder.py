@@ -144,17 +144,36 @@ def packed_run(values, width, pad=0):
     return varint(((len(values) // 8) << 1) | 1) + pack_bits(values, width)
 
 
+EMPTY_PACKED_RUN = varint(1)
+# The same run of no groups, with a redundant continuation byte in its header
+EMPTY_PACKED_RUN_LONG = bytes([0x81, 0x00])
+
+
+def with_empty_runs(runs):
+    """Runs joined with empty bit-packed runs: one ahead of each run and two
+    ahead of every third, every fourth of them in the two-byte form."""
+    out = bytearray()
+    empty_count = 0
+    for number, run in enumerate(runs):
+        for _ in range(2 if number % 3 == 2 else 1):
+            out += EMPTY_PACKED_RUN_LONG if empty_count % 4 == 3 else EMPTY_PACKED_RUN
+            empty_count += 1
+        out += run
+    return bytes(out)
+
+
 def hybrid(values, width, mode="auto"):
     """Hybrid encoding of values.
 
     mode auto: runs of eight or more equal values as RLE, the rest bit-packed.
     mode rle: every run as RLE, down to runs of one value.
     mode packed: one bit-packed run for everything.
+    mode empty_runs: the runs of auto, with empty bit-packed runs among them.
     """
     values = list(values)
     if mode == "packed":
         return packed_run(values, width) if values else b""
-    out = bytearray()
+    runs = []
     pending = []
     position = 0
     while position < len(values):
@@ -163,13 +182,13 @@ def hybrid(values, width, mode="auto"):
             end += 1
         length = end - position
         if mode == "rle":
-            out += rle_run(values[position], length, width)
+            runs.append(rle_run(values[position], length, width))
             position = end
         elif length >= 8 and len(pending) % 8 == 0:
             if pending:
-                out += packed_run(pending, width)
+                runs.append(packed_run(pending, width))
                 pending = []
-            out += rle_run(values[position], length, width)
+            runs.append(rle_run(values[position], length, width))
             position = end
         elif length >= 8:
             take = 8 - len(pending) % 8
@@ -179,8 +198,10 @@ def hybrid(values, width, mode="auto"):
             pending += values[position:end]
             position = end
     if pending:
-        out += packed_run(pending, width)
-    return bytes(out)
+        runs.append(packed_run(pending, width))
+    if mode == "empty_runs":
+        return with_empty_runs(runs)
+    return b"".join(runs)
 
 
 # VALUE ENCODINGS

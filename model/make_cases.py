@@ -442,6 +442,31 @@ def case_dictionary():
                       level_mode="rle", index_mode="rle")
     stream.chunk(shape.descriptor(), pages)
 
+    # Empty bit-packed runs among the repeat and bit-packed runs of every
+    # level and index stream, v1 then v2. The chunk has its own generator,
+    # so that the chunks after it keep their records.
+    local = random.Random(414)
+    shape = Shape(INT32, (True,), True)
+    dictionary = [local.randint(-2**31, 2**31 - 1) for _ in range(40)]
+    records = []
+    for _ in range(240):
+        kind = local.random()
+        if kind < 0.1:
+            records.append(None)
+        elif kind < 0.2:
+            records.append([])
+        elif kind < 0.45:
+            records.append([local.choice(dictionary)] * local.randint(8, 20))
+        else:
+            records.append([None if local.random() < 0.15 else local.choice(dictionary)
+                            for _ in range(local.randint(1, 6))])
+    options = dict(limit=1500, encoding=RLE_DICTIONARY, dictionary=dictionary, level_mode="empty_runs",
+                   index_mode="empty_runs")
+    pages = [encoder.dictionary_page(dictionary, shape.descriptor())]
+    pages += paginate(records[:120], shape, version=1, **options)
+    pages += paginate(records[120:], shape, version=2, **options)
+    stream.chunk(shape.descriptor(), pages)
+
     # Five values in one bit-packed group of eight; padding indices 5 to 7 are out of range
     shape = Shape(DOUBLE, (), True)
     descriptor = shape.descriptor()

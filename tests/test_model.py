@@ -526,6 +526,31 @@ def test_single_value_runs():
     assert len(trace.run_pairs["def"]) > len(trace.pair_value_bytes) / 2
 
 
+def test_empty_packed_runs():
+    shape = Shape(INT32, (True,), True)
+    dictionary = list(range(40))
+    records = [[3] * 12, None, [1, None, 2], [], [5] * 9, [7, 7, 8, 39]] * 10
+    dictionary_page = encoder.dictionary_page(dictionary, shape.descriptor())
+    outputs = {}
+    for mode in ("auto", "empty_runs"):
+        pages = [encoder.page(records, shape, version=version, encoding=RLE_DICTIONARY, dictionary=dictionary,
+                              level_mode=mode, index_mode=mode)
+                 for version in (1, 2)]
+        outputs[mode] = run_model(chunk(shape.descriptor(), dictionary_page, *pages))
+    assert codes(outputs["empty_runs"]) == [OK] * 3
+    assert decoded(outputs["empty_runs"], shape) == records * 2
+    assert outputs["empty_runs"].value_words == outputs["auto"].value_words
+
+    # Every empty run counts as a run header, and both header forms occur
+    for trace, plain_trace in zip(outputs["empty_runs"].traces[2:4], outputs["auto"].traces[2:4]):
+        for name in ("rep", "def", "index"):
+            runs = len(plain_trace.run_pairs[name])
+            assert len(trace.run_pairs[name]) == runs + runs + runs // 3
+    levels = encoder.hybrid([0, 1, 1, 2] * 8, 2, "empty_runs")
+    assert levels.startswith(encoder.EMPTY_PACKED_RUN)
+    assert encoder.EMPTY_PACKED_RUN_LONG in encoder.hybrid([1] * 8 + [0, 1] * 8 + [2] * 9 + [3] * 8, 2, "empty_runs")
+
+
 def test_delta_widths_and_layouts():
     rng = random.Random(9)
     int64 = Shape(INT64, (), True)
