@@ -176,5 +176,14 @@ In this work the zero-group branch of the bit-packed run header in the RLE
 decoder (``case_short_packed`` with ``front[6:1]`` zero) was found to be
 counted as covered only through evaluations between clock edges. In the
 workload, ``stall_meta`` and ``nesting`` runs, instrumented on the RTL without
-the change, it never holds at a clock edge. A bench case with a bit-packed
-run of zero groups would close it, and none has been added yet.
+the change, it never holds at a clock edge. The dictionary case has since had a chunk
+added with empty bit-packed runs in its repetition, definition and index
+streams (one-byte and two-byte headers). With cover properties sampled at
+the clock edge on a scratch copy of the decoder, ``test=dictionary`` now
+takes the one-byte form 138 times in the level decoders and 64 times in the
+index decoder, against none before in any run, and a planted fault in the
+branch (an empty run read as one group) fails ``test=dictionary`` and the
+three stall runs. Deleting the branch outright is still not seen by the
+bench, since an empty run then costs one cycle more through the multi-byte
+path and gives the same output. An RLE repeat run of zero items, which the
+interface document also accepts, is in no case yet.
