@@ -40,7 +40,7 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | SRAM clock | about 40 ps early at FF | 38.9 to 46.0 ps early | third routing, own clock-skew check |
 | slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps) | third routing, signoff `electrical` (pending) |
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | signoff `bench` |
-| bench runs | all pass | 15 of 15 on the RTL, 24 of 24 on the netlists | third routing, signoff `bench`, `gatesim` |
+| bench runs | all pass | 12 runs on the RTL (15 of 15 bench items), 24 of 24 runs on the two netlists | third routing, signoff `bench`, `gatesim` |
 | coverage (lines, branches) | 90% | 97.31%, 96.82% | signoff `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff `mutants` |
 | netlist against RTL | proved equal | every point proved on the synthesized netlist with registers kept | signoff `rtl` on commit 1a1c39d's netlist |
@@ -108,9 +108,9 @@ Closed:
 
 - The specification in doc/ (plan, interface, integration notes, design
   review with R1 to R21, S1 to S4 and C1 to C7 on the clock tree).
-- The reference model, checked against pyarrow-written files (173 tests).
+- The reference model, checked against pyarrow-written files (178 model tests).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
-- The testbench: fifteen runs pass on the RTL and on both netlists of the
+- The testbench: twelve runs pass on the RTL and on both netlists of the
   third routing, including reset in mid-traffic and random start states;
   workload throughput 95.72% of ideal.
 - Coverage at 90% of lines and branches, and mutants, in CI. The three
@@ -164,6 +164,11 @@ Open (each in signoff/pending):
   thread count, and peaked at 46.8 GB on the third routing, so the flow
   routes at 6 threads, runs nothing beside it and needs swap on a 48 GB
   machine (runs/router_memory.rst).
+- The bench: empty bit-packed runs are now played at a clock edge (the
+  dictionary case), but an RLE repeat run of zero items, which the interface
+  accepts, is in no case, and deleting the decoder's empty-run branch would
+  not be seen, since the multi-byte path then takes the run one cycle later
+  with the same output (runs/rtl_window_timing.rst).
 - The design has about 123,000 cells after synthesis against the 50,000 of
   the first estimate, at three lanes, the smallest count that the plan
   allows.
