@@ -8,11 +8,13 @@ They come from the page reader's stream FIFO head through ``in_valid``,
 same shift, the byte-count decode and ``consume_select``. The second kind is
 a loop onto one register, which useful skew cannot help.
 
-The change below is a trial. It is kept as runs/rtl_window_staged_flags.patch
-(RTL and plan, against commit 83af40b) and is not applied: at the unit level
-the paths into ``read_position`` through the fill stay as long as before, and
-its gain in the routed block is not known. The routed design does not contain
-it.
+The changes below are a trial in two steps. Both are kept together as
+runs/rtl_window_staged_flags.patch (RTL and plan, against commit 83af40b)
+and are not applied, because their gain in the routed block is not known:
+at the unit level, without wires, the loop and the path from the stream
+FIFO's valid now pass, but the register paths into ``read_position`` through
+the group-size decision and the path from ``value_bytes`` are as long as
+before. The routed design does not contain them.
 
 Change
 ------
@@ -168,6 +170,267 @@ Placement, clock tree and routing were not run on the changed RTL, nor
 were gatesim, equiv and the model tests. The fill path is the next one to
 shorten, for example by comparing against the stored and the offered fill
 apart and choosing by ``peek`` last.
+
+Late select of the word on offer
+--------------------------------
+
+With the flags and the fill in registers, the paths into ``read_position``
+still ran through the fill. ``peek`` (the FIFO head's valid, gated by the
+window state) chose between the stored fill and the stored fill plus
+``in_bytes``, and between the stored flags and the flags with the word on
+offer, ahead of every compare in the unpacker. The valid from
+``u_page_reader.stream_fifo[2]`` therefore waited for the whole step
+decision, and the stored fill passed the adder and the same mux.
+
+The unpacker now decides its step twice, in ``fill_view[0]`` from the held
+words alone and in ``fill_view[1]`` with the word on offer, and the window's
+new ``offer`` output (its ``peek``) selects at the end:
+
+* The window gives ``held_fill``, ``held_flags`` and ``held_done`` beside
+  ``offer_fill``, ``offer_flags`` and ``offer_done``. Its combined outputs
+  are unchanged.
+* Each view has its own fill compares (``fits``, the 4 and 8 byte tests of
+  the DICTIONARY phase, ``varint_complete``, ``block_present`` and
+  ``varint_overlong``), varint stop, ``data_select``, ``varint_select``,
+  ``block_select`` and step decision, collected in a ``decision_t``.
+* The window takes ``consume_select`` and ``offer_consume_select``. Each
+  selects among the candidates of the read position, the slot flag and the
+  stored fill, and ``offer`` picks one of the two results. The flag
+  register's count is still chosen by ``peek`` ahead of its shift.
+* The rest of the step (emit, finish, next phase, counts and loads) is
+  selected by ``offer`` in the unpacker.
+* The one-hot group ends (``end_select``) are decoded once from registers
+  and shared by both views.
+
+No register was added. The loaded varint and width fields still use the
+window's combined flags. The hybrid decoders keep the plain window, where
+``offer`` is tied low and the offered figures equal the held ones.
+
+Unit timing
+~~~~~~~~~~~
+
+Same unit script and settings as above. The middle column is a fresh
+synthesis of commit 53fb69d, which gave the same netlist figures as the
+first run. Depth counts the cells of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plain window
+     - flag register (53fb69d)
+     - late select
+   * - ``read_position`` to ``read_position``
+     - +115.6 ps, 23 cells
+     - +355.8 ps, 14 cells
+     - +318.5 ps, 14 cells
+   * - ``value_valid`` to ``read_position``
+     - -91.7 ps, 23 cells
+     - -103.0 ps, 23 cells
+     - +95.2 ps, 17 cells
+   * - ``value_mode`` to ``read_position``
+     - not measured
+     - -104.8 ps, 23 cells
+     - +95.0 ps, 17 cells
+   * - ``value_bytes`` to ``read_position``
+     - not measured
+     - -109.0 ps, 20 cells
+     - -108.3 ps, 23 cells
+   * - ``stored_fill`` to ``read_position``
+     - n/a
+     - +99.3 ps, 20 cells
+     - +116.8 ps, 22 cells
+   * - worst register to ``read_position``
+     - +106.8 ps from ``newest_last``, 24 cells
+     - +99.3 ps from ``stored_fill[1]``, 20 cells
+     - +99.5 ps from ``bit_offset[1]``, 23 cells
+   * - worst register to register
+     - +105.1 ps, 26 cells
+     - +97.0 ps, ``stored[1]`` to ``lane_offset[7]``, 22 cells
+     - +93.7 ps, ``miniblocks[2]`` to ``stored_fill[5]``, 22 cells
+   * - ``value_valid`` to the flag register
+     - n/a
+     - -106.8 ps, 23 cells
+     - -67.9 ps, 21 cells
+   * - cells, of which flops and clock gates
+     - 29,379, 2,731
+     - 31,466, 2,776
+     - 32,171, 2,776
+   * - cell area (um2)
+     - 3,424.9
+     - 3,643.1
+     - 3,718.4
+
+The valid now reaches the read position in 17 cells:
+
+.. code-block:: text
+
+  281.0  281.0 ^ input external delay
+   28.2  314.3 ^ _32552_/Y (AND2x2_ASAP7_75t_L)
+   29.3  343.5 ^ _39042_/Y (OA21x2_ASAP7_75t_SL)
+   ...   seven BUFx2_ASAP7_75t_SL in a row
+   36.6  649.9 v _42743_/Y (AO21x1_ASAP7_75t_R)
+   ...
+   18.6  805.3 v _58236_/Y (BUFx2_ASAP7_75t_SL)
+          95.2   slack (MET)
+
+The mapper drove the wide ``offer`` fanout through a chain of seven
+buffers, and it merged the last mux into the OR of the position candidates,
+so ``offer`` passes five gates instead of one. The flow's repair after
+placement rebuilds such buffer chains as trees.
+
+The worst register paths into ``read_position`` now start at the group
+size registers (``bit_offset``, ``lane_offset``) and run through
+``end_bits``, ``fits``, ``first_of`` and ``data_select``. They did not gain,
+because the held-fill compare is a small part of that path. The stored fill
+gained 17.5 ps. The worst register path of the unit lost 3.3 ps and now ends
+at ``stored_fill`` from the header registers through ``block_present``.
+
+``value_bytes`` is as long as before, because the offered word's byte count
+is still added to the held fill ahead of the compares. In the block it
+comes from the same FIFO head register as the valid, with a smaller fanout.
+We tried subtracting the held fill from each byte count first, so that
+``value_bytes`` met a compare alone. That gave -79.9 ps from ``value_bytes``,
+but ABC merged the subtraction into a three-input compare that lengthened
+the register side: ``bit_offset`` to ``read_position`` fell to +79.1 ps, the
+worst register path to +73.2 ps, and the unit grew to 32,483 cells. We did
+not keep it.
+
+``value_valid`` to any register of the unit is now set by the index
+decoder's window, which this step does not touch: -109.4 ps to
+``index.window.slot_passed``, against -97.5 ps before. The logic there is
+unchanged, so we take the difference as a change in how the valid was
+buffered.
+
+With the rough wire load of 0.5 fF per pin the figures moved as follows. The
+loop lost 49 ps to the second set of candidates and the mux behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 0.5 fF per pin
+     - flag register (53fb69d)
+     - late select
+   * - ``read_position`` to ``read_position``
+     - +181.1 ps
+     - +132.4 ps
+   * - ``value_valid`` to ``read_position``
+     - -372.9 ps
+     - -101.6 ps
+   * - ``stored_fill`` to ``read_position``
+     - -169.6 ps
+     - -138.4 ps
+   * - worst register to ``read_position``
+     - -191.4 ps
+     - -162.3 ps
+   * - ``value_bytes`` to ``read_position``
+     - -381.4 ps
+     - -328.3 ps
+   * - worst register to register
+     - -249.0 ps
+     - -201.2 ps (index decoder)
+
+Block synthesis
+~~~~~~~~~~~~~~~
+
+``make synth`` (yosys on one thread, 5 min 30 s, 1.29 GB peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flag register (53fb69d)
+     - late select
+   * - cells
+     - 124,715
+     - 125,864
+   * - flops, clock gates
+     - 20,124, 112
+     - 20,124, 112
+   * - cell area, with scan flops (um2)
+     - 15,826.1, 17,293.1
+     - 16,004.7, 17,471.7
+   * - share of the fixed core, macros in
+     - 54.2%
+     - 54.5%
+
+Checks
+~~~~~~
+
+* The window's random stream bench against the plain window ran 2,000,000
+  cycles with full words and 2,000,000 with short ones. It now draws the
+  two byte counts apart, each within its own fill, gives the plain window
+  the one that ``offer`` picks, and also compares ``offer`` with the plain
+  window's ``peek`` and the held or offered figures with its fill, flags and
+  page end. No difference was found, and the counts differed in 784,178 and
+  882,405 cycles with the word on offer in use. A window with the two counts
+  swapped failed at cycle 2.
+* The unpacker of 53fb69d was bound beside the new one in the testbench, and
+  every output, the read position and the phase were compared in every
+  cycle of the twelve bench runs. In 352,472 cycles (120,717 with the word
+  on offer in use, 7,664 of them with different counts) there was no
+  difference. With the two views swapped, ``test=delta`` showed 16
+  differences in its first 221 cycles and the testbench failed.
+* Yosys ``equiv_make`` and ``equiv_simple -seq 1`` on the two unpackers at
+  three lanes, registers paired by name and the clock gate cell modelled as
+  an AND, proved all 24,546 paired outputs, register inputs and internal
+  signals equal (5 min, 0.24 GB). Only the ``consume_select`` wires, which
+  now carry the held count alone, were left unpaired. With the two views
+  swapped, 441 stayed unproven (32 after ``equiv_induct``) and the check
+  failed.
+* ``signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants``
+  (``-j 3``, 10 min 50 s, 1.88 GB peak): every bench case took the same
+  cycles as before, and its case lines and figures are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flag register (53fb69d)
+     - late select
+   * - bench runs
+     - 12 of 12
+     - 12 of 12
+   * - ``bench_throughput_pct`` (workload cycles)
+     - 95.72 (36,317)
+     - 95.72 (36,317)
+   * - coverage, lines
+     - 97.36% (2,767 of 2,842)
+     - 97.38% (2,784 of 2,859)
+   * - coverage, branches
+     - 96.88% (1,179 of 1,217)
+     - 96.92% (1,195 of 1,233)
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+The uncovered lines and branches are the same list, moved by the edit. The
+survivors are mutants 10, 15 and 17 as before, in ``pdec_value_queue``,
+``pdec_step_counter`` and a clock gate of the ingress. No mutant of the draw
+lies in the new code, so the late select is covered by the bench and the
+two checks above, not by mutants.
+
+``signoff run build/unit/pdec_synth_rtl.toml --only rtl`` (the scratch
+configuration that names the synthesized database, ``-j 3``, 8 min 38 s,
+2.9 GB peak) proved all 441 outputs, 20,239 register next states and 1,069
+macro inputs of the new netlist equal to the RTL.
+
+Not run
+~~~~~~~
+
+Placement, clock tree and routing were not run on the changed RTL, so the
+effect on the routed -60.7 ps is not known. The wire-load figures are rough
+and the netlist was not sized for them. The equivalence with 53fb69d was
+checked on the RTL with a model of the clock gate, not on netlists.
+
+Open points:
+
+* ``value_bytes`` to ``read_position`` (-108.3 ps in the unit) is now the
+  longest port path into the read position.
+* ``value_valid`` still reaches the flag register through the slot enable
+  and the flag shift (-67.9 ps).
+* Registers to ``read_position`` are bounded by the group size decision
+  itself (+99.5 ps), which the late select does not shorten.
 
 Coverage weakness
 -----------------

@@ -233,3 +233,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 15,826.1 (124,715 cells after synthesis)
      - rtl_window_timing.rst
+   * - value unpacker late select of the word on offer (unit alone, then ``make synth``)
+     - synthesis, not applied
+     - +93.7 (unit, ideal clock, no wires); -108.3 from ``value_bytes`` at 281 ps input delay
+     - n/a
+     - not run
+     - n/a
+     - not run
+     - 16,004.7 (125,864 cells after synthesis)
+     - rtl_window_timing.rst
