@@ -1120,10 +1120,11 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
    * - ``test=dictionary``
      - dictionary pages of both widths up to their limits, then dictionary
        pages that wait behind a page of surplus indices, single-value
-       runs, empty bit-packed runs (one-byte and two-byte headers) among
-       the runs of every level and index stream, padding indices, pages
-       queued in the value decoder, with the outputs held and then slowed
-       at every chunk boundary
+       runs, empty bit-packed and empty repeat runs (one-byte and
+       two-byte headers, repeat values of one and two bytes) among the runs
+       of every level and index stream, padding indices, pages queued in
+       the value decoder, with the outputs held and then slowed at every
+       chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries
    * - ``test=v2``

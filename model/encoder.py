@@ -147,17 +147,52 @@ def packed_run(values, width, pad=0):
 EMPTY_PACKED_RUN = varint(1)
 # The same run of no groups, with a redundant continuation byte in its header
 EMPTY_PACKED_RUN_LONG = bytes([0x81, 0x00])
+EMPTY_REPEAT_HEADER = varint(0)
+EMPTY_REPEAT_HEADER_LONG = bytes([0x80, 0x00])
 
 
-def with_empty_runs(runs):
+def empty_repeat_run(number, value_bytes):
+    """A stream's number-th repeat run of no items, every fourth with the
+    two-byte header.
+
+    Two of every three carry all-ones value bytes, bits above the width
+    included, so that one read as an item gives an index beyond a small
+    dictionary. The rest carry zeros.
+    """
+    header = EMPTY_REPEAT_HEADER_LONG if number % 4 == 3 else EMPTY_REPEAT_HEADER
+    return header + (b"\x00" if number % 3 == 2 else b"\xff") * value_bytes
+
+
+def with_empty_runs(runs, value_bytes=None):
     """Runs joined with empty bit-packed runs: one ahead of each run and two
-    ahead of every third, every fourth of them in the two-byte form."""
+    ahead of every third, every fourth of them in the two-byte form.
+
+    With value_bytes, empty repeat runs go in as well: one right behind every
+    second run, and one between the empty bit-packed runs and each run, two
+    ahead of every fourth.
+    """
     out = bytearray()
     empty_count = 0
+    repeat_count = 0
     for number, run in enumerate(runs):
+        after_previous = 0
+        before_run = 0
+        if value_bytes is not None:
+            after_previous = number % 2
+            before_run = 2 if number % 4 == 3 else 1
+
+        for _ in range(after_previous):
+            out += empty_repeat_run(repeat_count, value_bytes)
+            repeat_count += 1
+
         for _ in range(2 if number % 3 == 2 else 1):
             out += EMPTY_PACKED_RUN_LONG if empty_count % 4 == 3 else EMPTY_PACKED_RUN
             empty_count += 1
+
+        for _ in range(before_run):
+            out += empty_repeat_run(repeat_count, value_bytes)
+            repeat_count += 1
+
         out += run
     return bytes(out)
 
@@ -169,6 +204,7 @@ def hybrid(values, width, mode="auto"):
     mode rle: every run as RLE, down to runs of one value.
     mode packed: one bit-packed run for everything.
     mode empty_runs: the runs of auto, with empty bit-packed runs among them.
+    mode empty_repeats: the runs of empty_runs, with empty repeat runs among them.
     """
     values = list(values)
     if mode == "packed":
@@ -201,6 +237,8 @@ def hybrid(values, width, mode="auto"):
         runs.append(packed_run(pending, width))
     if mode == "empty_runs":
         return with_empty_runs(runs)
+    if mode == "empty_repeats":
+        return with_empty_runs(runs, (width + 7) // 8)
     return b"".join(runs)
 
 

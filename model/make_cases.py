@@ -442,9 +442,11 @@ def case_dictionary():
                       level_mode="rle", index_mode="rle")
     stream.chunk(shape.descriptor(), pages)
 
-    # Empty bit-packed runs among the repeat and bit-packed runs of every
-    # level and index stream, v1 then v2. The chunk has its own generator,
-    # so that the chunks after it keep their records.
+    # Empty bit-packed and empty repeat runs among the repeat and bit-packed
+    # runs of every level and index stream, v1 then v2. The chunk has its own
+    # generator, so that the chunks after it keep their records. The v2 index
+    # stream is written at width 10, which gives its repeat runs two value
+    # bytes.
     local = random.Random(414)
     shape = Shape(INT32, (True,), True)
     dictionary = [local.randint(-2**31, 2**31 - 1) for _ in range(40)]
@@ -460,11 +462,11 @@ def case_dictionary():
         else:
             records.append([None if local.random() < 0.15 else local.choice(dictionary)
                             for _ in range(local.randint(1, 6))])
-    options = dict(limit=1500, encoding=RLE_DICTIONARY, dictionary=dictionary, level_mode="empty_runs",
-                   index_mode="empty_runs")
+    options = dict(limit=1500, encoding=RLE_DICTIONARY, dictionary=dictionary, level_mode="empty_repeats",
+                   index_mode="empty_repeats")
     pages = [encoder.dictionary_page(dictionary, shape.descriptor())]
     pages += paginate(records[:120], shape, version=1, **options)
-    pages += paginate(records[120:], shape, version=2, **options)
+    pages += paginate(records[120:], shape, version=2, index_width=10, **options)
     stream.chunk(shape.descriptor(), pages)
 
     # Five values in one bit-packed group of eight; padding indices 5 to 7 are out of range

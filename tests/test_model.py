@@ -551,6 +551,37 @@ def test_empty_packed_runs():
     assert encoder.EMPTY_PACKED_RUN_LONG in encoder.hybrid([1] * 8 + [0, 1] * 8 + [2] * 9 + [3] * 8, 2, "empty_runs")
 
 
+def test_empty_repeat_runs():
+    shape = Shape(INT32, (True,), True)
+    dictionary = list(range(40))
+    records = [[3] * 12, None, [1, None, 2], [], [5] * 9, [7, 7, 8, 39]] * 10
+    dictionary_page = encoder.dictionary_page(dictionary, shape.descriptor())
+    outputs = {}
+    for mode in ("auto", "empty_repeats"):
+        pages = [encoder.page(records, shape, version=version, encoding=RLE_DICTIONARY, dictionary=dictionary,
+                              level_mode=mode, index_mode=mode, index_width=width)
+                 for version, width in ((1, None), (2, 10))]
+        outputs[mode] = run_model(chunk(shape.descriptor(), dictionary_page, *pages))
+    assert codes(outputs["empty_repeats"]) == [OK] * 3
+    assert decoded(outputs["empty_repeats"], shape) == records * 2
+    assert outputs["empty_repeats"].value_words == outputs["auto"].value_words
+
+    # Run headers: the runs, their empty bit-packed runs, their empty repeat runs
+    for trace, plain_trace in zip(outputs["empty_repeats"].traces[2:4], outputs["auto"].traces[2:4]):
+        for name in ("rep", "def", "index"):
+            runs = len(plain_trace.run_pairs[name])
+            assert len(trace.run_pairs[name]) == runs + (runs + runs // 3) + (runs + runs // 2 + runs // 4)
+
+    # Both header forms, with the value bytes of the stream's width
+    values = [1] * 8 + [0, 1] * 8 + [2] * 9 + [3] * 8
+    levels = encoder.hybrid(values, 2, "empty_repeats")
+    assert levels.startswith(encoder.EMPTY_PACKED_RUN + encoder.EMPTY_REPEAT_HEADER + b"\xff" + encoder.rle_run(1, 8, 2))
+    assert encoder.EMPTY_REPEAT_HEADER_LONG + b"\xff" + encoder.rle_run(2, 9, 2) in levels
+    indices = encoder.hybrid(values, 10, "empty_repeats")
+    assert encoder.EMPTY_REPEAT_HEADER + b"\x00\x00" + encoder.packed_run([0, 1] * 8, 10) in indices
+    assert encoder.EMPTY_REPEAT_HEADER_LONG + b"\xff\xff" in indices
+
+
 def test_delta_widths_and_layouts():
     rng = random.Random(9)
     int64 = Shape(INT64, (), True)
