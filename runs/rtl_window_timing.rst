@@ -448,5 +448,13 @@ index decoder, against none before in any run, and a planted fault in the
 branch (an empty run read as one group) fails ``test=dictionary`` and the
 three stall runs. Deleting the branch outright is still not seen by the
 bench, since an empty run then costs one cycle more through the multi-byte
-path and gives the same output. An RLE repeat run of zero items, which the
-interface document also accepts, is in no case yet.
+path and gives the same output. Empty RLE repeat runs, which the interface
+document also accepts, were then added to the same chunk (one-byte and
+two-byte headers, one and two value bytes). The same kind of cover
+properties counted 240 of them at a clock edge in the level decoders and 112
+in the index decoder in ``test=dictionary``, and two planted faults (an empty
+repeat run read as one item, or as its header bytes alone) each fail
+``test=dictionary`` and the three stall runs. No case has an empty repeat run
+at width 0, and the cover for a header that waits for its value bytes was
+never hit. The cover properties stay on scratch copies and are not in the
+repository.

@@ -108,7 +108,7 @@ Closed:
 
 - The specification in doc/ (plan, interface, integration notes, design
   review with R1 to R21, S1 to S4 and C1 to C7 on the clock tree).
-- The reference model, checked against pyarrow-written files (178 model tests).
+- The reference model, checked against pyarrow-written files (179 model tests).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
 - The testbench: twelve runs pass on the RTL and on both netlists of the
   third routing, including reset in mid-traffic and random start states;
@@ -164,11 +164,13 @@ Open (each in signoff/pending):
   thread count, and peaked at 46.8 GB on the third routing, so the flow
   routes at 6 threads, runs nothing beside it and needs swap on a 48 GB
   machine (runs/router_memory.rst).
-- The bench: empty bit-packed runs are now played at a clock edge (the
-  dictionary case), but an RLE repeat run of zero items, which the interface
-  accepts, is in no case, and deleting the decoder's empty-run branch would
-  not be seen, since the multi-byte path then takes the run one cycle later
-  with the same output (runs/rtl_window_timing.rst).
+- The bench: empty bit-packed and repeat runs are now played at a clock
+  edge in the dictionary case, shown by cover properties on a scratch copy
+  of the decoder, which are not in the repository. Deleting the decoder's
+  empty bit-packed branch would not be seen, since the multi-byte path then
+  takes the run one cycle later with the same output. No case has an empty
+  repeat run at width 0, or one whose header waits for its value bytes
+  (runs/rtl_window_timing.rst).
 - The design has about 123,000 cells after synthesis against the 50,000 of
   the first estimate, at three lanes, the smallest count that the plan
   allows.
