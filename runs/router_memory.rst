@@ -72,3 +72,71 @@ Not done: we did not find which of the router's structures holds the
 40 GB, since that needs a build of the router with its own memory
 accounting. A die with fewer decap and filler cells, or larger global
 routing cells, may change it and was not tried.
+
+Source reading and the fourth routing's memory
+----------------------------------------------
+
+We then read the detailed router's source in the OpenROAD repository (the
+``drt`` module, as stored from 2025; the 26Q2 source itself was not
+available) and sampled the resident memory of the fourth routing's router
+(the integrated run rebuilt on a new machine, 6 threads) once a minute from
+``/proc``.
+
+The router cuts the die into clips of 7 x 7 global routing cells, sorts
+them into four checkerboard colours and routes each colour in batches of up
+to 1,024 clips (``FlexDR::optimizationFlow``). A clip's workers are written
+back and destroyed only when the whole batch ends (``endWorkersBatch``).
+Until then each finished clip keeps its design-rule worker
+(``FlexDRWorker``'s persistent ``gcWorker_``), which loads every fixed shape
+within its extended box (the clip plus 2 um on each side) on every layer,
+together with the nets' best routes and markers. ``FlexDRWorker::cleanup``
+frees the grid graph but not these.
+
+On this block the grid is 773 x 193 cells of 0.57 um (DRT-0176/0177), so
+there are 3,108 clips of about 4 um in four colours of 770 to 784 clips,
+and each colour is a single batch. Each extended box is 8 um square, four
+times the clip, and holds about 13,700 fixed shapes. Of the 10.4 million
+shapes in the router's region query (DRT-0033), 4.2 million are the V1 cuts
+of the M1-to-M2 rail connection and 1.5 million are V7 and V8 cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in iteration 0
+     - memory
+     - held for each finished clip
+   * - second routing, 10% and 20%
+     - 12.0 and 25.0 GB
+     - 28 and 35 MB
+   * - fourth routing, 10% and 20%
+     - 13.7 and 28.2 GB
+     - 33 and 40 MB
+   * - fourth routing, end of the first colour
+     - 35.2 GB
+     - 41 MB
+
+The fourth routing's memory rose by 1.5 to 1.8 GB a minute through the
+first colour, fell by 0.3 GB when it ended, and then stayed at 35.7 to
+35.8 GB while the second colour ran. The growth is therefore one live batch
+of about a quarter of the die, and the plateau is memory that the allocator
+keeps and reuses for the next colour. The allocator probes above stopped at
+20%, while all of it was still live, so they could not show an allocator
+effect. Iteration 1 reroutes every clip with the wires in place, which
+gives the peak; from iteration 2 clips without markers are skipped.
+
+No option of ``detailed_route`` in the installed version sets the batch
+size, the clip size or the halo, and none lowers the held data; the thread
+count changes only the clips in flight. ``help detailed_route`` lists the
+distributed mode (``-distributed`` with ``run_worker``,
+``add_worker_address`` and ``run_load_balancer``), in which a worker drops
+the design-rule worker before it returns a clip, so the main process keeps
+only best wires and markers. It runs the same algorithm per clip but has not
+been tried on this block. Routing in strips, as the post-route ECO does,
+keeps only the clips along its own nets, but cannot rip up the wires of
+earlier strips.
+
+Next: route the global-route database once in distributed mode on this
+machine (one local worker at 6 threads and a local balancer), logging each
+process's memory, and keep it if violations, wire length and vias match the
+third routing. A thinner M1-to-M2 via pattern on the rails would lighten
+every clip, but it changes the grid and the drop and was not measured.
