@@ -160,10 +160,12 @@ Open (each in signoff/pending):
   VDD, signoff/pdec_virus.toml), so the ECO's straps go to the worst 1% of
   pins, and its sign-off as `pdec_eco`, the views from its database and
   release 1.0 wait for a routed database that passes `pdec`.
-- Detailed routing holds about 41 GB from its first iteration whatever the
-  thread count, and peaked at 46.8 GB on the third routing, so the flow
-  routes at 6 threads, runs nothing beside it and needs swap on a 48 GB
-  machine (runs/router_memory.rst).
+- Detailed routing peaked at 46.8 GB on the third routing at 6 threads,
+  so the flow needs swap on a 48 GB machine. The router holds a whole
+  checkerboard colour of clips, each with its design-rule worker, until the
+  colour ends, and no option of the installed router changes that; its
+  distributed mode, which frees the worker per clip, is the next trial
+  (runs/router_memory.rst).
 - The bench: empty bit-packed and repeat runs are now played at a clock
   edge in the dictionary case, shown by cover properties on a scratch copy
   of the decoder, which are not in the repository. Deleting the decoder's
