@@ -39,10 +39,10 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | clock slew | at most 60 ps at TT | 68.5 ps on 7 of 20,080 clock pins | third routing, signoff `clocks` (fails) |
 | SRAM clock | about 40 ps early at FF | 38.9 to 46.0 ps early | third routing, own clock-skew check |
 | slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps) | third routing, signoff `electrical` (pending) |
-| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | signoff `bench` |
+| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | `make bench-check` on a clean clone of ebb9d6b |
 | bench runs | all pass | 12 runs on the RTL (15 of 15 bench items), 24 of 24 runs on the two netlists | third routing, signoff `bench`, `gatesim` |
-| coverage (lines, branches) | 90% | 97.31%, 96.82% | signoff `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff `mutants` |
+| coverage (lines, branches) | 90% | 97.38%, 96.90% | `make bench-check` on a clean clone of ebb9d6b |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `make bench-check` on a clean clone of ebb9d6b |
 | netlist against RTL | proved equal | every point proved on the synthesized netlist with registers kept | signoff `rtl` on commit 1a1c39d's netlist |
 | cells | 240,000 at most | 122,712 after synthesis | `make synth` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2 | own outline check |
