@@ -14,7 +14,8 @@ and are not applied, because their gain in the routed block is not known:
 at the unit level, without wires, the loop and the path from the stream
 FIFO's valid now pass, but the register paths into ``read_position`` through
 the group-size decision and the path from ``value_bytes`` are as long as
-before. The routed design does not contain them.
+before. On placement the window leaves the worst paths (below). The routed
+design does not contain the changes.
 
 Change
 ------
@@ -431,6 +432,45 @@ Open points:
   and the flag shift (-67.9 ps).
 * Registers to ``read_position`` are bounded by the group size decision
   itself (+99.5 ps), which the late select does not shorten.
+
+Placement of the trial
+----------------------
+
+The trial (both steps) was placed with ``make place`` at 4 threads in its
+own folder, beside the fourth routing's detailed route, and compared with
+the placement of the present RTL (``make place``, 8 threads, same flow). Its
+clock tree stage was stopped after a few minutes, because the router beside
+it then had less than 1 GB of memory to spare. Ideal clocks, flow SDC, SS,
+worst paths of the ``clk`` group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - present RTL
+     - trial
+   * - WNS / TNS
+     - -10.94 ps / -20.67 ps
+     - -10.85 ps / -29.09 ps
+   * - worst endpoint
+     - ``u_value_unpacker.window.slot_passed``
+     - ``u_rep_decoder.phase[1]``
+   * - value unpacker window among the 12 worst
+     - ``slot_passed`` -10.9 ps, ``read_position[2]`` -3.1 ps,
+       ``read_position[3]`` and ``[4]`` +3.9 to +4.6 ps
+     - none
+   * - other endpoints among the 12 worst
+     - repetition and definition decoders' ``run_left`` (-5.9 to +4.4 ps)
+     - repetition decoder's ``phase``, window ``draining`` and outputs
+       (-10.8 to +2.6 ps), the index decoder's window ``draining`` (-7.0 ps)
+       and counts
+
+On placement estimates the trial takes the value unpacker's window out of
+the worst paths, and the limit moves to the level and index decoders, whose
+windows keep the plain byte shift. The placement figure alone does not show
+the routed gain, since the present RTL's loop grew from -10.9 ps here to
+-47 ps at the clock tree stage and -60.7 ps after routing. The clock tree
+stage of the trial is the next run.
 
 Coverage weakness
 -----------------
