@@ -140,3 +140,39 @@ machine (one local worker at 6 threads and a local balancer), logging each
 process's memory, and keep it if violations, wire length and vias match the
 third routing. A thinner M1-to-M2 via pattern on the rails would lighten
 every clip, but it changes the grid and the drop and was not measured.
+
+Distributed routing probe
+-------------------------
+
+The fourth routing's detailed route ran slower than the third on this
+machine (iteration 0 at 90% after 102 minutes, against 55 minutes for the
+whole of it before) and could not finish within the session, so it was
+stopped. Its global-route database was then routed in distributed mode in a
+scratch folder: one local worker at 6 threads (``run_worker``), one local
+balancer (``add_worker_address``, ``run_load_balancer``) and the main
+session with ``detailed_route -distributed -remote_host 127.0.0.1
+-remote_port 1234 -cloud_size 1 -shared_volume`` and ``-droute_end_iter 1``
+(iteration 0 only), with the other settings of flow/detail_route.tcl. The
+resident memory of each process was read from ``/proc`` once a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - plain run (fourth routing)
+     - distributed: main, worker, balancer
+   * - pin access and preparation
+     - 3.3 GB
+     - 3.9 GB, 1.2 GB, 0.1 GB
+   * - iteration 0, first colour done
+     - 28.2 GB at 20% (15 min)
+     - 3.5 GB, 3.0 GB, 0.1 GB at 20% (13 min)
+   * - iteration 0, 12 min later
+     - 34.8 GB at 30% (24 min)
+     - 3.7 GB, 3.4 GB, 0.2 GB
+
+In distributed mode the main session holds only the routed result, and the
+worker frees each clip's design-rule worker before it returns the clip, as
+the source reading predicted. The pin access step ran in the worker and
+took about 17 minutes against 8. The probe ran beside a clock tree stage at
+8 threads.
