@@ -167,12 +167,14 @@ resident memory of each process was read from ``/proc`` once a minute.
    * - iteration 0, first colour done
      - 28.2 GB at 20% (15 min)
      - 3.5 GB, 3.0 GB, 0.1 GB at 20% (13 min)
-   * - iteration 0, 12 min later
-     - 34.8 GB at 30% (24 min)
-     - 3.7 GB, 3.4 GB, 0.2 GB
+   * - iteration 0, second colour done
+     - 38.0 GB at 50% (49 min), 9,227 violations
+     - 3.7 GB, 3.6 GB, 0.2 GB at 50% (38 min), 9,227 violations
 
 In distributed mode the main session holds only the routed result, and the
 worker frees each clip's design-rule worker before it returns the clip, as
-the source reading predicted. The pin access step ran in the worker and
+the source reading predicted. The violation count after the second colour
+is the plain run's to the unit, as expected from the same algorithm on the
+same clips. The pin access step ran in the worker and
 took about 17 minutes against 8. The probe ran beside a clock tree stage at
 8 threads.
