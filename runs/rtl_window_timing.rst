@@ -469,8 +469,36 @@ On placement estimates the trial takes the value unpacker's window out of
 the worst paths, and the limit moves to the level and index decoders, whose
 windows keep the plain byte shift. The placement figure alone does not show
 the routed gain, since the present RTL's loop grew from -10.9 ps here to
--47 ps at the clock tree stage and -60.7 ps after routing. The clock tree
-stage of the trial is the next run.
+-47 ps at the clock tree stage and -60.7 ps after routing. 
+
+The trial's clock tree stage was then run at 8 threads (``make grt`` in its
+folder, from the 4-thread placement), with the fourth routing stopped.
+Against the present RTL at the same stage (fourth routing, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the clock tree stage
+     - present RTL
+     - trial
+   * - WNS / TNS at SS
+     - -47.15 ps / -2.74 ns
+     - -40.86 ps / -1.74 ns
+   * - hold at SS and FF
+     - +14.8 ps
+     - +14.4 ps
+   * - register skew of the tree, SS / FF
+     - 41.4 / 39.1 ps
+     - 35.6 / 30.5 ps
+   * - worst path
+     - stream FIFO head valid to ``u_value_unpacker.window.read_position[3]``
+     - stream FIFO head valid to ``u_value_unpacker.index.window.read_position[4]``
+
+The value unpacker's own window leaves the worst paths here too. The same
+stream FIFO valid now limits the index decoder's window (-40.9 ps, and
+-36.3 ps into its ``draining``), and the repetition decoder's loop from its
+read position follows at -27.5 ps. Both keep the plain window, so the same
+late select in the index decoder is the next step.
 
 Coverage weakness
 -----------------
