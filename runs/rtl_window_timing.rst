@@ -469,7 +469,7 @@ On placement estimates the trial takes the value unpacker's window out of
 the worst paths, and the limit moves to the level and index decoders, whose
 windows keep the plain byte shift. The placement figure alone does not show
 the routed gain, since the present RTL's loop grew from -10.9 ps here to
--47 ps at the clock tree stage and -60.7 ps after routing. 
+-47 ps at the clock tree stage and -60.7 ps after routing.
 
 The trial's clock tree stage was then run at 8 threads (``make grt`` in its
 folder, from the 4-thread placement), with the fourth routing stopped.
