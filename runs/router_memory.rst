@@ -170,11 +170,16 @@ resident memory of each process was read from ``/proc`` once a minute.
    * - iteration 0, second colour done
      - 38.0 GB at 50% (49 min), 9,227 violations
      - 3.7 GB, 3.6 GB, 0.2 GB at 50% (38 min), 9,227 violations
+   * - iteration 0, third colour done
+     - 38.3 GB at 70% (73 min), 17,244 violations
+     - 3.4 GB, 3.9 GB, 0.2 GB at 70% (80 min), 17,244 violations
 
 In distributed mode the main session holds only the routed result, and the
 worker frees each clip's design-rule worker before it returns the clip, as
-the source reading predicted. The violation count after the second colour
-is the plain run's to the unit, as expected from the same algorithm on the
+the source reading predicted. The violation counts after the second and
+third colours are the plain run's to the unit, as expected from the same algorithm on the
 same clips. The pin access step ran in the worker and
-took about 17 minutes against 8. The probe ran beside a clock tree stage at
-8 threads.
+took about 17 minutes against 8. The probe ran beside a clock tree stage and
+a global route at 8 threads, so its times are not comparable with the plain
+run's. It was stopped in the fourth colour at the end of the session, so
+iteration 1, where the plain run peaks, was not reached.
