@@ -163,9 +163,11 @@ Open (each in signoff/pending):
 - Detailed routing peaked at 46.8 GB on the third routing at 6 threads,
   so the flow needs swap on a 48 GB machine. The router holds a whole
   checkerboard colour of clips, each with its design-rule worker, until the
-  colour ends, and no option of the installed router changes that; its
-  distributed mode, which frees the worker per clip, is the next trial
-  (runs/router_memory.rst).
+  colour ends, and no option of the installed router changes that. In its
+  distributed mode, with a local worker, the main session held 3.4 to 3.9 GB
+  and the worker up to 3.9 GB through three quarters of iteration 0, with
+  the same violation counts as the plain run; it is not yet in the flow and
+  was not run to the end (runs/router_memory.rst).
 - The bench: empty bit-packed and repeat runs are now played at a clock
   edge in the dictionary case, shown by cover properties on a scratch copy
   of the decoder, which are not in the repository. Deleting the decoder's
