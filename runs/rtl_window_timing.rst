@@ -494,11 +494,33 @@ Against the present RTL at the same stage (fourth routing, 8 threads):
      - stream FIFO head valid to ``u_value_unpacker.window.read_position[3]``
      - stream FIFO head valid to ``u_value_unpacker.index.window.read_position[4]``
 
+At the global route stage, after its repair (same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - present RTL
+     - trial
+   * - WNS / TNS at SS
+     - -76.81 ps / -19.47 ns
+     - -44.57 ps / -5.95 ns
+   * - hold, worst
+     - +3.32 ps
+     - -2.66 ps (left to the post-route repair)
+   * - overflow, usage
+     - 0, 24.88%
+     - 0, 26.02%
+   * - cells
+     - 132,487
+     - 135,758
+
 The value unpacker's own window leaves the worst paths here too. The same
 stream FIFO valid now limits the index decoder's window (-40.9 ps, and
 -36.3 ps into its ``draining``), and the repetition decoder's loop from its
 read position follows at -27.5 ps. Both keep the plain window, so the same
-late select in the index decoder is the next step.
+late select in the index decoder is the next step. The worst paths at global
+route were not listed in this run.
 
 Coverage weakness
 -----------------

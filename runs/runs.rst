@@ -242,3 +242,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 16,004.7 (125,864 cells after synthesis)
      - rtl_window_timing.rst
+   * - read-position trial, both steps (``make grt``, placement at 4 threads, then 8)
+     - global route with repair, not routed
+     - -40.86 (clock tree stage); -44.57 (global route)
+     - -1.74 (clock tree stage); -5.95 (global route)
+     - +14.4 ps at the clock tree stage; -2.66 ps at global route
+     - 0
+     - not run
+     - 135,758 cells at global route
+     - rtl_window_timing.rst
