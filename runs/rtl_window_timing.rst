@@ -14,8 +14,9 @@ and are not applied, because their gain in the routed block is not known:
 at the unit level, without wires, the loop and the path from the stream
 FIFO's valid now pass, but the register paths into ``read_position`` through
 the group-size decision and the path from ``value_bytes`` are as long as
-before. On placement the window leaves the worst paths (below). The routed
-design does not contain the changes.
+before. In the block, the trial took setup at global route from -76.81 ps
+to -44.57 ps (below), and the limit moved to the index decoder's window. It
+has not been routed, and the routed design does not contain the changes.
 
 Change
 ------

@@ -140,8 +140,11 @@ Open (each in signoff/pending):
   the value unpacker's read-position loop through the byte shift and the
   byte-count decode, about 29 cells, which no repair at the clock tree stage
   took past -46.6 ps. Three attempts are recorded (runs/signoff_first.rst,
-  runs/closure_trials.rst, runs/routing_third.rst); the next is an RTL change
-  of that loop.
+  runs/closure_trials.rst, runs/routing_third.rst). A fourth, an RTL change
+  of that loop kept as runs/rtl_window_staged_flags.patch and not applied,
+  took global route from -76.8 ps to -44.6 ps (TNS -19.5 to -6.0 ns); the
+  index decoder's window, fed by the same stream FIFO valid, is then the
+  limit (runs/rtl_window_timing.rst).
 - Signal slew on 34 pins at SS and clock slew of 68.5 ps at TT on 7 pins.
   The post-route ECO stage repairs them on extracted parasitics, but its
   incremental reroute stopped with DRT-0222 in its second strip on the third
