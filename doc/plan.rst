@@ -184,6 +184,43 @@ presents up to ``LANES`` levels of each kind to the assembler from registers.
 When a page ends early, the assembler tells the queue to drop the rest of
 that page.
 
+Byte windows
+~~~~~~~~~~~~
+
+Each hybrid decoder and the value unpacker read their stream through a
+``pdec_byte_window``. It stores one word of the page (two in the unpacker),
+looks at the word on offer once its slots are full, and shows the decoder a
+front of the next bytes and their count (``fill``). The decoder answers every
+cycle with a one-hot byte count, which must stay one-hot while the window is
+active. Each candidate read position is formed from registers, so the late
+count only selects. Slot 0 is dropped as soon as the read position has passed
+it, which keeps the position below 32 bytes plus the largest count. The
+window may use bytes of the word on offer before taking it, so a presented
+word must stay stable until it is accepted.
+
+The front is the stored words and the word on offer shifted by the
+registered read position. In the value unpacker that shift lay inside the
+loop from the read position through the byte-count decode back to the read
+position, which set the routed design's worst paths. The count depends on
+the front only through bit 7 of its first ten bytes (the varint continuation
+bits) and on the fill, so the unpacker's window (``STAGED_FLAGS``) gives
+those flags and the fill from registers:
+
+* bit 7 of each stored byte of the next cycle is shifted a cycle early, by
+  the read position less the count still being decided,
+* the count's multiple of four selects 29 of these flags into a register at
+  the end of the cycle, and the next cycle takes the rest of the count out
+  of it with a 4:1 mux,
+* flags of the word on offer are selected in their own cycle by a registered
+  one-hot read position (39 to 57), because that word may arrive in the same
+  cycle,
+* the fill is registered with the same candidates as the read position, and
+  only the offered word's byte count is added late,
+* the data front keeps the byte shift, driven by a copy of the read position.
+
+Front, flags, fill and handshake equal those of the plain window in every
+cycle.
+
 Value decoding
 ~~~~~~~~~~~~~~
 

@@ -1,8 +1,9 @@
 // Byte window over one page's stream.
 module pdec_byte_window #(
-  parameter int FRONT_BYTES = 8,
-  parameter int CONSUME_MAX = 16,
-  parameter int SLOTS       = 1
+  parameter int FRONT_BYTES  = 8,
+  parameter int CONSUME_MAX  = 16,
+  parameter int SLOTS        = 1,
+  parameter bit STAGED_FLAGS = 1'b0   // front flags from registers, for a short read position loop
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -19,11 +20,14 @@ module pdec_byte_window #(
   input  logic [CONSUME_MAX:0]     consume_select,   // one-hot byte count
   input  logic                     finish,
   output logic [FRONT_BYTES*8-1:0] front,
+  output logic [FRONT_BYTES-1:0]   front_flags,      // bit 7 of each front byte
   output logic [6:0]               fill,
   output logic                     done
 );
 
   localparam int VIEW_BITS     = 256 * (SLOTS + 1);
+  localparam int SLOT_BITS     = 256 * SLOTS;
+  localparam int FRONT_BITS    = 8 * FRONT_BYTES;
   localparam int POSITION_BITS = $clog2(32 + CONSUME_MAX);
   localparam int COUNT_BITS    = $clog2(SLOTS + 1);
 
@@ -35,46 +39,18 @@ module pdec_byte_window #(
   logic [7:0]            read_position;      // bytes of slot 0 already used
   logic                  slot_passed;        // read position at 32 or more, apart from the shift selects
 
-  // WINDOW
+  // Slot 0, the oldest stored word, sits lowest.
+  logic [SLOT_BITS-1:0] slots;
+  logic [SLOT_BITS-1:0] slots_next;
+
+  // WORD ON OFFER
   // The word on offer belongs to the page unless the newest stored word is its
   // last. Bytes of it may be used before it is taken, which is why the stream
   // must hold a presented word stable until it is accepted.
-  logic                 peek;
-  logic [VIEW_BITS-1:0] view;
-  logic [7:0]           stored_bytes;
+  logic peek;
 
   assign peek = active & (stored == COUNT_BITS'(SLOTS)) & ~newest_last & in_valid;
-
-  // Slot 0, the oldest stored word, sits at the bottom of the view.
-  logic [256*SLOTS-1:0] slots;
-
-  assign view = {peek ? in_data : 256'd0, slots};
-
-  assign stored_bytes = (stored == '0) ? 8'd0 : {3'(stored - 1'b1), 5'd0} + {2'd0, newest_bytes};
-  assign fill = 7'(stored_bytes + (peek ? 8'(in_bytes) : 8'd0) - read_position);
   assign done = active & (newest_last | (peek & in_last));
-
-  // Byte shift by the read position, widest step first, each step keeping
-  // only the bytes that the front can still reach.
-  logic [VIEW_BITS-1:0] stage [POSITION_BITS+1];
-
-  assign stage[POSITION_BITS] = view;
-
-  for (genvar step = POSITION_BITS - 1; step >= 0; step--) begin : shift_step
-    localparam int KEEP = 8 * (FRONT_BYTES + (1 << step) - 1);
-    localparam int SPAN = 8 << step;
-    for (genvar i = 0; i < VIEW_BITS; i++) begin : bit_select
-      if (i >= KEEP) begin : unused
-        assign stage[step][i] = 1'b0;
-      end else if (i + SPAN < VIEW_BITS) begin : select
-        assign stage[step][i] = read_position[step] ? stage[step+1][i+SPAN] : stage[step+1][i];
-      end else begin : boundary
-        assign stage[step][i] = ~read_position[step] & stage[step+1][i];
-      end
-    end
-  end
-
-  assign front = stage[0][FRONT_BYTES*8-1:0];
 
   // HANDSHAKE
   // Slot 0 is dropped as soon as the read position has passed it, whether or
@@ -106,6 +82,180 @@ module pdec_byte_window #(
     for (int k = 0; k <= CONSUME_MAX; k++) begin
       position_next = position_next | (consume_select[k] ? position_base + 8'(k) : 8'd0);
       passed_next   = passed_next | (consume_select[k] & (position_base + 8'(k) >= 8'd32));
+    end
+  end
+
+  // FRONT
+  logic [VIEW_BITS-1:0]     view;
+  logic [POSITION_BITS-1:0] shift_position;
+
+  assign view = {peek ? in_data : 256'd0, slots};
+
+  // Byte shift by the read position, widest step first, each step keeping
+  // only the bytes that the front can still reach.
+  logic [VIEW_BITS-1:0] stage [POSITION_BITS+1];
+
+  assign stage[POSITION_BITS] = view;
+
+  for (genvar step = POSITION_BITS - 1; step >= 0; step--) begin : shift_step
+    localparam int KEEP = 8 * (FRONT_BYTES + (1 << step) - 1);
+    localparam int SPAN = 8 << step;
+    for (genvar i = 0; i < VIEW_BITS; i++) begin : bit_select
+      if (i >= KEEP) begin : unused
+        assign stage[step][i] = 1'b0;
+      end else if (i + SPAN < VIEW_BITS) begin : select
+        assign stage[step][i] = shift_position[step] ? stage[step+1][i+SPAN] : stage[step+1][i];
+      end else begin : boundary
+        assign stage[step][i] = ~shift_position[step] & stage[step+1][i];
+      end
+    end
+  end
+
+  assign front = stage[0][FRONT_BITS-1:0];
+
+  if (STAGED_FLAGS) begin : staged
+    // FLAG REGISTER
+    // The unpacker's byte count depends on the front only through bit 7 of
+    // its bytes, so those bits are shifted a cycle ahead, by the read
+    // position less the count that the unpacker is still deciding. The late
+    // count then only selects, its multiple of four into the flag register
+    // at the end of the cycle and the rest out of it in the next cycle.
+    localparam int STEP         = 4;
+    localparam int COARSE_MAX   = CONSUME_MAX / STEP;
+    localparam int STORED_FLAGS = FRONT_BYTES + STEP - 1;
+    localparam int SHIFTED      = STORED_FLAGS + STEP * COARSE_MAX;
+    localparam int SLOT_BYTES   = SLOT_BITS / 8;
+    localparam int OFFER_FIRST  = SLOT_BYTES - FRONT_BYTES + 1;   // lowest position whose front reaches the word on offer
+    localparam int OFFER_LAST   = 32 + CONSUME_MAX - 1;
+
+    logic [POSITION_BITS-1:0]      base_next;
+    logic [CONSUME_MAX:0]          count_next;
+    logic [COARSE_MAX:0]           coarse_next;
+    logic [STEP-1:0]               fine_next;
+    logic [SLOT_BYTES-1:0]         slot_flags_next;
+    logic [SHIFTED-1:0]            shifted_next;
+    logic [STORED_FLAGS-1:0]       stored_flags_next;
+    logic [OFFER_LAST:OFFER_FIRST] offer_position_next;
+    logic [STORED_FLAGS-1:0]       stored_flags;
+    logic [STEP-1:0]               fine;             // one-hot count less its multiple of four
+    logic [OFFER_LAST:OFFER_FIRST] offer_position;   // one-hot read position, where the front reaches the word on offer
+    logic                          flag_clock;
+
+    assign base_next = (reset | start) ? '0 : (active ? POSITION_BITS'(position_base) : POSITION_BITS'(read_position));
+    assign count_next = (reset | ~active) ? (CONSUME_MAX + 1)'(1) : consume_select;
+
+    always_comb begin
+      for (int j = 0; j < SLOT_BYTES; j++) begin
+        slot_flags_next[j] = slots_next[8*j+7];
+      end
+      shifted_next = SHIFTED'(slot_flags_next >> base_next);
+      coarse_next = '0;
+      fine_next = '0;
+      for (int k = 0; k <= CONSUME_MAX; k++) begin
+        coarse_next[k / STEP] = coarse_next[k / STEP] | count_next[k];
+        fine_next[k % STEP]   = fine_next[k % STEP] | count_next[k];
+      end
+      stored_flags_next = '0;
+      for (int q = 0; q <= COARSE_MAX; q++) begin
+        stored_flags_next = stored_flags_next | (coarse_next[q] ? shifted_next[STEP*q +: STORED_FLAGS] : '0);
+      end
+      for (int p = OFFER_FIRST; p <= OFFER_LAST; p++) begin
+        offer_position_next[p] = 1'b0;
+        for (int k = 0; k <= CONSUME_MAX && k <= p; k++) begin
+          offer_position_next[p] = offer_position_next[p] | (count_next[k] & (base_next == POSITION_BITS'(p - k)));
+        end
+      end
+    end
+
+    // Neither the stored words nor the read position move while the page is
+    // not active and no word is on offer.
+    pdec_clock_gate flag_gate (
+      .clk         (clk),
+      .enable      (active | in_valid | gate_reset),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clock)
+    );
+
+    always_ff @(posedge flag_clock) begin
+      stored_flags   <= stored_flags_next;
+      fine           <= fine_next;
+      offer_position <= offer_position_next;
+    end
+
+    // The byte shift takes a copy of the read position, so that its fanout
+    // stays off the fill and position candidates.
+    always_ff @(posedge clk) begin
+      if (reset || start) begin
+        shift_position <= '0;
+      end else if (active) begin
+        shift_position <= POSITION_BITS'(position_next);
+      end
+    end
+
+    // Flags of the word on offer join in their own cycle, selected by the
+    // registered position, because the word may have arrived in that cycle.
+    logic [FRONT_BYTES-1:0] flags_stored;
+    logic [FRONT_BYTES-1:0] flags_offered;
+
+    always_comb begin
+      flags_stored = '0;
+      for (int r = 0; r < STEP; r++) begin
+        flags_stored = flags_stored | (fine[r] ? stored_flags[r +: FRONT_BYTES] : '0);
+      end
+      flags_offered = '0;
+      for (int i = 0; i < FRONT_BYTES; i++) begin
+        for (int p = OFFER_FIRST; p <= OFFER_LAST; p++) begin
+          if (p + i >= SLOT_BYTES && p + i < VIEW_BITS / 8) begin
+            flags_offered[i] = flags_offered[i] | (offer_position[p] & in_data[8*(p + i - SLOT_BYTES) + 7]);
+          end
+        end
+      end
+    end
+
+    assign front_flags = flags_stored | (peek ? flags_offered : '0);
+
+    // FILL
+    // Stored bytes less the read position, registered with the same
+    // candidates as the read position. Only the word on offer is added late.
+    logic [7:0] remaining;
+    logic [7:0] remaining_next;
+    logic [7:0] stored_fill;
+
+    always_comb begin
+      if (accept) begin
+        remaining = (8'(stored) << 5) + {2'd0, in_bytes} - read_position;
+      end else if (drop && stored == COUNT_BITS'(1)) begin   // nothing left behind slot 0
+        remaining = 8'd32 - read_position;
+      end else begin
+        remaining = stored_fill;
+      end
+      remaining_next = 8'd0;
+      for (int k = 0; k <= CONSUME_MAX; k++) begin
+        remaining_next = remaining_next | (consume_select[k] ? remaining - 8'(k) : 8'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stored_fill <= 8'd0;
+      end else if (start) begin
+        stored_fill <= {2'd0, in_bytes};
+      end else if (active) begin
+        stored_fill <= remaining_next;
+      end
+    end
+
+    assign fill = peek ? 7'(stored_fill + {2'd0, in_bytes}) : 7'(stored_fill);
+  end else begin : shifted
+    logic [7:0] stored_bytes;
+
+    assign shift_position = POSITION_BITS'(read_position);
+
+    assign stored_bytes = (stored == '0) ? 8'd0 : {3'(stored - 1'b1), 5'd0} + {2'd0, newest_bytes};
+    assign fill = 7'(stored_bytes + (peek ? 8'(in_bytes) : 8'd0) - read_position);
+
+    for (genvar i = 0; i < FRONT_BYTES; i++) begin : flag
+      assign front_flags[i] = front[8*i+7];
     end
   end
 
@@ -149,37 +299,36 @@ module pdec_byte_window #(
   // it takes any word on offer, ahead of the handshake. The slot that the
   // handshake fills is among them, and only a drop selects the next slot.
   for (genvar s = 0; s < SLOTS; s++) begin : stored_word
-    logic take_next;
-    logic slot_free;
-    logic slot_clock;
+    logic         take_next;
+    logic         slot_free;
+    logic         slot_enable;
+    logic         slot_clock;
+    logic [255:0] word;
+    logic [255:0] word_next;
 
     assign slot_free = ~active | (kept <= COUNT_BITS'(s));
     if (s + 1 < SLOTS) begin : shift
       assign take_next = drop & (stored > COUNT_BITS'(s + 1));
+      assign word_next = take_next ? slots[256*(s+1) +: 256] : in_data;
     end else begin : newest
       assign take_next = 1'b0;
+      assign word_next = in_data;
     end
+    assign slot_enable = (in_valid & slot_free) | take_next | gate_reset;
 
     pdec_clock_gate slot_gate (
       .clk         (clk),
-      .enable      ((in_valid & slot_free) | take_next | gate_reset),
+      .enable      (slot_enable),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
 
-    logic [255:0] word;
-
-    if (s + 1 < SLOTS) begin : with_shift
-      always_ff @(posedge slot_clock) begin
-        word <= take_next ? slots[256*(s+1) +: 256] : in_data;
-      end
-    end else begin : last_slot
-      always_ff @(posedge slot_clock) begin
-        word <= in_data;
-      end
+    always_ff @(posedge slot_clock) begin
+      word <= word_next;
     end
 
     assign slots[256*s +: 256] = word;
+    assign slots_next[256*s +: 256] = slot_enable ? word_next : word;
   end
 
 endmodule

@@ -74,6 +74,7 @@ module pdec_rle_decoder #(
     .consume_select (consume_select),
     .finish         (finish),
     .front          (front),
+    .front_flags    (),
     .fill           (fill),
     .done           (done)
   );

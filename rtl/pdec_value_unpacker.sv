@@ -109,15 +109,17 @@ module pdec_value_unpacker #(
   logic [FRONT_BYTES:0]     consume_select;
   logic                     finish;
   logic [FRONT_BYTES*8-1:0] front;
+  logic [FRONT_BYTES-1:0]   front_flags;
   logic [6:0]               fill;
   logic                     done;
 
   // Two stored words, so that the front always reaches a full group of
   // 8-byte values or of 64-bit deltas, whatever the read position.
   pdec_byte_window #(
-    .FRONT_BYTES (FRONT_BYTES),
-    .CONSUME_MAX (FRONT_BYTES),
-    .SLOTS       (2)
+    .FRONT_BYTES  (FRONT_BYTES),
+    .CONSUME_MAX  (FRONT_BYTES),
+    .SLOTS        (2),
+    .STAGED_FLAGS (1'b1)
   ) window (
     .clk            (clk),
     .reset          (reset),
@@ -132,6 +134,7 @@ module pdec_value_unpacker #(
     .consume_select (consume_select),
     .finish         (finish),
     .front          (front),
+    .front_flags    (front_flags),
     .fill           (fill),
     .done           (done)
   );
@@ -229,10 +232,12 @@ module pdec_value_unpacker #(
   logic                    block_present;
   logic [7:0]              width_byte [WIDTH_BYTES];
 
+  // The continuation bits come from the window's flag register, which keeps
+  // the byte shift out of the read position loop.
   assign continued[0] = 1'b1;
 
   for (genvar k = 0; k < VARINT_BYTES; k++) begin : continuation
-    assign continued[k+1] = continued[k] & front[8*k+7];
+    assign continued[k+1] = continued[k] & front_flags[k];
   end
 
   always_comb begin
@@ -243,7 +248,7 @@ module pdec_value_unpacker #(
       width_byte[i] = 8'd0;
     end
     for (int k = 0; k < VARINT_BYTES; k++) begin
-      stop[k] = continued[k] & ~front[8*k+7];
+      stop[k] = continued[k] & ~front_flags[k];
       varint_raw[7*k +: 7] = front[8*k +: 7] & {7{continued[k]}};
       if (stop[k]) begin
         varint_complete = 7'(k) < fill;
