@@ -218,6 +218,15 @@ those flags and the fill from registers:
   only the offered word's byte count is added late,
 * the data front keeps the byte shift, driven by a copy of the read position.
 
+The choice between the held words and the word on offer is made last. The
+window gives the fill, flags and page end twice, without and with the word
+on offer, and the unpacker decides its step once for each. The window takes
+both byte counts and selects the next read position, the slot flag and the
+stored fill by ``offer`` (the window is reading the word on offer) after each
+count has chosen among its candidates. The unpacker selects the rest of the
+step by ``offer`` in the same way. The valid of the page reader's FIFO head
+then meets only that last mux on its way to the read position.
+
 Front, flags, fill and handshake equal those of the plain window in every
 cycle.
 

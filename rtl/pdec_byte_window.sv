@@ -18,11 +18,22 @@ module pdec_byte_window #(
 
   output logic                     start,
   input  logic [CONSUME_MAX:0]     consume_select,   // one-hot byte count
+  input  logic [CONSUME_MAX:0]     offer_consume_select,   // byte count if the word on offer is read
   input  logic                     finish,
   output logic [FRONT_BYTES*8-1:0] front,
   output logic [FRONT_BYTES-1:0]   front_flags,      // bit 7 of each front byte
   output logic [6:0]               fill,
-  output logic                     done
+  output logic                     done,
+
+  // The same figures without and with the word on offer, for a decision
+  // made both ways and selected by offer.
+  output logic                     offer,
+  output logic [6:0]               held_fill,
+  output logic [FRONT_BYTES-1:0]   held_flags,
+  output logic                     held_done,
+  output logic [6:0]               offer_fill,
+  output logic [FRONT_BYTES-1:0]   offer_flags,
+  output logic                     offer_done
 );
 
   localparam int VIEW_BITS     = 256 * (SLOTS + 1);
@@ -70,20 +81,27 @@ module pdec_byte_window #(
   // candidate position is formed from registers and the count only selects.
   // The high position bits fan out to the whole byte shift, so the flag that
   // slot 0 is used up is selected the same way into a flop of its own.
+  // With STAGED_FLAGS the count comes both ways, and offer picks between the
+  // two selected positions last, so in_valid ends the path.
   logic [7:0] position_base;
   logic [7:0] position_next;
   logic       passed_next;
 
   assign position_base = drop ? read_position - 8'd32 : read_position;
 
-  always_comb begin
-    position_next = 8'd0;
-    passed_next   = 1'b0;
+  function automatic logic [8:0] advance(input logic [CONSUME_MAX:0] count, input logic [7:0] base);
+    logic [7:0] position;
+    logic       passed;
+    position = 8'd0;
+    passed   = 1'b0;
     for (int k = 0; k <= CONSUME_MAX; k++) begin
-      position_next = position_next | (consume_select[k] ? position_base + 8'(k) : 8'd0);
-      passed_next   = passed_next | (consume_select[k] & (position_base + 8'(k) >= 8'd32));
+      position = position | (count[k] ? base + 8'(k) : 8'd0);
+      passed   = passed | (count[k] & (base + 8'(k) >= 8'd32));
     end
-  end
+    return {passed, position};
+  endfunction
+
+  assign {passed_next, position_next} = offer ? advance(offer_consume_select, position_base) : advance(consume_select, position_base);
 
   // FRONT
   logic [VIEW_BITS-1:0]     view;
@@ -141,8 +159,9 @@ module pdec_byte_window #(
     logic [OFFER_LAST:OFFER_FIRST] offer_position;   // one-hot read position, where the front reaches the word on offer
     logic                          flag_clock;
 
+    assign offer = peek;
     assign base_next = (reset | start) ? '0 : (active ? POSITION_BITS'(position_base) : POSITION_BITS'(read_position));
-    assign count_next = (reset | ~active) ? (CONSUME_MAX + 1)'(1) : consume_select;
+    assign count_next = (reset | ~active) ? (CONSUME_MAX + 1)'(1) : (peek ? offer_consume_select : consume_select);
 
     always_comb begin
       for (int j = 0; j < SLOT_BYTES; j++) begin
@@ -212,7 +231,9 @@ module pdec_byte_window #(
       end
     end
 
-    assign front_flags = flags_stored | (peek ? flags_offered : '0);
+    assign held_flags = flags_stored;
+    assign offer_flags = flags_stored | flags_offered;
+    assign front_flags = peek ? offer_flags : held_flags;
 
     // FILL
     // Stored bytes less the read position, registered with the same
@@ -229,11 +250,18 @@ module pdec_byte_window #(
       end else begin
         remaining = stored_fill;
       end
-      remaining_next = 8'd0;
-      for (int k = 0; k <= CONSUME_MAX; k++) begin
-        remaining_next = remaining_next | (consume_select[k] ? remaining - 8'(k) : 8'd0);
-      end
     end
+
+    function automatic logic [7:0] left_after(input logic [CONSUME_MAX:0] count, input logic [7:0] from);
+      logic [7:0] left;
+      left = 8'd0;
+      for (int k = 0; k <= CONSUME_MAX; k++) begin
+        left = left | (count[k] ? from - 8'(k) : 8'd0);
+      end
+      return left;
+    endfunction
+
+    assign remaining_next = peek ? left_after(offer_consume_select, remaining) : left_after(consume_select, remaining);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -245,7 +273,11 @@ module pdec_byte_window #(
       end
     end
 
-    assign fill = peek ? 7'(stored_fill + {2'd0, in_bytes}) : 7'(stored_fill);
+    assign held_fill = 7'(stored_fill);
+    assign offer_fill = 7'(stored_fill + {2'd0, in_bytes});
+    assign fill = peek ? offer_fill : held_fill;
+    assign held_done = active & newest_last;
+    assign offer_done = active & (newest_last | in_last);
   end else begin : shifted
     logic [7:0] stored_bytes;
 
@@ -257,6 +289,15 @@ module pdec_byte_window #(
     for (genvar i = 0; i < FRONT_BYTES; i++) begin : flag
       assign front_flags[i] = front[8*i+7];
     end
+
+    // The word on offer is already in the held figures here.
+    assign offer       = 1'b0;
+    assign held_fill   = fill;
+    assign held_flags  = front_flags;
+    assign held_done   = done;
+    assign offer_fill  = fill;
+    assign offer_flags = front_flags;
+    assign offer_done  = done;
   end
 
   // CONTROL

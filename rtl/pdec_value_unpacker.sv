@@ -107,11 +107,17 @@ module pdec_value_unpacker #(
   // WINDOW
   logic                     window_start;
   logic [FRONT_BYTES:0]     consume_select;
+  logic [FRONT_BYTES:0]     offer_consume_select;
   logic                     finish;
   logic [FRONT_BYTES*8-1:0] front;
   logic [FRONT_BYTES-1:0]   front_flags;
-  logic [6:0]               fill;
-  logic                     done;
+  logic                     offer;
+  logic [6:0]               held_fill;
+  logic [6:0]               offer_fill;
+  logic [FRONT_BYTES-1:0]   held_flags;
+  logic                     held_done;
+  logic [FRONT_BYTES-1:0]   offer_flags;
+  logic                     offer_done;
 
   // Two stored words, so that the front always reaches a full group of
   // 8-byte values or of 64-bit deltas, whatever the read position.
@@ -121,22 +127,30 @@ module pdec_value_unpacker #(
     .SLOTS        (2),
     .STAGED_FLAGS (1'b1)
   ) window (
-    .clk            (clk),
-    .reset          (reset),
-    .gate_reset     (gate_reset),
-    .scan_en        (scan_en),
-    .in_valid       (window_in_valid),
-    .in_ready       (window_in_ready),
-    .in_data        (value_data),
-    .in_bytes       (value_bytes),
-    .in_last        (value_last),
-    .start          (window_start),
-    .consume_select (consume_select),
-    .finish         (finish),
-    .front          (front),
-    .front_flags    (front_flags),
-    .fill           (fill),
-    .done           (done)
+    .clk                  (clk),
+    .reset                (reset),
+    .gate_reset           (gate_reset),
+    .scan_en              (scan_en),
+    .in_valid             (window_in_valid),
+    .in_ready             (window_in_ready),
+    .in_data              (value_data),
+    .in_bytes             (value_bytes),
+    .in_last              (value_last),
+    .start                (window_start),
+    .consume_select       (consume_select),
+    .offer_consume_select (offer_consume_select),
+    .finish               (finish),
+    .front                (front),
+    .front_flags          (front_flags),
+    .fill                 (),
+    .done                 (),
+    .offer                (offer),
+    .held_fill            (held_fill),
+    .held_flags           (held_flags),
+    .held_done            (held_done),
+    .offer_fill           (offer_fill),
+    .offer_flags          (offer_flags),
+    .offer_done           (offer_done)
   );
 
   // PAGE STATE
@@ -174,23 +188,32 @@ module pdec_value_unpacker #(
   // Bit k of each vector says that k values are allowed. The group size is
   // the AND of the vectors, and everything that depends on it is formed ahead
   // for each k and then selected, to keep the read position loop short.
-  logic [LANES:1] items_allow;
-  logic [LANES:1] items_exact;
-  logic [LANES:1] miniblock_allow;
-  logic [LANES:1] miniblock_exact;
-  logic [LANES:1] fits;
-  logic [9:0]     end_bits [LANES+1];
+  logic [LANES:1]       items_allow;
+  logic [LANES:1]       items_exact;
+  logic [LANES:1]       miniblock_allow;
+  logic [LANES:1]       miniblock_exact;
+  logic [9:0]           end_bits [LANES+1];
+  logic [6:0]           end_bytes [LANES+1];
+  logic [FRONT_BYTES:0] end_select [LANES+1];
+
+  function automatic logic [FRONT_BYTES:0] byte_count(input logic [6:0] count);
+    logic [FRONT_BYTES:0] select;
+    select = '0;
+    select[count] = 1'b1;
+    return select;
+  endfunction
 
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
       end_bits[k] = 10'(bit_offset) + 10'(lane_offset[k]);
+      end_bytes[k] = 7'((end_bits[k] + 10'd7) >> 3);
+      end_select[k] = byte_count(end_bits[k][9:3]);
     end
     for (int k = 1; k <= LANES; k++) begin
       items_allow[k] = (items_left[31:3] != 29'd0) | (items_left[2:0] >= 3'(k));
       items_exact[k] = items_left == 32'(k);
       miniblock_allow[k] = (miniblock_left[31:3] != 29'd0) | (miniblock_left[2:0] >= 3'(k));
       miniblock_exact[k] = miniblock_left == 32'(k);
-      fits[k] = 7'((end_bits[k] + 10'd7) >> 3) <= fill;
     end
   end
 
@@ -213,27 +236,17 @@ module pdec_value_unpacker #(
     return value;
   endfunction
 
-  logic [LANES:0] plain_choice;
-  logic [LANES:0] data_choice;
-  logic [LANES:0] chosen;
-
-  assign plain_choice = first_of(fits & items_allow);
-  assign data_choice = first_of(fits & items_allow & miniblock_allow);
-  assign chosen = (phase == PLAIN) ? plain_choice : data_choice;
-
   // VARINT AT THE FRONT
+  // The continuation bits come from the window's flag register, which keeps
+  // the byte shift out of the read position loop. Here they only cut out the
+  // loaded fields, so the window's own choice of flags is used.
   logic [VARINT_BYTES:0]   continued;
   logic [VARINT_BYTES-1:0] stop;
   logic [69:0]             varint_raw;
   logic [63:0]             varint;
   logic [63:0]             zigzag;
-  logic                    varint_complete;
-  logic                    varint_overlong;
-  logic                    block_present;
   logic [7:0]              width_byte [WIDTH_BYTES];
 
-  // The continuation bits come from the window's flag register, which keeps
-  // the byte shift out of the read position loop.
   assign continued[0] = 1'b1;
 
   for (genvar k = 0; k < VARINT_BYTES; k++) begin : continuation
@@ -242,64 +255,20 @@ module pdec_value_unpacker #(
 
   always_comb begin
     varint_raw = 70'd0;
-    varint_complete = 1'b0;
-    block_present = 1'b0;
     for (int i = 0; i < WIDTH_BYTES; i++) begin
       width_byte[i] = 8'd0;
     end
     for (int k = 0; k < VARINT_BYTES; k++) begin
       stop[k] = continued[k] & ~front_flags[k];
       varint_raw[7*k +: 7] = front[8*k +: 7] & {7{continued[k]}};
-      if (stop[k]) begin
-        varint_complete = 7'(k) < fill;
-        block_present = 7'(k + 1) + 7'(miniblocks) <= fill;
-      end
       for (int i = 0; i < WIDTH_BYTES; i++) begin
         width_byte[i] = width_byte[i] | (stop[k] ? front[8*(k+1+i) +: 8] : 8'd0);
       end
     end
   end
 
-  // Byte counts of the header steps as one-hot vectors, so that the decoded
-  // length only selects among read positions formed from registers.
-  logic [FRONT_BYTES:0] varint_select;
-  logic [FRONT_BYTES:0] block_select;
-
-  always_comb begin
-    varint_select = '0;
-    block_select = '0;
-    for (int k = 0; k < VARINT_BYTES; k++) begin
-      varint_select[k + 1] = stop[k];
-      for (int m = 1; m <= WIDTH_BYTES; m++) begin
-        block_select[k + 1 + m] = block_select[k + 1 + m] | (stop[k] & (miniblocks == 5'(m)));
-      end
-    end
-  end
-
-  function automatic logic [FRONT_BYTES:0] byte_count(input logic [6:0] count);
-    logic [FRONT_BYTES:0] select;
-    select = '0;
-    select[count] = 1'b1;
-    return select;
-  endfunction
-
-  logic [FRONT_BYTES:0] data_select;
-  logic [2:0]           data_offset;
-
-  always_comb begin
-    data_select = '0;
-    data_offset = 3'd0;
-    for (int k = 0; k <= LANES; k++) begin
-      if (chosen[k]) begin
-        data_select[end_bits[k][9:3]] = 1'b1;
-        data_offset = end_bits[k][2:0];
-      end
-    end
-  end
-
   assign varint = varint_raw[63:0];
   assign zigzag = {1'b0, varint[63:1]} ^ {64{varint[0]}};
-  assign varint_overlong = continued[VARINT_BYTES] & (fill >= 7'(VARINT_BYTES));
 
   // OFFSET TABLES
   function automatic logic [OFFSET_BITS-1:0] lane_bits(input int lane, input logic [6:0] bits);
@@ -402,199 +371,341 @@ module pdec_value_unpacker #(
   logic [2:0] bit_offset_next;
   logic [1:0] dictionary_taken;
 
-  always_comb begin
-    emit = 1'b0;
-    emit_accumulate = 1'b0;
-    emit_write = 1'b0;
-    emit_first = 1'b0;
-    emit_dictionary_end = 1'b0;
-    emit_last = 1'b0;
-    emit_code = 8'd0;
-    items_taken = 1'b0;
-    step = 3'd0;
-    phase_next = phase;
-    block_load = 1'b0;
-    miniblock_advance = 1'b0;
-    dividend_load = 1'b0;
-    divide_start = 1'b0;
-    total_load = 1'b0;
-    first_load = 1'b0;
-    miniblocks_load = 1'b0;
-    bit_offset_next = bit_offset;
-    consume_select = byte_count(7'd0);
-    finish = 1'b0;
-    half_word = 1'b0;
-    dictionary_taken = 2'd0;
+  typedef struct packed {
+    logic                 emit;
+    logic                 emit_accumulate;
+    logic                 emit_write;
+    logic                 emit_first;
+    logic                 emit_dictionary_end;
+    logic                 emit_last;
+    logic [7:0]           emit_code;
+    logic                 items_taken;
+    logic [2:0]           step;
+    phase_t               phase_next;
+    logic                 block_load;
+    logic                 miniblock_advance;
+    logic                 dividend_load;
+    logic                 divide_start;
+    logic                 total_load;
+    logic                 first_load;
+    logic                 miniblocks_load;
+    logic [2:0]           bit_offset_next;
+    logic [FRONT_BYTES:0] consume_select;
+    logic                 finish;
+    logic                 half_word;
+    logic [1:0]           dictionary_taken;
+  } decision_t;
 
-    if (phase != IDLE && unpack_take) begin
-      // A page that needs no value ends at once. Delta pages are judged here
-      // only before their header, whose faults take precedence after it.
-      if (items_left == 32'd0 && (phase == PLAIN || phase == DICTIONARY || phase == BLOCK_SIZE)) begin
-        emit = 1'b1;
-        emit_last = 1'b1;
-        emit_dictionary_end = phase == DICTIONARY;
-        finish = 1'b1;
-      end else begin
-        case (phase)
-          PLAIN: begin
-            step = count_of(plain_choice);
-            if (!plain_choice[0]) begin
-              emit = 1'b1;
-              items_taken = 1'b1;
-              consume_select = data_select;
-            end else if (done) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = VALUES;
-              finish = 1'b1;
-            end
-          end
+  decision_t held_decision;
+  decision_t offer_decision;
+  decision_t decision;
 
-          DICTIONARY: begin
-            half_word = ~wide & items_left == 32'd1;
-            if (fill >= (half_word ? 7'd4 : 7'd8)) begin
-              emit = 1'b1;
-              emit_write = 1'b1;
-              consume_select = byte_count(half_word ? 7'd4 : 7'd8);
-              dictionary_taken = (wide || half_word) ? 2'd1 : 2'd2;
-              if (items_left == 32'(dictionary_taken)) begin
-                phase_next = DICTIONARY_END;
-              end
-            end else if (done) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_dictionary_end = 1'b1;
-              emit_code = VALUES;
-              finish = 1'b1;
-            end
-          end
+  // FILL VIEWS
+  // The step is decided twice, from the held words alone (view 0) and with
+  // the word on offer (view 1), and offer selects at the end. The offer's
+  // valid comes from the page reader late in the cycle, and this keeps it
+  // off the fill compares, the varint decode and the byte count.
+  for (genvar view = 0; view < 2; view++) begin : fill_view
+    logic [6:0]              view_fill;
+    logic [FRONT_BYTES-1:0]  view_flags;
+    logic                    view_done;
+    logic [LANES:1]          fits;
+    logic [LANES:0]          plain_choice;
+    logic [LANES:0]          data_choice;
+    logic [LANES:0]          chosen;
+    logic [FRONT_BYTES:0]    data_select;
+    logic [2:0]              data_offset;
+    logic [VARINT_BYTES:0]   view_continued;
+    logic [VARINT_BYTES-1:0] view_stop;
+    logic                    varint_complete;
+    logic                    varint_overlong;
+    logic                    block_present;
+    logic [FRONT_BYTES:0]    varint_select;
+    logic [FRONT_BYTES:0]    block_select;
+    decision_t               result;
 
-          DICTIONARY_END: begin
-            emit = 1'b1;
-            emit_last = 1'b1;
-            emit_dictionary_end = 1'b1;
-            finish = 1'b1;
-          end
+    assign view_fill  = (view == 0) ? held_fill : offer_fill;
+    assign view_flags = (view == 0) ? held_flags : offer_flags;
+    assign view_done  = (view == 0) ? held_done : offer_done;
 
-          BLOCK_SIZE, MINIBLOCKS, TOTAL, FIRST: begin
-            if (varint_complete) begin
-              consume_select = varint_select;
-              case (phase)
-                BLOCK_SIZE: begin
-                  dividend_load = 1'b1;
-                  phase_next = MINIBLOCKS;
-                end
-                MINIBLOCKS: begin
-                  miniblocks_load = 1'b1;
-                  divide_start = 1'b1;
-                  phase_next = TOTAL;
-                end
-                TOTAL: begin
-                  total_load = 1'b1;
-                  phase_next = FIRST;
-                end
-                default: begin
-                  first_load = 1'b1;
-                  phase_next = CHECK;
-                end
-              endcase
-            end else if (varint_overlong) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = UNSUPPORTED;
-              finish = 1'b1;
-            end else if (done) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = VALUES;
-              finish = 1'b1;
-            end
-          end
+    // Group size
+    always_comb begin
+      for (int k = 1; k <= LANES; k++) begin
+        fits[k] = end_bytes[k] <= view_fill;
+      end
+    end
 
-          CHECK: begin
-            if (divide_steps == 4'd0) begin
-              emit = 1'b1;
-              if (block_low_bits || quotient == 27'd0 || miniblocks_bad || remainder != 5'd0) begin
-                emit_last = 1'b1;
-                emit_code = UNSUPPORTED;
-                finish = 1'b1;
-              end else if (total_short && items_left == 32'd0) begin
-                emit_last = 1'b1;
-                emit_code = VALUES;
-                finish = 1'b1;
-              end else begin
-                emit_first = 1'b1;
-                step = 3'd1;
-                items_taken = 1'b1;
-                phase_next = BLOCK;
-              end
-            end
-          end
+    assign plain_choice = first_of(fits & items_allow);
+    assign data_choice = first_of(fits & items_allow & miniblock_allow);
+    assign chosen = (phase == PLAIN) ? plain_choice : data_choice;
 
-          BLOCK: begin
-            if (varint_complete && block_present) begin
-              consume_select = block_select;
-              block_load = 1'b1;
-              bit_offset_next = 3'd0;
-              phase_next = DATA;
-            end else if (varint_overlong) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = UNSUPPORTED;
-              finish = 1'b1;
-            end else if (done) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = VALUES;
-              finish = 1'b1;
-            end
-          end
-
-          DATA: begin
-            step = count_of(data_choice);
-            if (width_bad) begin
-              step = 3'd0;
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = UNSUPPORTED;
-              finish = 1'b1;
-            end else if (!data_choice[0]) begin
-              emit = 1'b1;
-              emit_accumulate = 1'b1;
-              items_taken = 1'b1;
-              consume_select = data_select;
-              bit_offset_next = data_offset;
-              if (|(data_choice[LANES:1] & miniblock_exact)) begin
-                miniblock_advance = 1'b1;
-                if (miniblock_index + 4'd1 == 4'(miniblocks)) begin
-                  phase_next = BLOCK;
-                end
-              end
-            end else if (done) begin
-              emit = 1'b1;
-              emit_last = 1'b1;
-              emit_code = VALUES;
-              finish = 1'b1;
-            end
-          end
-
-          default: begin
-          end
-        endcase
-
-        if (items_taken && (phase == CHECK ? items_left == 32'd1 : |(chosen[LANES:1] & items_exact))) begin
-          emit_last = 1'b1;
-          emit_code = total_short ? VALUES : 8'd0;
-          finish = 1'b1;
+    always_comb begin
+      data_select = '0;
+      data_offset = 3'd0;
+      for (int k = 0; k <= LANES; k++) begin
+        if (chosen[k]) begin
+          data_select = data_select | end_select[k];
+          data_offset = end_bits[k][2:0];
         end
       end
     end
 
-    emit_count = step;
-    if (finish) begin
-      phase_next = IDLE;
+    // Varint length, and the byte counts of the header steps as one-hot
+    // vectors, so that the decoded length only selects among read positions
+    // formed from registers
+    assign view_continued[0] = 1'b1;
+
+    for (genvar k = 0; k < VARINT_BYTES; k++) begin : continuation
+      assign view_continued[k+1] = view_continued[k] & view_flags[k];
+    end
+
+    always_comb begin
+      varint_complete = 1'b0;
+      block_present = 1'b0;
+      varint_select = '0;
+      block_select = '0;
+      for (int k = 0; k < VARINT_BYTES; k++) begin
+        view_stop[k] = view_continued[k] & ~view_flags[k];
+        if (view_stop[k]) begin
+          varint_complete = 7'(k) < view_fill;
+          block_present = 7'(k + 1) + 7'(miniblocks) <= view_fill;
+        end
+        varint_select[k + 1] = view_stop[k];
+        for (int m = 1; m <= WIDTH_BYTES; m++) begin
+          block_select[k + 1 + m] = block_select[k + 1 + m] | (view_stop[k] & (miniblocks == 5'(m)));
+        end
+      end
+    end
+
+    assign varint_overlong = view_continued[VARINT_BYTES] & (view_fill >= 7'(VARINT_BYTES));
+
+    // Step
+    always_comb begin
+      result.emit = 1'b0;
+      result.emit_accumulate = 1'b0;
+      result.emit_write = 1'b0;
+      result.emit_first = 1'b0;
+      result.emit_dictionary_end = 1'b0;
+      result.emit_last = 1'b0;
+      result.emit_code = 8'd0;
+      result.items_taken = 1'b0;
+      result.step = 3'd0;
+      result.phase_next = phase;
+      result.block_load = 1'b0;
+      result.miniblock_advance = 1'b0;
+      result.dividend_load = 1'b0;
+      result.divide_start = 1'b0;
+      result.total_load = 1'b0;
+      result.first_load = 1'b0;
+      result.miniblocks_load = 1'b0;
+      result.bit_offset_next = bit_offset;
+      result.consume_select = byte_count(7'd0);
+      result.finish = 1'b0;
+      result.half_word = 1'b0;
+      result.dictionary_taken = 2'd0;
+
+      if (phase != IDLE && unpack_take) begin
+        // A page that needs no value ends at once. Delta pages are judged here
+        // only before their header, whose faults take precedence after it.
+        if (items_left == 32'd0 && (phase == PLAIN || phase == DICTIONARY || phase == BLOCK_SIZE)) begin
+          result.emit = 1'b1;
+          result.emit_last = 1'b1;
+          result.emit_dictionary_end = phase == DICTIONARY;
+          result.finish = 1'b1;
+        end else begin
+          case (phase)
+            PLAIN: begin
+              result.step = count_of(plain_choice);
+              if (!plain_choice[0]) begin
+                result.emit = 1'b1;
+                result.items_taken = 1'b1;
+                result.consume_select = data_select;
+              end else if (view_done) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = VALUES;
+                result.finish = 1'b1;
+              end
+            end
+
+            DICTIONARY: begin
+              result.half_word = ~wide & items_left == 32'd1;
+              if (view_fill >= (result.half_word ? 7'd4 : 7'd8)) begin
+                result.emit = 1'b1;
+                result.emit_write = 1'b1;
+                result.consume_select = byte_count(result.half_word ? 7'd4 : 7'd8);
+                result.dictionary_taken = (wide || result.half_word) ? 2'd1 : 2'd2;
+                if (items_left == 32'(result.dictionary_taken)) begin
+                  result.phase_next = DICTIONARY_END;
+                end
+              end else if (view_done) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_dictionary_end = 1'b1;
+                result.emit_code = VALUES;
+                result.finish = 1'b1;
+              end
+            end
+
+            DICTIONARY_END: begin
+              result.emit = 1'b1;
+              result.emit_last = 1'b1;
+              result.emit_dictionary_end = 1'b1;
+              result.finish = 1'b1;
+            end
+
+            BLOCK_SIZE, MINIBLOCKS, TOTAL, FIRST: begin
+              if (varint_complete) begin
+                result.consume_select = varint_select;
+                case (phase)
+                  BLOCK_SIZE: begin
+                    result.dividend_load = 1'b1;
+                    result.phase_next = MINIBLOCKS;
+                  end
+                  MINIBLOCKS: begin
+                    result.miniblocks_load = 1'b1;
+                    result.divide_start = 1'b1;
+                    result.phase_next = TOTAL;
+                  end
+                  TOTAL: begin
+                    result.total_load = 1'b1;
+                    result.phase_next = FIRST;
+                  end
+                  default: begin
+                    result.first_load = 1'b1;
+                    result.phase_next = CHECK;
+                  end
+                endcase
+              end else if (varint_overlong) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = UNSUPPORTED;
+                result.finish = 1'b1;
+              end else if (view_done) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = VALUES;
+                result.finish = 1'b1;
+              end
+            end
+
+            CHECK: begin
+              if (divide_steps == 4'd0) begin
+                result.emit = 1'b1;
+                if (block_low_bits || quotient == 27'd0 || miniblocks_bad || remainder != 5'd0) begin
+                  result.emit_last = 1'b1;
+                  result.emit_code = UNSUPPORTED;
+                  result.finish = 1'b1;
+                end else if (total_short && items_left == 32'd0) begin
+                  result.emit_last = 1'b1;
+                  result.emit_code = VALUES;
+                  result.finish = 1'b1;
+                end else begin
+                  result.emit_first = 1'b1;
+                  result.step = 3'd1;
+                  result.items_taken = 1'b1;
+                  result.phase_next = BLOCK;
+                end
+              end
+            end
+
+            BLOCK: begin
+              if (varint_complete && block_present) begin
+                result.consume_select = block_select;
+                result.block_load = 1'b1;
+                result.bit_offset_next = 3'd0;
+                result.phase_next = DATA;
+              end else if (varint_overlong) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = UNSUPPORTED;
+                result.finish = 1'b1;
+              end else if (view_done) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = VALUES;
+                result.finish = 1'b1;
+              end
+            end
+
+            DATA: begin
+              result.step = count_of(data_choice);
+              if (width_bad) begin
+                result.step = 3'd0;
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = UNSUPPORTED;
+                result.finish = 1'b1;
+              end else if (!data_choice[0]) begin
+                result.emit = 1'b1;
+                result.emit_accumulate = 1'b1;
+                result.items_taken = 1'b1;
+                result.consume_select = data_select;
+                result.bit_offset_next = data_offset;
+                if (|(data_choice[LANES:1] & miniblock_exact)) begin
+                  result.miniblock_advance = 1'b1;
+                  if (miniblock_index + 4'd1 == 4'(miniblocks)) begin
+                    result.phase_next = BLOCK;
+                  end
+                end
+              end else if (view_done) begin
+                result.emit = 1'b1;
+                result.emit_last = 1'b1;
+                result.emit_code = VALUES;
+                result.finish = 1'b1;
+              end
+            end
+
+            default: begin
+            end
+          endcase
+
+          if (result.items_taken && (phase == CHECK ? items_left == 32'd1 : |(chosen[LANES:1] & items_exact))) begin
+            result.emit_last = 1'b1;
+            result.emit_code = total_short ? VALUES : 8'd0;
+            result.finish = 1'b1;
+          end
+        end
+      end
+
+      if (result.finish) begin
+        result.phase_next = IDLE;
+      end
+    end
+
+    if (view == 0) begin : held
+      assign held_decision = result;
+    end else begin : offered
+      assign offer_decision = result;
     end
   end
+
+  assign decision = offer ? offer_decision : held_decision;
+  assign consume_select = held_decision.consume_select;
+  assign offer_consume_select = offer_decision.consume_select;
+
+  assign emit                = decision.emit;
+  assign emit_count          = decision.step;
+  assign emit_accumulate     = decision.emit_accumulate;
+  assign emit_write          = decision.emit_write;
+  assign emit_first          = decision.emit_first;
+  assign emit_dictionary_end = decision.emit_dictionary_end;
+  assign emit_last           = decision.emit_last;
+  assign emit_code           = decision.emit_code;
+  assign items_taken         = decision.items_taken;
+  assign step                = decision.step;
+  assign phase_next          = decision.phase_next;
+  assign block_load          = decision.block_load;
+  assign miniblock_advance   = decision.miniblock_advance;
+  assign dividend_load       = decision.dividend_load;
+  assign divide_start        = decision.divide_start;
+  assign total_load          = decision.total_load;
+  assign first_load          = decision.first_load;
+  assign miniblocks_load     = decision.miniblocks_load;
+  assign bit_offset_next     = decision.bit_offset_next;
+  assign finish              = decision.finish;
+  assign half_word           = decision.half_word;
+  assign dictionary_taken    = decision.dictionary_taken;
 
   // PAGE REGISTERS
   always_ff @(posedge clk) begin
