@@ -36,9 +36,13 @@ $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/cts
 
 # ROUTING
 # Global routing stops while any overflow is left; detailed routing starts
-# from its saved database, at ROUTE_THREADS (the router's memory grows with
-# its threads).
-ROUTE_THREADS ?= 6
+# from its saved database. The router runs in its distributed mode on this
+# machine (flow/detail_route.sh), which frees each clip's memory as it
+# finishes: the plain mode kept a whole colour of clips and needed 35 to
+# 46 GB at 6 threads (runs/router_memory.rst). ROUTE_DISTRIBUTED=0 runs the
+# plain mode. The result depends on ROUTE_THREADS, which is pinned.
+ROUTE_THREADS ?= 12
+ROUTE_DISTRIBUTED ?= 1
 
 $(PNR_DIR)/stamps/grt: $(PNR_DIR)/5_cts.odb $(FLOW_SDC) flow/global_route.tcl flow/port_hold.tcl FORCE
 	$(stamp)
@@ -48,12 +52,17 @@ $(PNR_DIR)/6_1_grt.odb: $(PNR_DIR)/stamps/grt
 	  || (rm -f $@; grep "GRT-0116\|GRT-0118\|Error" $(PNR_DIR)/logs/6_1_grt.log; false)
 	grep "Total .*Overflow\|^Total \|^tns\|^worst slack" $(PNR_DIR)/logs/6_1_grt.log | tail -6
 
-$(PNR_DIR)/stamps/route: $(PNR_DIR)/6_1_grt.odb flow/detail_route.tcl FORCE
+$(PNR_DIR)/stamps/route: $(PNR_DIR)/6_1_grt.odb flow/detail_route.tcl flow/detail_route.sh FORCE
 	$(stamp)
 
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/stamps/route
+ifeq ($(ROUTE_DISTRIBUTED),1)
+	$(PNR_ENV) flow/detail_route.sh $(ROUTE_THREADS) $(PNR_DIR)/logs \
+	  || (rm -f $@; grep "Error" $(PNR_DIR)/logs/6_route*.log; false)
+else
 	$(PNR_ENV) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/6_route.log flow/detail_route.tcl > $(PNR_DIR)/logs/6_route.out 2>&1 \
 	  || (rm -f $@; grep "Error" $(PNR_DIR)/logs/6_route.log; false)
+endif
 	grep "DRT-0199\|Number of violations" $(PNR_DIR)/logs/6_route.log | tail -2
 
 # POST-ROUTE ECO
