@@ -1126,16 +1126,18 @@ so the estimate is left as it is and the global-route stage repairs again.
 
 The ECO changes as little of the routed database as it can. Unchanged cells
 are locked during legalisation, and a threshold swap keeps the footprint and
-pins of its cell, so neither is rerouted. Nets whose pins changed, nets of
-new, moved or resized cells, and nets whose wires cross a new cell lose
-their wires and are routed again, one strip of the die a session, with every
-other net held as fixed metal. The detailed router reads held wires as
-special wires and then misses some end-of-line and corner rules against
-them: on the second routing the reroute left 142 such markers. The stage is
-therefore not yet part of make's chain, and the finish stage reads the
-routed database. Its router check (flow/route_eco_check.tcl) and the
-repair of the nets on each new marker (flow/route_eco_fix.py) are written,
-but a repair session over the whole die took 20 GB and was stopped.
+pins of its cell, so neither is rerouted. Nets whose pins changed and nets
+of new, moved or resized cells lose their wires. The global router follows
+the edits from the start of the session (incremental mode) and gives those
+nets new guides, and the routing stage's scripts then route them with every
+other wire in place, in the router's distributed mode over the whole die.
+The router must end with no violation. An earlier form routed the nets one
+strip of the die a session with the other nets held as fixed metal, because
+the plain router needed over 20 GB a session; the router then missed some
+end-of-line and corner rules against the held wires (142 markers on the
+second routing) and stopped with DRT-0222 in a strip on the third. The stage
+is not yet part of make's chain, and the finish stage reads the routed
+database.
 
 Verification
 ------------

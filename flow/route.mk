@@ -67,19 +67,14 @@ endif
 
 # POST-ROUTE ECO
 # Hold, slew and setup by threshold swaps are repaired on the extracted
-# routed database, and only the changed nets are routed again, one strip of
-# the die a session, with every other net held. A strip peaked at 14.3 GB at
-# 4 threads. A strip that does not fit is given as WINDOW:PART/PARTS (2:0/2
-# 2:1/2 in place of 2), and strips with few nets may share a session (4-5).
-# The stage is not yet in the chain to finish: the router misses some rules
-# against held wires, and its check only counts the markers that the ECO
-# added unless ECO_FIX_ROUNDS asks for repair rounds.
+# routed database. The global router follows the edits and gives the changed
+# nets new guides, and the routing stage's scripts route them again, in a
+# folder of their own, with every other wire in place. The router must end
+# with no violation. The stage is not yet in the chain to finish.
 ECO_THREADS ?= 4
-ECO_STRIPS  ?= 0 1 2 3 4-5
-ECO_FIX_ROUNDS ?= 0
-ECO_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
 ECO_ENV      = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC)
+ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
 .PHONY: route-eco
 route-eco: $(PNR_DIR)/reports/6_2_eco_electrical.rpt
@@ -99,53 +94,19 @@ $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
 	  flow/route_eco.tcl > $(PNR_DIR)/logs/6_2_1_eco.out 2>&1 || (rm -f $@; false)
 	grep "^eco \|^sram tap" $(PNR_DIR)/logs/6_2_1_eco.log
 
-# The router's own check reads markers on the routed database that
-# sign-off does not count, so the ECO's routing is judged against it. With
-# ECO_FIX_ROUNDS above 0, both nets of each marker that the ECO added are
-# routed again in one session per round.
-$(PNR_DIR)/reports/6_route_check.rpt: $(PNR_DIR)/6_route.odb flow/route_eco_check.tcl
-	@mkdir -p $(PNR_DIR)/reports
-	CHECK_ODB=$< CHECK_OUT=$@.tmp THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
-	  flow/route_eco_check.tcl > $(PNR_DIR)/logs/6_route_check.log 2>&1 || (tail -3 $(PNR_DIR)/logs/6_route_check.log; rm -f $@.tmp; false)
-	mv $@.tmp $@
-
-$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb $(PNR_DIR)/reports/6_route_check.rpt \
-  flow/route_eco_route.py flow/route_eco_splice.py flow/route_eco_check.tcl flow/route_eco_fix.py FORCE
+$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb flow/detail_route.tcl flow/detail_route.sh FORCE
 	$(stamp)
 
 $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/stamps/eco_route
-	rm -f $@ $(PNR_DIR)/6_2_2_eco_wires_*.json
-	for strip in $(ECO_STRIPS); do \
-	  case $$strip in *:*) part=$${strip#*:};; *) part=0/1;; esac; \
-	  log=$(PNR_DIR)/logs/6_2_2_eco_route_$$(echo $$strip | tr ':/' '__').log; \
-	  $(ECO_ENV) ECO_WINDOW=$${strip%%:*} ECO_PART=$$part ECO_LEFS="$(ECO_LEFS)" \
-	    openroad -python -exit -no_init -threads $(ECO_THREADS) flow/route_eco_route.py > $$log 2>&1 \
-	    || { tail -3 $$log; exit 1; }; \
-	  grep "^eco route" $$log | tail -1; \
-	done
-	$(ECO_ENV) ECO_OUTPUT=$(PNR_DIR)/6_2_3_eco_round0.odb openroad -python -exit -no_init flow/route_eco_splice.py \
-	  > $(PNR_DIR)/logs/6_2_3_eco_splice.log 2>&1 || (cat $(PNR_DIR)/logs/6_2_3_eco_splice.log; false)
-	grep "^eco splice" $(PNR_DIR)/logs/6_2_3_eco_splice.log
-	round=0; while :; do \
-	  odb=$(PNR_DIR)/6_2_3_eco_round$$round.odb; \
-	  CHECK_ODB=$$odb CHECK_OUT=$(PNR_DIR)/reports/6_2_3_eco_round$$round.rpt THREADS=$(ECO_THREADS) \
-	    openroad -exit -no_init -threads $(ECO_THREADS) flow/route_eco_check.tcl \
-	    > $(PNR_DIR)/logs/6_2_3_eco_check$$round.log 2>&1 || { tail -3 $(PNR_DIR)/logs/6_2_3_eco_check$$round.log; exit 1; }; \
-	  $(ECO_ENV) openroad -python -exit -no_init flow/route_eco_fix.py $(PNR_DIR)/reports/6_route_check.rpt \
-	    $(PNR_DIR)/reports/6_2_3_eco_round$$round.rpt $$odb 6_2_4_eco_fix$$((round + 1)) \
-	    > $(PNR_DIR)/logs/6_2_4_eco_fix$$((round + 1)).log 2>&1 || { tail -3 $(PNR_DIR)/logs/6_2_4_eco_fix$$((round + 1)).log; exit 1; }; \
-	  grep "^eco fix" $(PNR_DIR)/logs/6_2_4_eco_fix$$((round + 1)).log; \
-	  if [ ! -s $(PNR_DIR)/6_2_4_eco_fix$$((round + 1))_nets.txt ] || [ $$round -ge $(ECO_FIX_ROUNDS) ]; then break; fi; \
-	  round=$$((round + 1)); fix=6_2_4_eco_fix$$round; rm -f $(PNR_DIR)/$${fix}_wires_*.json; \
-	  $(ECO_ENV) ECO_WINDOW=0-5 ECO_TRIM=1 ECO_INPUT=$$fix ECO_WIRES=$${fix}_wires ECO_LEFS="$(ECO_LEFS)" \
-	    openroad -python -exit -no_init -threads $(ECO_THREADS) flow/route_eco_route.py > $(PNR_DIR)/logs/$$fix.route.log 2>&1 \
-	    || { tail -3 $(PNR_DIR)/logs/$$fix.route.log; exit 1; }; \
-	  grep "^eco route" $(PNR_DIR)/logs/$$fix.route.log | tail -1; \
-	  $(ECO_ENV) ECO_INPUT=$$fix ECO_WIRES=$${fix}_wires ECO_OUTPUT=$(PNR_DIR)/6_2_3_eco_round$$round.odb \
-	    openroad -python -exit -no_init flow/route_eco_splice.py > $(PNR_DIR)/logs/$$fix.splice.log 2>&1 \
-	    || { cat $(PNR_DIR)/logs/$$fix.splice.log; exit 1; }; \
-	done; \
-	cp $(PNR_DIR)/6_2_3_eco_round$$round.odb $@
+	rm -rf $(ECO_ROUTE_DIR) $@
+	mkdir -p $(ECO_ROUTE_DIR)/logs
+	ln -s ../6_2_1_eco_place.odb $(ECO_ROUTE_DIR)/6_1_grt.odb
+	$(PNR_ENV) BUILD_DIR=$(ECO_ROUTE_DIR) flow/detail_route.sh $(ROUTE_THREADS) $(ECO_ROUTE_DIR)/logs \
+	  || (grep "Error" $(ECO_ROUTE_DIR)/logs/6_route*.log; false)
+	grep "DRT-0199\|Number of violations" $(ECO_ROUTE_DIR)/logs/6_route.log | tail -2
+	violations=$$(grep "Number of violations" $(ECO_ROUTE_DIR)/logs/6_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/\1/'); \
+	  test "$$violations" = 0 || { echo "eco route: '$$violations' violations left"; exit 1; }
+	mv $(ECO_ROUTE_DIR)/6_route.odb $@
 
 $(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/6_2_eco.spef flow/route_eco_report.tcl flow/route_eco_timing.tcl
 	$(ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_eco_report.log \

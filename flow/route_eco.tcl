@@ -8,6 +8,15 @@ suppress_message STA 1212
 read_db $build/6_route.odb
 set block [ord::get_db_block]
 
+# The global router follows every edit from here, and gives guides to the
+# nets that change, so that the routing stage can route them again with
+# every other wire in place.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -start_incremental
+
 source [file dirname [info script]]/route_eco_timing.tcl
 
 # New nets are estimated on M4 and M5 until they are routed.
@@ -217,10 +226,9 @@ global_connect
 check_placement -verbose
 
 # CHANGED CELLS AND NETS
-# A net is rerouted when its pins changed or one of its cells is new, moved
-# or resized. Every new cell, fill included, is listed with its outline, so
-# that the router can also free the old wires that cross it.
-set cells_file [open $build/6_2_1_eco_cells.txt w]
+# A net is routed again when its pins changed or one of its cells is new,
+# moved or resized. Its old wires go, and the global router gives it new
+# guides.
 set moved {}
 set counts {new 0 resized 0 moved 0 fill 0 swapped 0}
 foreach inst [$block getInsts] {
@@ -238,6 +246,7 @@ foreach inst [$block getInsts] {
   }
   if {$fill} {
     dict incr counts fill
+    continue
   } elseif {![dict exists $before_cells $name]} {
     dict incr counts new
   } elseif {[lindex [dict get $before_cells $name] 0] ne [lindex $now 0]} {
@@ -245,13 +254,8 @@ foreach inst [$block getInsts] {
   } else {
     dict incr counts moved
   }
-  set box [$inst getBBox]
-  puts $cells_file "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  if {!$fill} {
-    lappend moved $inst
-  }
+  lappend moved $inst
 }
-close $cells_file
 
 set changed {}
 foreach inst $moved {
@@ -279,11 +283,22 @@ foreach name [dict keys $changed] {
   puts $nets_file $name
 }
 close $nets_file
+global_route -end_incremental
+set unguided 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    puts "eco: $name has no guide"
+    incr unguided
+  }
+}
 puts "eco cells: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts swapped] threshold swaps, [dict get $counts fill] decap and filler placed again"
-puts "eco nets: [dict size $changed] to reroute"
+puts "eco nets: [dict size $changed] to reroute, $unguided without a guide"
+if {$unguided > 0} {
+  error "eco: $unguided changed nets have no guide"
+}
 
 # Timing with placement estimates on the new nets, before routing.
 timing_summary "eco repaired:"
 
 write_db $build/6_2_1_eco_place.odb
-write_def $build/6_2_1_eco_place.def
