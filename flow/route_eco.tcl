@@ -127,6 +127,49 @@ foreach inst [$block getInsts] {
 }
 puts "sram taps: $removed_stages delay stages removed"
 
+# CLOCK SLEW
+# Sign-off allows 60 ps at a clock pin at TT. A clock net with a pin over
+# 55 ps on the extracted wires gets its driver one size up, because the
+# tree's nets are dont_touch for every repair command, and the net is routed
+# again with the other changed nets.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew_target 55.0
+proc typical_slew {pin_name} {
+  sta::redirect_string_begin
+  report_slews -scenes typical [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {match value} [regexp -all -inline {:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set worst [expr {max($worst, [typical_slew [[$iterm getInst] getName]/[[$iterm getMTerm] getName]])}]
+  }
+  if {$worst <= $clock_slew_target} continue
+  set driver [$output getInst]
+  set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    puts [format "clock slew %s: %.1f ps at TT, driver %s left as it is" [$net getName] $worst [[$driver getMaster] getName]]
+    continue
+  }
+  set bigger [lindex $clock_sizes [expr {$size + 1}]]
+  $driver setDoNotTouch 0
+  $driver swapMaster [[ord::get_db] findMaster $bigger]
+  $driver setDoNotTouch 1
+  incr upsized
+  puts [format "clock slew %s: %.1f ps at TT, %s to %s" [$net getName] $worst [$driver getName] $bigger]
+}
+puts "clock slew: $upsized drivers upsized"
+
 # ELECTRICAL REPAIR
 # Clock gates are dont_touch with the rest of the tree, and repair_design
 # stops (RSZ-3006) when it meets one on an enable net. They are freed for
