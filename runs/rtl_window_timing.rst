@@ -549,3 +549,173 @@ repeat run read as one item, or as its header bytes alone) each fail
 at width 0, and the cover for a header that waits for its value bytes was
 never hit. The cover properties stay on scratch copies and are not in the
 repository.
+
+Late select in the hybrid decoders
+----------------------------------
+
+At the clock tree stage of the trial the limit moved to the index decoder's
+window. ``u_page_reader.stream_fifo[2].fifo.head_valid_reg`` reached
+``u_value_unpacker.index.window.read_position[*]`` at -40.9 ps and its
+``draining`` at -36.3 ps, and the repetition decoder's loop from its own read
+position back to it followed at -27.5 ps. The hybrid decoders still used
+the plain window, in which the valid masks the word on offer ahead of the
+byte shift, and the read position drives the shift, the fill subtract and
+the whole run header decode on its way back to itself.
+
+A trial, kept as runs/rtl_index_window.patch against commit b2ecce1 and not
+applied, gives the hybrid decoders the unpacker's late select and moves
+the shift out of their loop:
+
+* Every window now registers its fill. The plain window's branch is gone.
+* The word on offer is shifted in whether or not it is valid. The held
+  front clears its bytes by ``read_position`` alone, so in_valid meets the
+  front only at the last mux.
+* The first front byte and the flags of the next cycle are taken from this
+  cycle's shift (which now reaches ``CONSUME_MAX`` bytes past the front) by
+  the late count into a head register, with the offered bytes joined in
+  their own cycle by the registered one-hot position.
+* ``pdec_rle_decoder`` decides its step in ``fill_view[0]`` and
+  ``fill_view[1]`` from the head register, the flags and the fill, and
+  ``offer`` selects the ``decision_t`` last. Run values, counts and packed
+  items still come from the shifted front.
+
+The mask first took ``shift_position``, whose fanout to the shift put five
+buffers on the loop (+144.2 ps). Taking ``read_position`` gained 27 ps.
+
+Two earlier versions were dropped. A register of the whole front, loaded
+from the next stored word through its own shift, took the loop to +401.6 ps
+but grew each decoder by about 50% (5,310 to 8,088 cells in the index
+configuration). Doubling the decision on a shifted front without the head
+register fixed the valid paths but left the loop at +96.8 ps (index) and
++123.1 ps (repetition), worse than before.
+
+Unit timing
+~~~~~~~~~~~
+
+Same script and settings as above, ``pdec_rle_decoder`` at three lanes
+synthesized alone with ``INDEX`` 1 and 0, and ``pdec_value_unpacker`` as a
+whole. The before column is a fresh synthesis of commit b2ecce1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - index: ``in_valid`` to ``read_position``
+     - -100.5 ps, 19 cells
+     - +275.2 ps, 10 cells
+   * - index: ``in_valid`` to ``draining``
+     - -63.8 ps, 18 cells
+     - +314.6 ps, 10 cells
+   * - index: ``read_position`` to ``read_position``
+     - +141.2 ps, 22 cells
+     - +155.5 ps, 21 cells
+   * - index: worst register to ``read_position``
+     - +118.0 ps from ``lane_offset[0]``, 19 cells
+     - +110.4 ps from ``bit_offset[1]``, 19 cells
+   * - index: ``in_data`` to ``read_position``
+     - -36.4 ps, 19 cells
+     - -40.6 ps, 19 cells
+   * - index: cells, area (um2)
+     - 5,310, 631.3
+     - 6,449, 741.6
+   * - repetition: ``in_valid`` to ``read_position``
+     - -87.5 ps, 19 cells
+     - +253.5 ps, 12 cells
+   * - repetition: ``in_valid`` to ``draining``
+     - -85.7 ps, 22 cells
+     - +278.8 ps, 10 cells
+   * - repetition: ``read_position`` to ``read_position``
+     - +137.7 ps, 20 cells
+     - +171.6 ps, 19 cells
+   * - repetition: worst register to ``read_position``
+     - +110.2 ps from ``stored``, 20 cells
+     - +113.4 ps from ``stored_fill[3]``, 19 cells
+   * - repetition: cells, area (um2)
+     - 5,881, 670.0
+     - 7,034, 802.9
+   * - unpacker: ``value_valid`` to ``index.window.read_position``
+     - -106.1 ps, 21 cells
+     - +209.6 ps, 12 cells
+   * - unpacker: ``value_valid`` to ``index.window.draining``
+     - -81.8 ps, 23 cells
+     - +253.5 ps, 10 cells
+   * - unpacker: index ``read_position`` loop
+     - +107.5 ps, 21 cells
+     - +151.2 ps, 20 cells
+   * - unpacker: ``value_valid`` to any index register
+     - -109.4 ps, ``slot_passed``
+     - -46.6 ps, ``items[30]``
+   * - unpacker: worst register to register
+     - +93.7 ps, ``miniblocks[2]`` to ``stored_fill[5]``
+     - +98.6 ps, ``index.shift_position[4]`` to ``index.run_left[28]``
+   * - unpacker: cells, area (um2)
+     - 32,171, 3,718.4
+     - 33,832, 3,903.5
+
+The valid paths gain 270 to 400 ps and no longer bind. The loop gains
+14.3 ps in the index configuration, 33.9 ps in the repetition one and
+43.7 ps in the unpacker, because it still runs through the held-front mask,
+the flag chain and the fill compares. The loops now start at
+``read_position`` only, and ``shift_position`` no longer reaches it.
+``in_valid`` to ``out_items`` (+11.9 and +7.9 ps) and ``in_data`` through
+the head register's offered bytes are the longest port paths left.
+
+Checks
+~~~~~~
+
+* A random stream bench compared the old and the new decoder in both
+  configurations every cycle (outputs, ready, front, fill, the chosen byte
+  count and finish), with random stalls, short last words, empty streams and
+  resets. The final RTL ran seeds 1 and 2 for 2,000,000 cycles and seed 8
+  for 1,000,000 in each configuration with no difference. The word on offer
+  was in use in about 76% of cycles and the two counts differed in 21,000
+  (repetition) and 38,000 (index) of them. A decoder with the two views
+  swapped failed at cycle 332, and a window that staged by the held count
+  alone failed at cycle 73. A head register that did not reload from
+  in_data while the window held no word failed at cycle 977,751 of seed 5,
+  which is where the empty-window rule came from.
+* ``signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants``
+  (``-j 3``, about 18 min): every bench run has the same case lines, cycles
+  and figures as the CI run of b2ecce1, and ``lock`` was not applicable in
+  this checkout. ``python3 -m pytest -q tests`` passed 179 tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b2ecce1
+     - after
+   * - bench runs
+     - 12 of 12
+     - 12 of 12
+   * - ``bench_throughput_pct`` (workload cycles)
+     - 95.72 (36,317)
+     - 95.72 (36,317)
+   * - coverage, lines
+     - 97.45% (2,786 of 2,859)
+     - 97.48% (2,827 of 2,900)
+   * - coverage, branches
+     - 97.00% (1,196 of 1,233)
+     - 97.06% (1,220 of 1,257)
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+
+Survivors 10, 15 and 17 are the earlier ones. Survivor 29 is new: ``working``
+inverted inside the offered view's ``ran_out`` of the repetition decoder.
+It can change a step only while that decoder's output is held, or when its
+stream runs short on the word on offer. Which bench case could reach that
+was not worked out, and no test for it has been written yet.
+
+Not run
+~~~~~~~
+
+``make synth`` on the change, ``signoff run ... --only rtl``, an equivalence
+proof between the old and new decoder, and placement were not run, so the
+block cell count and the gain in the routed block are not known. From the
+unit figures the three decoders add about 3,450 cells and 376 um2, which
+would put the fixed core near 55.3% (an estimate, before scan flops), above
+the floorplan check's 55%. The window's ``newest_bytes`` register and its
+``fill`` and ``done`` outputs are now read by no instance.
