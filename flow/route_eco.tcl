@@ -74,6 +74,7 @@ proc fast_arrival {pin} {
   return [expr {[dict get $arrival clk fast] * 1e12}]
 }
 set removed_stages 0
+set edited_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -114,6 +115,7 @@ foreach inst [$block getInsts] {
       $load_inst setDoNotTouch 0
       $load disconnect
       $load connect $input_net
+      lappend edited_nets [$input_net getName]
       odb::dbInst_destroy $stage
       odb::dbNet_destroy $output_net
       $load_inst setDoNotTouch 1
@@ -165,10 +167,19 @@ foreach net [$block getNets] {
   $driver setDoNotTouch 0
   $driver swapMaster [[ord::get_db] findMaster $bigger]
   $driver setDoNotTouch 1
+  lappend edited_nets [$net getName] [[[$driver findITerm A] getNet] getName]
   incr upsized
   puts [format "clock slew %s: %.1f ps at TT, %s to %s" [$net getName] $worst [$driver getName] $bigger]
 }
 puts "clock slew: $upsized drivers upsized"
+
+# The resizer refuses to start while nets edited outside it wait for new
+# parasitics (EST-0104), and only a whole estimate clears them, so the
+# extracted parasitics are read again over it.
+if {[llength $edited_nets] > 0} {
+  estimate_parasitics -placement
+  read_spef_corners $build/6_2_eco_before.spef
+}
 
 # ELECTRICAL REPAIR
 # Clock gates are dont_touch with the rest of the tree, and repair_design
