@@ -183,3 +183,53 @@ took about 17 minutes against 8. The probe ran beside a clock tree stage and
 a global route at 8 threads, so its times are not comparable with the plain
 run's. It was stopped in the fourth colour at the end of the session, so
 iteration 1, where the plain run peaks, was not reached.
+
+Distributed mode in the flow
+----------------------------
+
+The routing stage now runs the router in its distributed mode on this
+machine (flow/detail_route.sh): one worker at ``ROUTE_THREADS`` (12) threads
+and one balancer, each on a free local port, and the main session with
+``-distributed -cloud_size 1``. The stage fails if the worker or the
+balancer stops before the main session ends. The fifth routing (the read
+position change of commits e2d0989 and 7618db1, from its global-route
+database) was the first run of the stage. Its resident memory was read from
+``/proc`` once a minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - main session
+     - worker
+     - balancer
+     - elapsed
+   * - pin access (in the worker)
+     - 1.2 GB
+     - 1.2 GB
+     - 0.1 GB
+     - 10.6 min
+   * - end of iteration 0 (46,830 violations)
+     - 4.2 GB
+     - 5.4 GB
+     - 0.2 GB
+     - 67 min
+   * - end of iteration 1 (7,216 violations)
+     - 4.6 GB
+     - 6.3 GB
+     - 0.2 GB
+     - 88 min
+   * - peak through iteration 2
+     - 4.7 GB
+     - 6.4 GB
+     - 0.2 GB
+     -
+
+The three processes together stay under 12 GB, against 38 to 47 GB for the
+plain router at 6 threads, so the stage no longer needs swap on a 48 GB
+machine, and other jobs can run beside it. It is not faster: at 12 threads
+the iterations took longer than the plain router's at 6 on the third
+routing (55 and 77 min), because each colour is sent to the worker, routed
+and returned as one batch, and the worker's threads idle at the end of
+each batch while the main session reads the results. The worker showed
+970% to 1,180% of a core in samples.
