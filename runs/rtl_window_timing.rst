@@ -717,5 +717,9 @@ proof between the old and new decoder, and placement were not run, so the
 block cell count and the gain in the routed block are not known. From the
 unit figures the three decoders add about 3,450 cells and 376 um2, which
 would put the fixed core near 55.3% (an estimate, before scan flops), above
-the floorplan check's 55%. The window's ``newest_bytes`` register and its
+the floorplan check's 55%. ``make synth`` was
+later run on the trial (one thread): 130,132 cells against 125,864, a cell
+area of 16,369.6 um2 (17,843.8 um2 with scan flops) against 16,004.7, which
+puts the fixed core at about 55.3% with the macros, outside the floorplan
+check's band of 53 +/- 2%. The window's ``newest_bytes`` register and its
 ``fill`` and ``done`` outputs are now read by no instance.
