@@ -9,10 +9,11 @@ and DELTA_BINARY_PACKED values of INT32, INT64, FLOAT and DOUBLE columns. The
 block is flat, in ASAP7, on one clock at 1.067 GHz (937 ps), with three value
 lanes and nine SRAM macros.
 
-The design is not signed off. The RTL was frozen at commit 25e1759, and one
-unit has changed since with a timing report as the reason (the value
-unpacker's issue buffers, commit ded4fad). The latest routed database is the
-third routing (runs/routing_third.rst): the trunk clock tree, the rebuilt
+The design is not signed off. The RTL was frozen at commit 25e1759, and the
+value unpacker has changed since with timing reports as the reason: its
+issue buffers (commit ded4fad) and its read-position loop (commits e2d0989
+and 7618db1). The latest routed database with a sign-off run is the
+third routing, which predates the read-position change (runs/routing_third.rst): the trunk clock tree, the rebuilt
 supply grid and the issue buffers, routed with no router violation. Its
 sign-off run passes DRC, LVS, routing, the bench on the RTL and both
 netlists, coverage, mutants, equivalence, crossings, the grid and the
@@ -39,10 +40,10 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | clock slew | at most 60 ps at TT | 68.5 ps on 7 of 20,080 clock pins | third routing, signoff `clocks` (fails) |
 | SRAM clock | about 40 ps early at FF | 38.9 to 46.0 ps early | third routing, own clock-skew check |
 | slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps) | third routing, signoff `electrical` (pending) |
-| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | `make bench-check` on a clean clone of ebb9d6b |
+| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | `make bench-check` at commit 7618db1, and CI on a clean clone of f8be18f |
 | bench runs | all pass | 12 runs on the RTL (15 of 15 bench items), 24 of 24 runs on the two netlists | third routing, signoff `bench`, `gatesim` |
-| coverage (lines, branches) | 90% | 97.38%, 96.90% | `make bench-check` on a clean clone of ebb9d6b |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `make bench-check` on a clean clone of ebb9d6b |
+| coverage (lines, branches) | 90% | 97.45%, 97.00% | `make bench-check` at commit 7618db1 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `make bench-check` at commit 7618db1 |
 | netlist against RTL | proved equal | every point proved on the synthesized netlist with registers kept | signoff `rtl` on commit 1a1c39d's netlist |
 | cells | 240,000 at most | 122,712 after synthesis | `make synth` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2 | own outline check |
@@ -77,16 +78,16 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make synth` | Yosys synthesis to `build/pdec/synth/pdec.v` and the scan-flop database |
 | `make floorplan`, `make pdn`, `make place` | the OpenROAD stages, each saved as a database under `build/pdec/`; `make place` adds setup repair and legalisation |
 | `make cts` | the trunk clock tree with its gate-level balance and SRAM taps (`5_1_tree.odb`), then the scan chains ordered by clock arrival, design repair, setup repair, useful skew, a Vt and sizing pass, port hold chains and hold repair (`5_cts.odb`) |
-| `make grt`, `make route` | global routing with setup and slew repair on the routed wires, port hold chains, decaps and fillers (`6_1_grt.odb`), then detailed routing at `ROUTE_THREADS` (6) threads (`6_route.odb`); the router holds about 41 GB |
+| `make grt`, `make route` | global routing with setup and slew repair on the routed wires, port hold chains, decaps and fillers (`6_1_grt.odb`), then detailed routing in the router's distributed mode, one local worker at `ROUTE_THREADS` (12) threads (`6_route.odb`), under 12 GB in all (`ROUTE_DISTRIBUTED=0` runs the plain router, which needs 38 to 47 GB) |
 | `make finish`, `make gds` | the final database, DEF, netlist, SPEF and a layout picture under `build/pdec/final/`, and the GDS |
 | `make views` | from the ECO's final database (or `VIEWS_SOURCE=build/pdec/final`): the GDS, the abstract LEF, the netlist, SPEF and a Liberty model for SS, TT and FF, and the SDC of each mode, under `build/pdec_eco/views/` (doc/integration.rst) |
 | `make signoff` | everything above as needed, then `signoff run signoff/pdec.toml`, power and static drop under `signoff/pdec_ir_estimate.toml` (workload) and `signoff/pdec_virus.toml` (virus), the virus IR ECO (`make eco`) and its sign-off under `signoff/pdec_eco.toml` and `signoff/pdec_eco_ir_estimate.toml`, and the project's own checks (`make own-checks`), whatever each verdict |
 | `make eco` | the power-virus IR ECO on the frozen final database: M7 straps and V7 arrays at the virus's hot spots, connection, fill and the GDS under `build/pdec_eco/final/` (runs/virus_eco.rst) |
-| `make route-eco` | the post-route ECO on the routed database (threshold swaps, slew and hold repair on extracted parasitics, reroute of the changed nets by strips); not in the chain to finish |
+| `make route-eco` | the post-route ECO on the routed database: clock drivers upsized where a clock pin is over 55 ps at TT, slew, setup by threshold swaps and hold repaired on extracted parasitics, the changed nets given new guides by the incremental global router and routed again over the whole die with every other wire in place; not in the chain to finish |
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
-`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit 70365df, run with an empty HOME, passed it in 31.2 minutes on this machine while detailed routing ran beside it on 6 threads (a clone of commit 733304d took 12.6 minutes alone).
+`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit f8be18f, run with an empty HOME, passed it in 54.5 minutes on this machine at the lowest priority while detailed routing ran beside it on 12 threads (a clone of commit 733304d took 12.6 minutes alone).
 
 ## Layout of the repository
 
@@ -136,19 +137,28 @@ Closed:
 
 Open (each in signoff/pending):
 
-- Setup at SS: -60.7 ps on 498 endpoints after routing. The worst paths are
-  the value unpacker's read-position loop through the byte shift and the
-  byte-count decode, about 29 cells, which no repair at the clock tree stage
-  took past -46.6 ps. Three attempts are recorded (runs/signoff_first.rst,
-  runs/closure_trials.rst, runs/routing_third.rst). A fourth, an RTL change
-  of that loop kept as runs/rtl_window_staged_flags.patch and not applied,
-  took global route from -76.8 ps to -44.6 ps (TNS -19.5 to -6.0 ns); the
-  index decoder's window, fed by the same stream FIFO valid, is then the
-  limit (runs/rtl_window_timing.rst).
-- Signal slew on 34 pins at SS and clock slew of 68.5 ps at TT on 7 pins.
-  The post-route ECO stage repairs them on extracted parasitics, but its
-  incremental reroute stopped with DRT-0222 in its second strip on the third
-  routing, so it is not in the chain to finish.
+- Setup at SS: -60.7 ps on 498 endpoints after the third routing. The
+  worst paths were the value unpacker's read-position loop through the byte
+  shift and the byte-count decode, about 29 cells, which no repair at the
+  clock tree stage took past -46.6 ps. Three attempts are recorded
+  (runs/signoff_first.rst, runs/closure_trials.rst, runs/routing_third.rst).
+  The fourth, an RTL change of that loop (commits e2d0989 and 7618db1), is
+  now applied: it took global route from -76.8 ps to -44.6 ps (TNS -19.5 to
+  -6.0 ns) with the same bench cycles, and the index decoder's window, fed
+  by the same stream FIFO valid, is then the limit
+  (runs/rtl_window_timing.rst). The same change in the hybrid decoders is
+  kept as runs/rtl_index_window.patch: it gains 270 to 400 ps on their
+  valid paths in the unit but only 14 to 44 ps on their loops, leaves one
+  more mutant alive and puts the fixed core at about 55.3%, outside the
+  floorplan band, so it is not applied.
+- Signal slew on 34 pins at SS and clock slew of 68.5 ps at TT on 7 pins
+  (third routing). The post-route ECO stage (`make route-eco`) now upsizes
+  the drivers of clock nets over 55 ps at TT, repairs slew, setup and hold
+  on extracted parasitics, and reroutes the changed nets over the whole die
+  with the incremental global router's guides. The strip reroute that it
+  replaces stopped with DRT-0222 on the third routing. A dry run of the
+  edits on the global-route database ran to the end; the stage has not yet
+  run on a routed database and is not in the chain to finish.
 - Register skew of the balanced tree: 53.5 ps at SS against 50 ps.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
@@ -163,14 +173,13 @@ Open (each in signoff/pending):
   VDD, signoff/pdec_virus.toml), so the ECO's straps go to the worst 1% of
   pins, and its sign-off as `pdec_eco`, the views from its database and
   release 1.0 wait for a routed database that passes `pdec`.
-- Detailed routing peaked at 46.8 GB on the third routing at 6 threads,
-  so the flow needs swap on a 48 GB machine. The router holds a whole
-  checkerboard colour of clips, each with its design-rule worker, until the
-  colour ends, and no option of the installed router changes that. In its
-  distributed mode, with a local worker, the main session held 3.4 to 3.9 GB
-  and the worker up to 3.9 GB through three quarters of iteration 0, with
-  the same violation counts as the plain run; it is not yet in the flow and
-  was not run to the end (runs/router_memory.rst).
+- Detailed routing now runs in the router's distributed mode with a
+  local worker, because the plain router held a whole checkerboard colour of
+  clips and needed 38 to 47 GB at 6 threads. On the fifth routing (the
+  read-position change) the main session, worker and balancer stayed under
+  12 GB together through two iterations, but the iterations took longer
+  than the plain router's at 6 threads (67 and 88 min against 55 and 77),
+  so a routing still takes about four hours (runs/router_memory.rst).
 - The bench: empty bit-packed and repeat runs are now played at a clock
   edge in the dictionary case, shown by cover properties on a scratch copy
   of the decoder, which are not in the repository. Deleting the decoder's
