@@ -219,17 +219,30 @@ database) was the first run of the stage. Its resident memory was read from
      - 6.3 GB
      - 0.2 GB
      - 88 min
-   * - peak through iteration 2
-     - 4.7 GB
+   * - end of iteration 2 (5,128 violations)
+     - 4.8 GB
      - 6.4 GB
      - 0.2 GB
-     -
+     - 77 min
+   * - end of iteration 3 (162 violations)
+     - 4.8 GB
+     - 6.4 GB
+     - 0.2 GB
+     - 49 min
+   * - iterations 4 to 6 (4, 4, 0 violations)
+     - 7.6 GB peak, in the last iteration
+     - 6.4 GB
+     - 0.2 GB
+     - 7 min
 
-The three processes together stay under 12 GB, against 38 to 47 GB for the
-plain router at 6 threads, so the stage no longer needs swap on a 48 GB
+The step took 4 h 52 min in all and ended with 0 violations, 816,191 um of
+signal wire and 1,480,654 vias, and the antenna check found no violation.
+The three processes together stayed under 15 GB, against 38 to 47 GB for
+the plain router at 6 threads, so the stage no longer needs swap on a 48 GB
 machine, and other jobs can run beside it. It is not faster: at 12 threads
 the iterations took longer than the plain router's at 6 on the third
-routing (55 and 77 min), because each colour is sent to the worker, routed
-and returned as one batch, and the worker's threads idle at the end of
-each batch while the main session reads the results. The worker showed
-970% to 1,180% of a core in samples.
+routing (55, 77, 53 and 33 min for iterations 0 to 3, 3 h 44 min in all).
+Where the time goes was not measured. The worker showed 970% to 1,180% of a
+core in the samples, so some threads idle, and each colour's clips and
+results pass through files in the shared folder (about 7 MB of updates a
+batch). Two workers of 6 threads each (``-cloud_size 2``) were not tried.
