@@ -73,7 +73,7 @@ endif
 # with no violation. The stage is not yet in the chain to finish.
 ECO_THREADS ?= 4
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
-ECO_ENV      = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC)
+ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC)
 ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
 .PHONY: route-eco
@@ -90,7 +90,7 @@ $(PNR_DIR)/stamps/eco: $(PNR_DIR)/6_2_eco_before.spef $(FLOW_SDC) $(SHIFT_SDC) f
 	$(stamp)
 
 $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
-	$(ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_1_eco.log \
+	$(ROUTE_ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_1_eco.log \
 	  flow/route_eco.tcl > $(PNR_DIR)/logs/6_2_1_eco.out 2>&1 || (rm -f $@; false)
 	grep "^eco \|^sram tap" $(PNR_DIR)/logs/6_2_1_eco.log
 
@@ -109,7 +109,7 @@ $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/stamps/eco_route
 	mv $(ECO_ROUTE_DIR)/6_route.odb $@
 
 $(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/6_2_eco.spef flow/route_eco_report.tcl flow/route_eco_timing.tcl
-	$(ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_eco_report.log \
+	$(ROUTE_ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_eco_report.log \
 	  flow/route_eco_report.tcl > $(PNR_DIR)/logs/6_2_eco_report.out 2>&1 || (rm -f $@; false)
 	grep "^eco after" $(PNR_DIR)/logs/6_2_eco_report.log
 
