@@ -218,7 +218,7 @@ database) was the first run of the stage. Its resident memory was read from
      - 4.6 GB
      - 6.3 GB
      - 0.2 GB
-     - 88 min
+     - 92 min
    * - end of iteration 2 (5,128 violations)
      - 4.8 GB
      - 6.4 GB

@@ -178,7 +178,7 @@ Open (each in signoff/pending):
   clips and needed 38 to 47 GB at 6 threads. On the fifth routing (the
   read-position change) the main session, worker and balancer stayed under
   12 GB together through two iterations, but the iterations took longer
-  than the plain router's at 6 threads (67 and 88 min against 55 and 77),
+  than the plain router's at 6 threads (67 and 92 min against 55 and 77),
   so a routing still takes about four hours (runs/router_memory.rst).
 - The bench: empty bit-packed and repeat runs are now played at a clock
   edge in the dictionary case, shown by cover properties on a scratch copy
