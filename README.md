@@ -175,11 +175,11 @@ Open (each in signoff/pending):
   release 1.0 wait for a routed database that passes `pdec`.
 - Detailed routing now runs in the router's distributed mode with a
   local worker, because the plain router held a whole checkerboard colour of
-  clips and needed 38 to 47 GB at 6 threads. On the fifth routing (the
-  read-position change) the main session, worker and balancer stayed under
-  12 GB together through two iterations, but the iterations took longer
-  than the plain router's at 6 threads (67 and 92 min against 55 and 77),
-  so a routing still takes about four hours (runs/router_memory.rst).
+  clips and needed 38 to 47 GB at 6 threads. The fifth routing (the
+  read-position change) ended with 0 violations, and its main session,
+  worker and balancer peaked at 7.6, 6.4 and 0.2 GB, so no swap is needed.
+  It took 4 h 52 min at 12 threads against 3 h 44 min for the plain router
+  at 6 threads on the third routing (runs/router_memory.rst).
 - The bench: empty bit-packed and repeat runs are now played at a clock
   edge in the dictionary case, shown by cover properties on a scratch copy
   of the decoder, which are not in the repository. Deleting the decoder's
