@@ -48,3 +48,54 @@ The step took 4 h 52 min, with 816,191 um of signal wire (M2 163,918, M3
 and the antenna check found no violation. The main session peaked at
 7.6 GB, the worker at 6.4 GB and the balancer at 0.2 GB
 (runs/router_memory.rst).
+
+Timing after routing
+--------------------
+
+Extracted at the finish stage (OpenRCX, flow SDC, propagated clocks) and
+read again by the post-route ECO's first step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route (estimate)
+     - routed, extracted
+     - third routing, extracted
+   * - setup WNS / TNS at SS
+     - -44.6 ps / -5.95 ns
+     - -122.3 ps / -19.5 ns (737 endpoints)
+     - -60.7 ps / -11.1 ns (498 endpoints)
+   * - hold, worst
+     - -2.66 ps
+     - +0.6 ps (finish); no endpoint under 0 at SS, TT, FF
+     - met at every corner
+   * - slew and capacitance pins, SS / TT / FF
+     -
+     - 151 / 151 / 159
+     - 34 / 33 / 105
+
+The worst path is a new one::
+
+   u_page_reader.a_shift[1]_reg/QN           69.0  515.8
+   place29776/Y (BUFx6f)                     32.2  548.2
+   _144211_/Y (INVx4)                        31.1  591.6
+   place28527/Y (BUFx24, fanout 146, 124.2 fF) 39.0  631.0
+   _144630_/A (NOR2x1), slew 511.7 ps       170.5  801.6   (wire)
+   ... 12 cells ...
+   u_page_reader.stream_fifo[2].fifo.head_data[229]_reg/D   1429.7   slack -122.3
+
+The page reader's byte-shift select leaves one BUFx24 for 146 loads, and
+the routed net reaches its far loads 170 to 264 ps late with a slew of over
+500 ps, far above the 320 ps limit. At global route the same net was
+estimated inside the limit, so the repair after global routing left it.
+Its loads end in the stream FIFO heads, which hold 48 of the 737 failing
+endpoints. The rest are the hybrid decoders' loops, as expected after the
+read-position change: the repetition decoder's ``run_left`` and
+``items_left`` (56), the index decoder's (44 and 11 ``items``), the
+definition decoder's ``run_left`` (20), and the ingress configuration
+decoder (12). The value unpacker's own window no longer appears.
+
+The slew misses, this net included, are what the post-route ECO's
+``repair_design`` is for, so the fifth routing's next step is that stage
+rather than a sign-off run of the routed database as it stands.
