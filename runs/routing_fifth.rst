@@ -87,8 +87,10 @@ The worst path is a new one::
 
 The page reader's byte-shift select leaves one BUFx24 for 146 loads, and
 the routed net reaches its far loads 170 to 264 ps late with a slew of over
-500 ps, far above the 320 ps limit. At global route the same net was
-estimated inside the limit, so the repair after global routing left it.
+500 ps, far above the 320 ps limit (573.8 ps at ``_144630_/A`` in the finish
+stage's electrical report). The repair after global routing buffered 38
+slew nets on its estimates; whether this net was among the nets within the
+limit there was not checked.
 Its loads end in the stream FIFO heads, which hold 48 of the 737 failing
 endpoints. The rest are the hybrid decoders' loops, as expected after the
 read-position change: the repetition decoder's ``run_left`` and
