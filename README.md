@@ -146,7 +146,12 @@ Open (each in signoff/pending):
   now applied: it took global route from -76.8 ps to -44.6 ps (TNS -19.5 to
   -6.0 ns) with the same bench cycles, and the index decoder's window, fed
   by the same stream FIFO valid, is then the limit
-  (runs/rtl_window_timing.rst). The same change in the hybrid decoders is
+  (runs/rtl_window_timing.rst). Routed (the fifth routing,
+  runs/routing_fifth.rst), it reads -122.3 ps and -19.5 ns at SS extracted,
+  because one 146-load shift select net in the page reader arrives with
+  574 ps of slew; the hybrid decoders' loops follow. Slew repair in the
+  post-route ECO is its next step, and it has no sign-off run yet. The same
+  change in the hybrid decoders is
   kept as runs/rtl_index_window.patch: it gains 270 to 400 ps on their
   valid paths in the unit but only 14 to 44 ps on their loops, leaves one
   more mutant alive and puts the fixed core at about 55.3%, outside the
