@@ -76,6 +76,12 @@ SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
 ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC)
 ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
+# The distributed router's worker stops in its guide processing on the ECO's
+# database (an assertion in GuideProcessor::coverPins, after the main session
+# has found access for the new pins), so the reroute runs the plain router.
+ECO_ROUTE_DISTRIBUTED ?= 0
+ECO_ROUTE_THREADS ?= 8
+
 .PHONY: route-eco
 route-eco: $(PNR_DIR)/reports/6_2_eco_electrical.rpt
 
@@ -101,8 +107,14 @@ $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/stamps/eco_route
 	rm -rf $(ECO_ROUTE_DIR) $@
 	mkdir -p $(ECO_ROUTE_DIR)/logs
 	ln -s ../6_2_1_eco_place.odb $(ECO_ROUTE_DIR)/6_1_grt.odb
-	$(PNR_ENV) BUILD_DIR=$(ECO_ROUTE_DIR) flow/detail_route.sh $(ROUTE_THREADS) $(ECO_ROUTE_DIR)/logs \
+ifeq ($(ECO_ROUTE_DISTRIBUTED),1)
+	$(PNR_ENV) BUILD_DIR=$(ECO_ROUTE_DIR) flow/detail_route.sh $(ECO_ROUTE_THREADS) $(ECO_ROUTE_DIR)/logs \
 	  || (grep "Error" $(ECO_ROUTE_DIR)/logs/6_route*.log; false)
+else
+	$(PNR_ENV) BUILD_DIR=$(ECO_ROUTE_DIR) THREADS=$(ECO_ROUTE_THREADS) openroad -exit -no_init -threads $(ECO_ROUTE_THREADS) \
+	  -log $(ECO_ROUTE_DIR)/logs/6_route.log flow/detail_route.tcl > $(ECO_ROUTE_DIR)/logs/6_route.out 2>&1 \
+	  || (grep "Error" $(ECO_ROUTE_DIR)/logs/6_route.log; false)
+endif
 	grep "DRT-0199\|Number of violations" $(ECO_ROUTE_DIR)/logs/6_route.log | tail -2
 	violations=$$(grep "Number of violations" $(ECO_ROUTE_DIR)/logs/6_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/\1/'); \
 	  test "$$violations" = 0 || { echo "eco route: '$$violations' violations left"; exit 1; }
