@@ -101,3 +101,40 @@ decoder (12). The value unpacker's own window no longer appears.
 The slew misses, this net included, are what the post-route ECO's
 ``repair_design`` is for, so the fifth routing's next step is that stage
 rather than a sign-off run of the routed database as it stands.
+
+Post-route ECO
+--------------
+
+``make route-eco`` (``ECO_THREADS=4``) ran on the routed database, first
+with the edit session on the extracted SPEF:
+
+.. code-block:: text
+
+   eco before: slow     setup -122.3 ps, 737 ends, tns -19.5 ns  hold 0.0 ps, 0 ends  slew/cap 151 pins
+   eco before: fast     setup 0.0 ps, 0 ends, tns 0.0 ns         hold 0.0 ps, 0 ends  slew/cap 159 pins
+   sram taps: 0 delay stages removed
+   clock slew clknet_0_clkpart_5_net: 64.4 ps at TT, clkbuf_0_clkpart_5_net to BUFx12_ASAP7_75t_L
+   clock slew clknet_0_clkgate_236_net: 86.4 ps at TT, clkbuf_0_clkgate_236_net to BUFx12_ASAP7_75t_L
+   clock slew u_ingress.config_fifo.slot\[0\].entry_clock: 58.1 ps at TT, driver ICGx1_ASAP7_75t_R left as it is
+   [INFO RSZ-0034] Found 12 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 12 nets.
+   [INFO RSZ-0051] Resized 231 instances: 0 up, 0 up match, 0 down, 231 VT
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco repaired: shift mode hold 5.0 ps, 0 ends under 5 ps
+   eco cells: 13 new, 2 resized, 0 moved, 231 threshold swaps, 260 decap and filler placed again
+   eco nets: 30 to reroute, 0 without a guide
+   eco repaired: slow     setup -33.4 ps, 142 ends, tns -1.9 ns  hold 0.0 ps, 0 ends  slew/cap 0 pins
+   eco repaired: fast     setup 0.0 ps, 0 ends, tns 0.0 ns       hold 0.0 ps, 0 ends  slew/cap 0 pins
+
+Buffering the twelve slew nets, the shift select among them, took setup
+from -122.3 ps to -33.4 ps and TNS from -19.5 ns to -1.9 ns, with the new
+and changed nets on placement estimates until they are routed. Every slew
+and capacitance miss went, and hold stayed met in both modes.
+
+The reroute first ran in the distributed mode of the routing stage. Its
+worker stopped in guide processing with an assertion
+(``GuideProcessor::coverPins``, an index past the end of a pin's access
+list) after the main session had found access for the 5,699 pins of the
+changed cells, and the stage failed as it should when a helper process
+dies. The ECO's reroute therefore runs the plain router
+(``ECO_ROUTE_DISTRIBUTED`` is 0, 8 threads).
