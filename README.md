@@ -157,13 +157,17 @@ Open (each in signoff/pending):
   more mutant alive and puts the fixed core at about 55.3%, outside the
   floorplan band, so it is not applied.
 - Signal slew on 34 pins at SS and clock slew of 68.5 ps at TT on 7 pins
-  (third routing). The post-route ECO stage (`make route-eco`) now upsizes
-  the drivers of clock nets over 55 ps at TT, repairs slew, setup and hold
-  on extracted parasitics, and reroutes the changed nets over the whole die
-  with the incremental global router's guides. The strip reroute that it
-  replaces stopped with DRT-0222 on the third routing. A dry run of the
-  edits on the global-route database ran to the end; the stage has not yet
-  run on a routed database and is not in the chain to finish.
+  (third routing); 151 slew pins at SS on the fifth. The post-route ECO
+  stage (`make route-eco`) now upsizes the drivers of clock nets over 55 ps
+  at TT, repairs slew, setup by threshold swaps and hold on extracted
+  parasitics, and reroutes the changed nets over the whole die with the
+  incremental global router's guides. On the fifth routing its edits took
+  setup from -122.3 ps to -33.4 ps (TNS -19.5 to -1.9 ns) and the slew and
+  capacitance misses from 151 pins to none, on placement estimates for the
+  30 changed nets, with 2 clock drivers upsized and hold met in both modes
+  (runs/routing_fifth.rst). Its reroute in the distributed mode stopped on
+  an assertion in the router's worker, so it runs the plain router. The
+  stage is not in the chain to finish.
 - Register skew of the balanced tree: 53.5 ps at SS against 50 ps.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
