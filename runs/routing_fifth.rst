@@ -138,3 +138,7 @@ list) after the main session had found access for the 5,699 pins of the
 changed cells, and the stage failed as it should when a helper process
 dies. The ECO's reroute therefore runs the plain router
 (``ECO_ROUTE_DISTRIBUTED`` is 0, 8 threads).
+
+The picture runs/routed_fifth.png is the finish stage's
+``build/pdec/final/pdec_large.png`` of this routing before the ECO, scaled
+to 1,000 pixels wide (``convert -resize 1000x -colors 256``).
