@@ -142,3 +142,36 @@ dies. The ECO's reroute therefore runs the plain router
 The picture runs/routed_fifth.png is the finish stage's
 ``build/pdec/final/pdec_large.png`` of this routing before the ECO, scaled
 to 1,000 pixels wide (``convert -resize 1000x -colors 256``).
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/pdec.toml --only
+parasitics,corners,slack,clocks,electrical,routing -j 6`` on the finished
+database before the ECO (``build/signoff/pdec_timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - slack
+     - open (pending row)
+     - setup -122.3 ps at SS, 737 of 41,286 endpoints, 19.48 ns in all;
+       hold +20.8 / +13.6 / +0.6 ps at SS / TT / FF in both modes
+   * - electrical
+     - open (pending row)
+     - slew 151 / 151 / 159 pins at SS / TT / FF, worst 578.3 ps at FF
+   * - clocks
+     - fails only on the pending row ``pdec:clocks:slew/*``, which no longer
+       covers a miss and was removed
+     - clock slew 51.2 ps at TT (limit 60); port registers at most 21.1 ps
+       from the mean at SS; insertion 418.6 ps at SS
+   * - routing, parasitics, corners
+     - pass
+     - 0 router violations, 816,192 um of wire, 1,480,654 vias
+
+The clock slew miss of the third routing (68.5 ps) is gone without any
+repair. DRC, LVS, the bench on the netlists, power and IR were not run on
+this database.

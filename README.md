@@ -33,13 +33,13 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off | -60.7 ps, 498 endpoints, TNS -11.1 ns | third routing, signoff `slack` (fails) |
-| hold at SS, TT and FF, both modes | no violation | met everywhere, +3.0 ps worst at FF | third routing, signoff `slack` |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off | -60.7 ps, 498 endpoints, TNS -11.1 ns; fifth routing -122.3 ps, 737 endpoints, TNS -19.5 ns | third routing, signoff `slack` (fails); fifth routing, signoff `--only slack,...` |
+| hold at SS, TT and FF, both modes | no violation | met everywhere, +3.0 ps worst at FF; fifth routing +0.6 ps at FF | third routing and fifth routing, signoff `slack` |
 | register skew of the balanced tree | at most 50 ps at SS | 53.5 ps at SS, 33.9 ps at TT, 32.1 ps at FF | third routing, own clock-skew check (fails at SS) |
-| port registers | within 30 ps of the mean | -16.4 to +12.2 ps | third routing, own clock-skew check |
-| clock slew | at most 60 ps at TT | 68.5 ps on 7 of 20,080 clock pins | third routing, signoff `clocks` (fails) |
+| port registers | within 30 ps of the mean | -16.4 to +12.2 ps; fifth routing at most 21.1 ps from the mean | third routing, own clock-skew check; fifth routing, signoff `clocks` |
+| clock slew | at most 60 ps at TT | 51.2 ps (third routing: 68.5 ps on 7 pins) | fifth routing, signoff `clocks` |
 | SRAM clock | about 40 ps early at FF | 38.9 to 46.0 ps early | third routing, own clock-skew check |
-| slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps) | third routing, signoff `electrical` (pending) |
+| slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps); fifth routing 151, 151, 159 (worst 578.3 ps) | third routing and fifth routing, signoff `electrical` (pending) |
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | `make bench-check` at commit 7618db1, and CI on a clean clone of f8be18f |
 | bench runs | all pass | 12 runs on the RTL (15 of 15 bench items), 24 of 24 runs on the two netlists | third routing, signoff `bench`, `gatesim` |
 | coverage (lines, branches) | 90% | 97.45%, 97.00% | `make bench-check` at commit 7618db1 |
@@ -49,7 +49,7 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2 | own outline check |
 | Vt mix | SLVT at most 35% of cells | 13.0% | own vt-mix check |
 | shift-mode hold | no violation | +3.0 ps at FF | own shift-timing check |
-| detailed route | no violation | 0 after 8 iterations | third routing |
+| detailed route | no violation | 0 after 8 iterations; fifth routing 0 after 7, signoff `routing` passes | third routing, fifth routing |
 | power at the workload | | 103.9 mW | signoff/pdec_ir_estimate.toml (pending: tool) |
 | static IR drop | 2.4% at the workload | VDD 2.09%, VSS 1.56% | signoff/pdec_ir_estimate.toml (pending: tool) |
 | static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check |
@@ -156,8 +156,9 @@ Open (each in signoff/pending):
   valid paths in the unit but only 14 to 44 ps on their loops, leaves one
   more mutant alive and puts the fixed core at about 55.3%, outside the
   floorplan band, so it is not applied.
-- Signal slew on 34 pins at SS and clock slew of 68.5 ps at TT on 7 pins
-  (third routing); 151 slew pins at SS on the fifth. The post-route ECO
+- Signal slew on 34 pins at SS (third routing) and 151 on the fifth. Clock
+  slew, 68.5 ps at TT on the third routing, is 51.2 ps on the fifth and
+  passes. The post-route ECO
   stage (`make route-eco`) now upsizes the drivers of clock nets over 55 ps
   at TT, repairs slew, setup by threshold swaps and hold on extracted
   parasitics, and reroutes the changed nets over the whole die with the
