@@ -175,3 +175,22 @@ database before the ECO (``build/signoff/pdec_timing``):
 The clock slew miss of the third routing (68.5 ps) is gone without any
 repair. DRC, LVS, the bench on the netlists, power and IR were not run on
 this database.
+
+Own checks
+----------
+
+``make clock-skew vt-mix shift-timing outline-check`` on the finished
+database before the ECO (extracted with flow/checks/extract.tcl):
+
+.. code-block:: text
+
+   clock_skew: SS insertion 400.0 to 442.8 ps, mean 418.6 ps, skew 42.8 ps over 20124 registers (balanced tree)
+   clock_skew: SS useful skew on 219 registers, 18.7 to 38.0 ps behind their tree arrival; with them the registers span 45.9 ps
+   clock_skew: SS port registers -10.6 to +21.1 ps around the mean (1024 registers)
+   clock_skew: FF SRAM clock pins 31.9 to 48.6 ps ahead of the registers' mean (11 pins)
+   clock_skew: FF PASS, insertion 257.0 ps mean, skew 36.3 ps
+   CLOCK SKEW PASS: SS, TT and FF
+   VT MIX PASS: SLVT 13.4% of 135758 cells, limit 35%
+
+The balanced tree's skew at SS, 53.5 ps on the third routing, is 42.8 ps
+here, inside the plan's 50 ps, and its pending row was removed.

@@ -35,10 +35,10 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 |---|---|---|---|
 | clock, setup at SS | 937 ps, WNS 0 at sign-off | -60.7 ps, 498 endpoints, TNS -11.1 ns; fifth routing -122.3 ps, 737 endpoints, TNS -19.5 ns | third routing, signoff `slack` (fails); fifth routing, signoff `--only slack,...` |
 | hold at SS, TT and FF, both modes | no violation | met everywhere, +3.0 ps worst at FF; fifth routing +0.6 ps at FF | third routing and fifth routing, signoff `slack` |
-| register skew of the balanced tree | at most 50 ps at SS | 53.5 ps at SS, 33.9 ps at TT, 32.1 ps at FF | third routing, own clock-skew check (fails at SS) |
-| port registers | within 30 ps of the mean | -16.4 to +12.2 ps; fifth routing at most 21.1 ps from the mean | third routing, own clock-skew check; fifth routing, signoff `clocks` |
+| register skew of the balanced tree | at most 50 ps at SS | 42.8 ps at SS, 36.6 ps at TT, 36.3 ps at FF (third routing: 53.5 ps at SS) | fifth routing, own clock-skew check |
+| port registers | within 30 ps of the mean | -10.6 to +21.1 ps at SS, -5.5 to +16.9 ps at FF | fifth routing, own clock-skew check and signoff `clocks` |
 | clock slew | at most 60 ps at TT | 51.2 ps (third routing: 68.5 ps on 7 pins) | fifth routing, signoff `clocks` |
-| SRAM clock | about 40 ps early at FF | 38.9 to 46.0 ps early | third routing, own clock-skew check |
+| SRAM clock | about 40 ps early at FF | 31.9 to 48.6 ps early | fifth routing, own clock-skew check |
 | slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps); fifth routing 151, 151, 159 (worst 578.3 ps) | third routing and fifth routing, signoff `electrical` (pending) |
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | `make bench-check` at commit 7618db1, and CI on a clean clone of f8be18f |
 | bench runs | all pass | 12 runs on the RTL (15 of 15 bench items), 24 of 24 runs on the two netlists | third routing, signoff `bench`, `gatesim` |
@@ -47,7 +47,7 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | netlist against RTL | proved equal | every point proved on the synthesized netlist with registers kept | signoff `rtl` on commit 1a1c39d's netlist |
 | cells | 240,000 at most | 122,712 after synthesis | `make synth` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2 | own outline check |
-| Vt mix | SLVT at most 35% of cells | 13.0% | own vt-mix check |
+| Vt mix | SLVT at most 35% of cells | 13.4% of 135,758 cells | fifth routing, own vt-mix check |
 | shift-mode hold | no violation | +3.0 ps at FF | own shift-timing check |
 | detailed route | no violation | 0 after 8 iterations; fifth routing 0 after 7, signoff `routing` passes | third routing, fifth routing |
 | power at the workload | | 103.9 mW | signoff/pdec_ir_estimate.toml (pending: tool) |
@@ -169,7 +169,6 @@ Open (each in signoff/pending):
   (runs/routing_fifth.rst). Its reroute in the distributed mode stopped on
   an assertion in the router's worker, so it runs the plain router. The
   stage is not in the chain to finish.
-- Register skew of the balanced tree: 53.5 ps at SS against 50 ps.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
   signoff/pdec_ir_estimate.toml stands in with 0.001 mW for that macro and
