@@ -191,6 +191,10 @@ database before the ECO (extracted with flow/checks/extract.tcl):
    clock_skew: FF PASS, insertion 257.0 ps mean, skew 36.3 ps
    CLOCK SKEW PASS: SS, TT and FF
    VT MIX PASS: SLVT 13.4% of 135758 cells, limit 35%
+   shift_timing: FF PASS, 20122 SI pins, worst setup 5338.3 ps, worst hold 0.8 ps, parasitics extracted (pdec.spef)
+   SHIFT TIMING PASS: SS and FF
+   PASS floorplan/utilisation: 54.5% of the core (17472 um2 of cells, 8193 um2 of macros, 47061 um2 of core), target 53 +/- 2
+   OUTLINE CHECK PASS
 
 The balanced tree's skew at SS, 53.5 ps on the third routing, is 42.8 ps
 here, inside the plan's 50 ps, and its pending row was removed.

@@ -46,9 +46,9 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `make bench-check` at commit 7618db1 |
 | netlist against RTL | proved equal | every point proved on the synthesized netlist with registers kept | signoff `rtl` on commit 1a1c39d's netlist |
 | cells | 240,000 at most | 122,712 after synthesis | `make synth` |
-| outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2 | own outline check |
+| outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2, 54.5% of the core at the floorplan | fifth routing, own outline check |
 | Vt mix | SLVT at most 35% of cells | 13.4% of 135,758 cells | fifth routing, own vt-mix check |
-| shift-mode hold | no violation | +3.0 ps at FF | own shift-timing check |
+| shift-mode hold | no violation | +0.8 ps at FF, +20.8 ps at SS (third routing: +3.0 ps at FF) | fifth routing, own shift-timing check |
 | detailed route | no violation | 0 after 8 iterations; fifth routing 0 after 7, signoff `routing` passes | third routing, fifth routing |
 | power at the workload | | 103.9 mW | signoff/pdec_ir_estimate.toml (pending: tool) |
 | static IR drop | 2.4% at the workload | VDD 2.09%, VSS 1.56% | signoff/pdec_ir_estimate.toml (pending: tool) |
