@@ -12,22 +12,28 @@ lanes and nine SRAM macros.
 The design is not signed off. The RTL was frozen at commit 25e1759, and the
 value unpacker has changed since with timing reports as the reason: its
 issue buffers (commit ded4fad) and its read-position loop (commits e2d0989
-and 7618db1). The latest routed database with a sign-off run is the
-third routing, which predates the read-position change (runs/routing_third.rst): the trunk clock tree, the rebuilt
-supply grid and the issue buffers, routed with no router violation. Its
-sign-off run passes DRC, LVS, routing, the bench on the RTL and both
-netlists, coverage, mutants, equivalence, crossings, the grid and the
-parasitics, and fails setup at SS by 60.7 ps, clock slew at TT by 8.5 ps
-and, in the pending list, signal slew on 34 pins and the power and IR checks,
-which the sign-off command cannot run on the specification's zero SRAM figure
-for the register file. The block is flat, so there is one level (`pdec`) and
-no flat-timing script across levels.
+and 7618db1). The last full sign-off run is the third routing's
+(runs/routing_third.rst), which predates the read-position change: it
+passes DRC, LVS, routing, the bench on the RTL and both netlists, coverage,
+mutants, equivalence, crossings, the grid and the parasitics, and fails
+setup at SS by 60.7 ps, clock slew at TT by 8.5 ps and, in the pending list,
+signal slew on 34 pins and the power and IR checks, which the sign-off
+command cannot run on the specification's zero SRAM figure for the register
+file. The fifth routing, of the present RTL (runs/routing_fifth.rst), has
+a partial sign-off run (parasitics, corners, slack, clocks, electrical,
+routing) and the own clock, Vt, shift and outline checks: clock slew,
+register skew, hold and routing now pass, and setup (-122.3 ps) and signal
+slew (151 pins) fail, both from one long shift select net that the
+post-route ECO repairs on estimates. The block is flat, so there is one
+level (`pdec`) and no flat-timing script across levels.
 
 ## Targets and results
 
 The figures are from the third routing's sign-off run and own checks
 (`make signoff` on commit 6a9a0e6's flow, database routed from commit
-ded4fad), unless the last column names another run. Power and IR come from
+ded4fad), unless the last column names another run. Fifth routing means
+the present RTL routed with the flow of commit b2ecce1 and finished with
+that of commit 3abddd4 (runs/routing_fifth.rst). Power and IR come from
 signoff/pdec_ir_estimate.toml, which has every value of the specification's
 limits but the register file's `macro_mw` (0.001 mW for 0.0).
 
