@@ -33,7 +33,7 @@ The figures are from the third routing's sign-off run and own checks
 (`make signoff` on commit 6a9a0e6's flow, database routed from commit
 ded4fad), unless the last column names another run. Fifth routing means
 the present RTL routed with the flow of commit b2ecce1 and finished by
-that of commit 3abddd4 (runs/routing_fifth.rst). Power and IR come from
+flow/finish.tcl as of commit 6a9a0e6 (runs/routing_fifth.rst). Power and IR come from
 signoff/pdec_ir_estimate.toml, which has every value of the specification's
 limits but the register file's `macro_mw` (0.001 mW for 0.0).
 
