@@ -198,3 +198,29 @@ database before the ECO (extracted with flow/checks/extract.tcl):
 
 The balanced tree's skew at SS, 53.5 ps on the third routing, is 42.8 ps
 here, inside the plan's 50 ps, and its pending row was removed.
+
+ECO reroute with the plain router
+---------------------------------
+
+The plain router (8 threads) then started from the ECO's database with the
+30 changed nets unrouted. It treats the ECO as a new routing of the whole
+die: pin access over all 83,825 instance groups (19.4 min), track
+assignment (1.3 min), and an iteration 0 over every clip, whose memory grew
+as in a full routing:
+
+.. code-block:: text
+
+   Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:11:54, memory = 19144.80 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:24:16, memory = 38518.50 (MB).
+
+At that rate iteration 0 alone would take about two hours and the full 40
+to 47 GB, so the run was stopped at 44.6 GB, and there is no rerouted ECO
+database yet. Neither router mode serves the ECO's reroute as it stands: the
+distributed worker stops on the new pins, and the plain router needs the
+memory and time of a full routing. Routing only a window around the changed
+nets (the router's ``-bottom_routing_layer``/region options, or a
+distributed run without new cells, with the buffers swapped into spare
+footprints) was not tried.

@@ -173,8 +173,10 @@ Open (each in signoff/pending):
   capacitance misses from 151 pins to none, on placement estimates for the
   30 changed nets, with 2 clock drivers upsized and hold met in both modes
   (runs/routing_fifth.rst). Its reroute in the distributed mode stopped on
-  an assertion in the router's worker, so it runs the plain router. The
-  stage is not in the chain to finish.
+  an assertion in the router's worker, and the plain router re-ran pin
+  access and a first iteration over the whole die at 44.6 GB and about two
+  hours for that iteration, so it was stopped. No rerouted ECO database
+  exists, and the stage is not in the chain to finish.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
   signoff/pdec_ir_estimate.toml stands in with 0.001 mW for that macro and
