@@ -221,6 +221,4 @@ to 47 GB, so the run was stopped at 44.6 GB, and there is no rerouted ECO
 database yet. Neither router mode serves the ECO's reroute as it stands: the
 distributed worker stops on the new pins, and the plain router needs the
 memory and time of a full routing. Routing only a window around the changed
-nets (the router's ``-bottom_routing_layer``/region options, or a
-distributed run without new cells, with the buffers swapped into spare
-footprints) was not tried.
+nets, or a distributed run of an ECO that adds no cell, was not tried.
