@@ -251,3 +251,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 135,758 cells at global route
      - rtl_window_timing.rst
+   * - fifth routing, commit 7618db1's RTL (``make route``, distributed, 12 threads)
+     - detailed route, finish, sign-off of parasitics, corners, slack, clocks, electrical and routing
+     - -122.3 (extracted)
+     - -19.48
+     - met at SS, TT and FF in both modes (+0.6 ps at FF)
+     - 0
+     - 0 (router); drc not run
+     - 135,758 cells
+     - routing_fifth.rst
+   * - post-route ECO on the fifth routing (``make route-eco``, 4 threads)
+     - edits and new guides; reroute stopped
+     - -33.4 (placement estimates on 30 changed nets)
+     - -1.9
+     - met in both modes
+     - n/a
+     - not run
+     - 13 cells added, 2 resized, 231 threshold swaps
+     - routing_fifth.rst
