@@ -1113,10 +1113,18 @@ inputs changed.
        then decaps
    * - post-route ECO
      - on the extracted routed database at SS, TT and FF: the SRAM taps
-       trimmed toward 40 ps ahead of the register mean at FF,
-       ``repair_design`` with a 10% margin, threshold swaps for setup, and
+       trimmed toward 40 ps ahead of the register mean at FF, the driver of
+       any clock net over 55 ps at TT one size up, ``repair_design`` with a
+       10% margin, threshold swaps for setup, and
        hold with a 5 ps margin under the flow SDC and again under the shift
        SDC with ``scan_en`` free
+
+Detailed routing runs in the router's distributed mode, with one local
+worker at 12 threads and a balancer beside the main session. The plain
+router keeps every clip of a checkerboard colour until the colour ends and
+needed 38 to 47 GB at 6 threads; the distributed run of the fifth routing
+peaked at 7.6 GB in the main session and 6.4 GB in the worker, at about
+30% more time (runs/router_memory.rst).
 
 Placement estimates use M4 and M5 resistance for signals. On the integrated
 run the global routes put 55% of the wire on M2 and M3, yet the platform's
@@ -1130,8 +1138,11 @@ pins of its cell, so neither is rerouted. Nets whose pins changed and nets
 of new, moved or resized cells lose their wires. The global router follows
 the edits from the start of the session (incremental mode) and gives those
 nets new guides, and the routing stage's scripts then route them with every
-other wire in place, in the router's distributed mode over the whole die.
-The router must end with no violation. An earlier form routed the nets one
+other wire in place over the whole die. The router must end with no
+violation. The distributed router's worker stops on the ECO's new pins, and
+the plain router repeats pin access and a full first iteration at the
+memory of a full routing (runs/routing_fifth.rst), so this reroute is still
+open. An earlier form routed the nets one
 strip of the die a session with the other nets held as fixed metal, because
 the plain router needed over 20 GB a session; the router then missed some
 end-of-line and corner rules against the held wires (142 markers on the
