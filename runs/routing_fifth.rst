@@ -173,8 +173,11 @@ database before the ECO (``build/signoff/pdec_timing``):
      - 0 router violations, 816,192 um of wire, 1,480,654 vias
 
 The clock slew miss of the third routing (68.5 ps) is gone without any
-repair. DRC, LVS, the bench on the netlists, power and IR were not run on
-this database.
+repair. ``signoff run ... --only drc,lvs -j 12`` on the same GDS: LVS
+passes (7 of 7 items, 594 s; the macros are black boxes taken as their LEF
+pins, and the kit has no LVS deck, so the GDS's metal and vias were traced
+to the cells' pins). The bench on the netlists, power and IR were not run
+on this database.
 
 Own checks
 ----------

@@ -60,7 +60,7 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | static IR drop | 2.4% at the workload | VDD 2.09%, VSS 1.56% | signoff/pdec_ir_estimate.toml (pending: tool) |
 | static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check |
 | power virus | more than any legal workload | 100.76 mW; one legal stream draws 101.03 mW over the steady window | runs/virus_power.rst (own power check fails) |
-| DRC, LVS | no class of error beyond a stock block's | pass | third routing, signoff `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | pass; fifth routing LVS passes | third routing, signoff `drc`, `lvs`; fifth routing, signoff `lvs` |
 
 ## Layout
 
