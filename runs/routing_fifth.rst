@@ -173,8 +173,10 @@ database before the ECO (``build/signoff/pdec_timing``):
      - 0 router violations, 816,192 um of wire, 1,480,654 vias
 
 The clock slew miss of the third routing (68.5 ps) is gone without any
-repair. ``signoff run ... --only drc,lvs -j 12`` on the same GDS: LVS
-passes (7 of 7 items, 594 s; the macros are black boxes taken as their LEF
+repair. ``signoff run ... --only drc,lvs -j 12`` on the same GDS: DRC passes
+(3 of 3 items, 1,404 s, the deck on 108 of the die's 540 windows, with
+261,648 markers in the 15 rules that stock blocks break too, which are not
+judged), and LVS passes (7 of 7 items, 594 s; the macros are black boxes taken as their LEF
 pins, and the kit has no LVS deck, so the GDS's metal and vias were traced
 to the cells' pins). The bench on the netlists, power and IR were not run
 on this database.

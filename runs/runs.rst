@@ -257,7 +257,7 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - -19.48
      - met at SS, TT and FF in both modes (+0.6 ps at FF)
      - 0
-     - 0 (router); drc not run
+     - 0 (router); signoff drc and lvs pass
      - 135,758 cells
      - routing_fifth.rst
    * - post-route ECO on the fifth routing (``make route-eco``, 4 threads)

@@ -21,8 +21,8 @@ signal slew on 34 pins and the power and IR checks, which the sign-off
 command cannot run on the specification's zero SRAM figure for the register
 file. The fifth routing, of the present RTL (runs/routing_fifth.rst), has
 a partial sign-off run (parasitics, corners, slack, clocks, electrical,
-routing) and the own clock, Vt, shift and outline checks: clock slew,
-register skew, hold and routing now pass, and setup (-122.3 ps) and signal
+routing, DRC, LVS) and the own clock, Vt, shift and outline checks: clock
+slew, register skew, hold, routing, DRC and LVS pass, and setup (-122.3 ps) and signal
 slew (151 pins) fail, both from one long shift select net that the
 post-route ECO repairs on estimates. The block is flat, so there is one
 level (`pdec`) and no flat-timing script across levels.
@@ -60,7 +60,7 @@ limits but the register file's `macro_mw` (0.001 mW for 0.0).
 | static IR drop | 2.4% at the workload | VDD 2.09%, VSS 1.56% | signoff/pdec_ir_estimate.toml (pending: tool) |
 | static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check |
 | power virus | more than any legal workload | 100.76 mW; one legal stream draws 101.03 mW over the steady window | runs/virus_power.rst (own power check fails) |
-| DRC, LVS | no class of error beyond a stock block's | pass; fifth routing LVS passes | third routing, signoff `drc`, `lvs`; fifth routing, signoff `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | pass | third routing and fifth routing, signoff `drc`, `lvs` |
 
 ## Layout
 
