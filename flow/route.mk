@@ -79,6 +79,8 @@ ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 # The distributed router's worker stops in its guide processing on the ECO's
 # database (an assertion in GuideProcessor::coverPins, after the main session
 # has found access for the new pins), so the reroute runs the plain router.
+# That stops in its first iteration with DRT-1231 on a pin that the ECO did
+# not touch, at about 39 GB, so the stage stays out of the chain.
 ECO_ROUTE_DISTRIBUTED ?= 0
 ECO_ROUTE_THREADS ?= 8
 

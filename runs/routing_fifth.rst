@@ -227,3 +227,33 @@ database yet. Neither router mode serves the ECO's reroute as it stands: the
 distributed worker stops on the new pins, and the plain router needs the
 memory and time of a full routing. Routing only a window around the changed
 nets, or a distributed run of an ECO that adds no cell, was not tried.
+
+The reroute was run once more to its end (``make build/pdec/6_2_eco.odb
+ECO_ROUTE_THREADS=8``, plain router). Pin access took 15.0 min and found
+access for every pin of the 674 unique instances (``#stdCellPinNoAp = 0``).
+Iteration 0 then stopped 17.9 min in, at 20% of the clips and 38.6 GB:
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:09:40, memory = 19201.63 (MB).
+   Completing 20% with 0 violations.
+   elapsed time = 00:17:51, memory = 38604.74 (MB).
+   [ERROR DRT-1231] Pin u_meta_packer.g_bitmaps\[2\].word\[122\]_reg/SE does not have access point
+
+The ECO did not touch that pin. The register, its row neighbours, its
+five signal nets and their wires are the same in ``6_route.odb`` and in
+the ECO's database, its scan-enable net (``net30494``, 52 pins) is not
+among the 30 rerouted nets, and the database holds a preferred access
+point for the pin. In a stored copy of the router's source (``FlexDR::main``,
+not necessarily the installed release), a run in which any net already
+has wires rips up only nets with violations in iterations 0 to 2, and
+ends at the first iteration with no marker. That is why iteration 0 reports
+no violation, but every clip is still built, and the memory grows as in a
+full routing. The sign-off command's closing notes describe the same stop
+on untouched nets, with the cure of destroying those nets' wires and
+running again. Here one such run costs 33 min to reach the point of
+failure, and the number of pins like this one is not known, so it was not
+tried. The memory, 38.6 GB at a fifth of the clips and 44.6 GB in the run
+before, leaves no room on this machine either. The ECO stays out of the chain, and the
+fifth routing's finished database, before the ECO, is the one signed off.
