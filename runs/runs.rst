@@ -269,3 +269,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 13 cells added, 2 resized, 231 threshold swaps
      - routing_fifth.rst
+   * - page reader select copies, commit 484a84c (``make grt``, 8 threads, from an empty build folder)
+     - global route with repair, not routed
+     - -50.19 (clock tree stage); -63.31 (global route)
+     - -4.17 (clock tree stage); -9.97 (global route)
+     - +4.79 ps at global route
+     - 0
+     - not run
+     - 135,827 cells at global route
+     - rtl_shift_trial.rst

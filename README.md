@@ -12,61 +12,61 @@ lanes and nine SRAM macros.
 The design is not signed off. The RTL was frozen at commit 25e1759, and the
 value unpacker has changed since with timing reports as the reason: its
 issue buffers (commit ded4fad) and its read-position loop (commits e2d0989
-and 7618db1). The last full sign-off run is the third routing's
-(runs/routing_third.rst), which predates the read-position change: it
-passes DRC, LVS, routing, the bench on the RTL and both netlists, coverage,
-mutants, equivalence, crossings, the grid and the parasitics, and fails
-setup at SS by 60.7 ps, clock slew at TT by 8.5 ps and, in the pending list,
-signal slew on 34 pins and the power and IR checks, which the sign-off
-command cannot run on the specification's zero SRAM figure for the register
-file. The fifth routing, of the present RTL (runs/routing_fifth.rst), has
-a partial sign-off run (parasitics, corners, slack, clocks, electrical,
-routing, DRC, LVS) and the own clock, Vt, shift and outline checks: clock
-slew, register skew, hold, routing, DRC and LVS pass, and setup (-122.3 ps) and signal
-slew (151 pins) fail, both from one long shift select net that the
-post-route ECO repairs on estimates. The block is flat, so there is one
-level (`pdec`) and no flat-timing script across levels.
+and 7618db1). The last whole sign-off run is the fifth routing's, of the
+present RTL (`make signoff` at commit 55706f0, runs/routing_fifth.rst). It
+gives SIGNOFF OPEN on `pdec`: 24 checks pass, among them DRC, LVS, routing,
+hold at every corner in both modes, clock slew and skew, the bench on the
+RTL and both netlists, coverage, mutants, equivalence and crossings. Setup
+at SS (-122.3 ps) and signal slew (151 pins at SS) fail, both from one
+146-load byte-shift select net in the page reader, and the power, IR and
+rtl rows are faults of the sign-off command (`tool:` rows in
+signoff/pending). The virus IR ECO's level, `pdec_eco`, fails the same
+setup and slew items, and its `frozen` check passes. The block is flat, so
+there is one level (`pdec`) and no flat-timing script across levels.
 
 ## Targets and results
 
-The figures are from the third routing's sign-off run and own checks
-(`make signoff` on commit 6a9a0e6's flow, database routed from commit
-ded4fad), unless the last column names another run. Fifth routing means
-the present RTL routed with the flow of commit b2ecce1 and finished by
-flow/finish.tcl as of commit 6a9a0e6 (runs/routing_fifth.rst). Power and IR come from
-signoff/pdec_ir_estimate.toml, which has every value of the specification's
-limits but the register file's `macro_mw` (0.001 mW for 0.0).
+The figures are from the fifth routing's sign-off run (`make signoff` at
+commit 55706f0, whose `--record` wrote runs/signoff.csv) unless the last
+column names another run. The own checks named in the last column ran on the
+same routed database at commit 7826bb5. Power and IR come from
+signoff/pdec_ir_estimate.toml and signoff/pdec_virus.toml, which have every
+value of the specification's limits but the register file's `macro_mw`
+(0.001 mW for 0.0). The SRAM and register-file models are the platform's
+typical-only abstracts, so the power and drop figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off | -60.7 ps, 498 endpoints, TNS -11.1 ns; fifth routing -122.3 ps, 737 endpoints, TNS -19.5 ns | third routing, signoff `slack` (fails); fifth routing, signoff `--only slack,...` |
-| hold at SS, TT and FF, both modes | no violation | met everywhere, +3.0 ps worst at FF; fifth routing +0.6 ps at FF | third routing and fifth routing, signoff `slack` |
-| register skew of the balanced tree | at most 50 ps at SS | 42.8 ps at SS, 36.6 ps at TT, 36.3 ps at FF (third routing: 53.5 ps at SS) | fifth routing, own clock-skew check |
-| port registers | within 30 ps of the mean | -10.6 to +21.1 ps at SS, -5.5 to +16.9 ps at FF | fifth routing, own clock-skew check and signoff `clocks` |
-| clock slew | at most 60 ps at TT | 51.2 ps (third routing: 68.5 ps on 7 pins) | fifth routing, signoff `clocks` |
-| SRAM clock | about 40 ps early at FF | 31.9 to 48.6 ps early | fifth routing, own clock-skew check |
-| slew, capacitance, fanout | Liberty's limits | 34 pins over 320 ps at SS, 33 at TT, 105 at FF (worst 357.1 ps); fifth routing 151, 151, 159 (worst 578.3 ps) | third routing and fifth routing, signoff `electrical` (pending) |
-| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% | `make bench-check` at commit 7618db1, and CI on a clean clone of f8be18f |
-| bench runs | all pass | 12 runs on the RTL (15 of 15 bench items), 24 of 24 runs on the two netlists | third routing, signoff `bench`, `gatesim` |
-| coverage (lines, branches) | 90% | 97.45%, 97.00% | `make bench-check` at commit 7618db1 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `make bench-check` at commit 7618db1 |
-| netlist against RTL | proved equal | every point proved on the synthesized netlist with registers kept | signoff `rtl` on commit 1a1c39d's netlist |
-| cells | 240,000 at most | 122,712 after synthesis | `make synth` |
-| outline | 440.6 x 110.2 um, at most 48,600 um2 | 440.6 x 110.2 um, 48,541 um2, 54.5% of the core at the floorplan | fifth routing, own outline check |
-| Vt mix | SLVT at most 35% of cells | 13.4% of 135,758 cells | fifth routing, own vt-mix check |
-| shift-mode hold | no violation | +0.8 ps at FF, +20.8 ps at SS (third routing: +3.0 ps at FF) | fifth routing, own shift-timing check |
-| detailed route | no violation | 0 after 8 iterations; fifth routing 0 after 7, signoff `routing` passes | third routing, fifth routing |
-| power at the workload | | 103.9 mW | signoff/pdec_ir_estimate.toml (pending: tool) |
-| static IR drop | 2.4% at the workload | VDD 2.09%, VSS 1.56% | signoff/pdec_ir_estimate.toml (pending: tool) |
-| static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off | -122.3 ps, 737 of 41,286 endpoints, TNS -19.48 ns (TT +134.7 ps, FF +214.9 ps) | signoff `slack` (fails) |
+| hold at SS, TT and FF, both modes | no violation | +20.8, +13.6 and +0.57 ps | signoff `slack` |
+| register skew of the balanced tree | at most 50 ps at SS | 42.8 ps at SS, 36.6 ps at TT, 36.3 ps at FF | own clock-skew check |
+| port registers | within 30 ps of the mean | -10.6 to +21.1 ps at SS, -5.5 to +16.9 ps at FF | own clock-skew check, signoff `clocks` |
+| clock slew | at most 60 ps at TT | 51.2 ps | signoff `clocks` |
+| clock insertion | | 418.6 ps at SS | signoff `clocks` |
+| SRAM clock | about 40 ps early at FF | 31.9 to 48.6 ps early | own clock-skew check |
+| slew, capacitance, fanout | Liberty's limits | 151 pins over 320 ps at SS and TT, 159 at FF, worst 578.3 ps | signoff `electrical` (fails) |
+| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% (36,317 cycles) | signoff `bench` |
+| bench runs | all pass | 15 of 15 bench items on the RTL, 24 of 24 runs on the two netlists | signoff `bench`, `gatesim` |
+| coverage (lines, branches) | 90% | 97.45%, 97.00% | signoff `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff `mutants` |
+| netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a scratch configuration), on the final one 179 registers left without a partner | signoff `equiv`, `rtl` (`tool:` row) |
+| cells | 240,000 at most | 125,864 after synthesis, 135,758 placed | signoff `design` |
+| outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2, 57.8% utilisation | signoff `design`, own outline check |
+| Vt mix | SLVT at most 35% of cells | 13.4% of 135,758 cells | own vt-mix check |
+| shift-mode hold | no violation | +0.8 ps at FF | own shift-timing check |
+| detailed route | no violation | 0 after 7 iterations, 816,192 um of wire, 1,480,654 vias | signoff `routing` |
+| power at the workload | | 104.6 mW | signoff/pdec_ir_estimate.toml (`tool:` row) |
+| static IR drop | 2.4% at the workload | VDD 2.08%, VSS 1.54% | signoff/pdec_ir_estimate.toml (`tool:` row) |
+| power and drop under the virus | | 131.3 mW, VDD 2.31%, VSS 1.90% | signoff/pdec_virus.toml |
+| static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check, third routing |
 | power virus | more than any legal workload | 100.76 mW; one legal stream draws 101.03 mW over the steady window | runs/virus_power.rst (own power check fails) |
-| DRC, LVS | no class of error beyond a stock block's | pass | third routing and fifth routing, signoff `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | pass (0 violations) | signoff `drc`, `lvs` |
 
 ## Layout
 
-![Routed design](runs/routed_third.png)
+![Routed design](runs/routed_fifth.png)
 
-The third routing (runs/routing_third.rst). The nine macros stand upright
+The fifth routing (runs/routing_fifth.rst). The nine macros stand upright
 against the north edge: the four page-buffer macros at the west end, then the
 two level queues and the three dictionary copies.
 
