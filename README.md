@@ -93,7 +93,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
-`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit f8be18f, run with an empty HOME, passed it in 54.5 minutes on this machine at the lowest priority while detailed routing ran beside it on 12 threads (a clone of commit 733304d took 12.6 minutes alone).
+`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit e50884b, run with an empty HOME on a newly installed machine, passed it in 23.3 minutes, beside a timing report on 4 threads (a clone of commit 733304d took 12.6 minutes alone).
 
 ## Layout of the repository
 
@@ -143,40 +143,28 @@ Closed:
 
 Open (each in signoff/pending):
 
-- Setup at SS: -60.7 ps on 498 endpoints after the third routing. The
-  worst paths were the value unpacker's read-position loop through the byte
-  shift and the byte-count decode, about 29 cells, which no repair at the
-  clock tree stage took past -46.6 ps. Three attempts are recorded
-  (runs/signoff_first.rst, runs/closure_trials.rst, runs/routing_third.rst).
-  The fourth, an RTL change of that loop (commits e2d0989 and 7618db1), is
-  now applied: it took global route from -76.8 ps to -44.6 ps (TNS -19.5 to
-  -6.0 ns) with the same bench cycles, and the index decoder's window, fed
-  by the same stream FIFO valid, is then the limit
-  (runs/rtl_window_timing.rst). Routed (the fifth routing,
-  runs/routing_fifth.rst), it reads -122.3 ps and -19.5 ns at SS extracted,
-  because one 146-load shift select net in the page reader arrives with
-  574 ps of slew; the hybrid decoders' loops follow. Slew repair in the
-  post-route ECO is its next step, and it has no sign-off run yet. The same
-  change in the hybrid decoders is
-  kept as runs/rtl_index_window.patch: it gains 270 to 400 ps on their
-  valid paths in the unit but only 14 to 44 ps on their loops, leaves one
-  more mutant alive and puts the fixed core at about 55.3%, outside the
-  floorplan band, so it is not applied.
-- Signal slew on 34 pins at SS (third routing) and 151 on the fifth. Clock
-  slew, 68.5 ps at TT on the third routing, is 51.2 ps on the fifth and
-  passes. The post-route ECO
-  stage (`make route-eco`) now upsizes the drivers of clock nets over 55 ps
-  at TT, repairs slew, setup by threshold swaps and hold on extracted
-  parasitics, and reroutes the changed nets over the whole die with the
-  incremental global router's guides. On the fifth routing its edits took
-  setup from -122.3 ps to -33.4 ps (TNS -19.5 to -1.9 ns) and the slew and
-  capacitance misses from 151 pins to none, on placement estimates for the
-  30 changed nets, with 2 clock drivers upsized and hold met in both modes
-  (runs/routing_fifth.rst). Its reroute in the distributed mode stopped on
-  an assertion in the router's worker, and the plain router re-ran pin
-  access and a first iteration over the whole die at 44.6 GB and about two
-  hours for that iteration, so it was stopped. No rerouted ECO database
-  exists, and the stage is not in the chain to finish.
+- Setup at SS: -122.3 ps on 737 endpoints after the fifth routing (best
+  figure -60.7 ps on the third routing, before the read-position change).
+  The worst paths start at one 146-load byte-shift select net of the page
+  reader, which arrives with over 500 ps of slew; the hybrid decoders'
+  loops follow. Attempts are recorded in runs/signoff_first.rst,
+  runs/closure_trials.rst, runs/routing_third.rst, runs/rtl_window_timing.rst
+  and runs/routing_fifth.rst. A copy of the shift select for each 32-bit
+  slice of the aligner (runs/rtl_shift_trial.rst, on a branch, not merged)
+  takes the page reader off the worst paths at global route, where the
+  hybrid decoders' loops then limit the block at -63.3 ps; it has not been
+  routed. The late select of the value unpacker's window, applied to the
+  hybrid decoders, is kept as runs/rtl_index_window.patch and is not applied
+  (one more surviving mutant, core outside the floorplan band).
+- Signal slew: 151 pins at SS and TT and 159 at FF, on the same select net
+  and its neighbours. The post-route ECO stage (`make route-eco`) repairs
+  slew, setup by threshold swaps and hold on extracted parasitics, and on the
+  fifth routing its edits took setup to -33.4 ps and the slew misses to none
+  on placement estimates (runs/routing_fifth.rst). Its reroute did not
+  finish: the distributed worker stopped on an assertion, and the plain
+  router stopped with DRT-1231 on a pin that the ECO did not touch. Routing
+  again after destroying the wires of the nets that DRT-1231 names is the
+  next attempt. The stage is not in the chain to finish.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
   signoff/pdec_ir_estimate.toml stands in with 0.001 mW for that macro and
@@ -184,12 +172,16 @@ Open (each in signoff/pending):
 - The own power check: the virus's steady window draws 100.76 mW and a legal
   stream of its own plain pages 101.03 mW, because the dictionary window that
   reads every copy leaves the page reader and value unpacker mostly idle.
-- The virus IR ECO (`make eco`, runs/virus_eco.rst) has been tried only on
-  the second routing's old grid (VDD 3.93% to 3.72% at the virus's power).
-  On the third routing the virus's drop already meets the limit (2.31% on
-  VDD, signoff/pdec_virus.toml), so the ECO's straps go to the worst 1% of
-  pins, and its sign-off as `pdec_eco`, the views from its database and
-  release 1.0 wait for a routed database that passes `pdec`.
+- The virus IR ECO (`make eco`, runs/virus_eco.rst) ran on the fifth
+  routing: M7 straps and V7 arrays at the worst 1% of pins under the virus.
+  Its level, `pdec_eco`, is OPEN in the same run: the `frozen` check, LVS,
+  equivalence and crossings pass, and setup (-122.4 ps) and slew fail as on
+  `pdec`. The views (`make views`) have not been built from it, and there is
+  no release has been tagged.
+- A rebuild from an empty build folder takes about seven hours to a routed
+  database (two hours to global route, about five for detailed routing) and
+  then the sign-off run, more than one working session. The fifth routing's
+  database is not kept; make rebuilds it from commit 55706f0.
 - Detailed routing now runs in the router's distributed mode with a
   local worker, because the plain router held a whole checkerboard colour of
   clips and needed 38 to 47 GB at 6 threads. The fifth routing (the
