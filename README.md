@@ -117,26 +117,26 @@ Closed:
   review with R1 to R21, S1 to S4 and C1 to C7 on the clock tree).
 - The reference model, checked against pyarrow-written files (179 model tests).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
-- The testbench: twelve runs pass on the RTL and on both netlists of the
-  third routing, including reset in mid-traffic and random start states;
-  workload throughput 95.72% of ideal.
+- The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
+  both netlists of the fifth routing, including reset in mid-traffic and
+  random start states; workload throughput 95.72% of ideal.
 - Coverage at 90% of lines and branches, and mutants, in CI. The three
   surviving mutants cannot be reached by a bench input: a count bit above the
   value queue's depth, a record counter bit that needs over two million
   records in one chunk, and a clock inverted at one gate, which zero-delay
   simulation does not show.
 - Synthesis keeps every register and its state encoding, and the rtl proof
-  passes on its netlist (all 441 outputs, 19,932 register next states,
-  1,069 SRAM inputs).
+  passes on the fifth routing's synthesized netlist (all 441 outputs, 20,239
+  register next states, 1,069 SRAM inputs).
 - The trunk clock tree (runs/clock_tree_trunk.rst), with the port registers
   within 30 ps of the mean and the SRAM clock pins about 40 ps early at FF
   after routing.
-- Hold at every corner in both modes, shift-mode timing, Vt mix, outline,
-  reset and scan checks on the third routing.
+- Hold at every corner in both modes, shift-mode timing, Vt mix and outline
+  on the fifth routing, and the reset and scan checks on the third.
 - The grid is designed to a drop budget by layer (runs/ir_grid.rst), and the
   third routing's drop is 2.09% on VDD at the workload and 2.89% at 1.25
   times the virus's power.
-- DRC, LVS and routing with no violation on the third routing.
+- DRC, LVS and routing with no violation on the third and fifth routings.
 - The virus toggles every input bit, nests four list levels and reads every
   dictionary copy on every cycle of its window, each shown by an own check
   that fails on a planted fault (runs/virus_power.rst).
