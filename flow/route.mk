@@ -105,8 +105,17 @@ $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
 $(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb flow/detail_route.tcl flow/detail_route.sh FORCE
 	$(stamp)
 
+# With no net to reroute (threshold swaps only), the ECO's database is the
+# result, and neither router mode is started.
 $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/stamps/eco_route
 	rm -rf $(ECO_ROUTE_DIR) $@
+	if [ ! -s $(PNR_DIR)/6_2_1_eco_nets.txt ]; then \
+	  echo "route-eco: no net to reroute"; cp $(PNR_DIR)/6_2_1_eco_place.odb $@; exit 0; fi; \
+	$(MAKE) --no-print-directory eco-reroute
+	test -f $@
+
+.PHONY: eco-reroute
+eco-reroute:
 	mkdir -p $(ECO_ROUTE_DIR)/logs
 	ln -s ../6_2_1_eco_place.odb $(ECO_ROUTE_DIR)/6_1_grt.odb
 ifeq ($(ECO_ROUTE_DISTRIBUTED),1)
@@ -120,7 +129,7 @@ endif
 	grep "DRT-0199\|Number of violations" $(ECO_ROUTE_DIR)/logs/6_route.log | tail -2
 	violations=$$(grep "Number of violations" $(ECO_ROUTE_DIR)/logs/6_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/\1/'); \
 	  test "$$violations" = 0 || { echo "eco route: '$$violations' violations left"; exit 1; }
-	mv $(ECO_ROUTE_DIR)/6_route.odb $@
+	mv $(ECO_ROUTE_DIR)/6_route.odb $(PNR_DIR)/6_2_eco.odb
 
 $(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/6_2_eco.spef flow/route_eco_report.tcl flow/route_eco_timing.tcl
 	$(ROUTE_ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_eco_report.log \

@@ -226,9 +226,32 @@ foreach net $clock_nets {
 repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp -verbose
 
 # HOLD
-# Sign-off read the same extracted hold as the flow at FF, so the margin only
-# covers the wires of the rerouted nets.
-set hold_margin 5
+# Sign-off reads the same extracted hold as the flow at FF, so the margin only
+# covers the wires of nets that are routed again. While no cell has been
+# added, removed or resized, hold is repaired to zero and a routed database
+# that needs threshold swaps alone is not rerouted.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+set reshaped 0
+set present {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $before_cells $name] ||
+      [footprint [lindex [dict get $before_cells $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+    incr reshaped
+  }
+}
+foreach name [dict keys $before_cells] {
+  if {![dict exists $present $name]} {
+    incr reshaped
+  }
+}
+set hold_margin [expr {($reshaped > 0 || [llength $edited_nets] > 0) ? 5 : 0}]
+puts "eco hold margin: $hold_margin ps, $reshaped cells added, removed or resized, [llength $edited_nets] nets edited"
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # SHIFT MODE
@@ -244,10 +267,6 @@ rename design_is_routed_in_db design_is_routed
 # LEGALISATION
 # Only new and resized cells may move. Decaps and fillers come out first and
 # go back into the gaps afterwards.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-  return $base
-}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
