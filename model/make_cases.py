@@ -838,6 +838,18 @@ def case_errors():
                                                     encoder.plain(list(range(6)), 4), shape.descriptor(), PLAIN),
                 rng=rng)
 
+    # LEVELS from repetition streams of 33 bytes, each cut in a run header
+    # that starts in the first word. The decoder finds the stream short while
+    # the last word is still on offer at its input, since its read position
+    # has not left the first word.
+    cut_header = encoder.hybrid([0, 1] * 7 + [0], 1, "rle") + encoder.varint(1 << 22)[:3]
+    no_value = encoder.rle_run(0, 64, 1) + encoder.hybrid([1, 0] * 7, 1, "rle") + bytes([0x82, 0x00])
+    for short_rep in (cut_header, no_value):
+        assert len(short_rep) == 33
+        error_chunk(stream, shape, encoder.data_page_v1(100, short_rep, encoder.hybrid([2] * 100, 2),
+                                                        encoder.plain(list(range(100)), 4), shape.descriptor(),
+                                                        PLAIN))
+
     # VALUES on pages whose num_values is one high bit and a small count. Each
     # chunk takes three commands, so each bit comes to every command queue entry.
     required = Shape(INT32)
