@@ -577,11 +577,15 @@ Gate level
    placer leaves some gates 60 um from their registers, because it weighs
    the gated clock net lightly, and the centre of a group can fall inside a
    macro: the ingress skid registers lie on both sides of a page buffer).
-   Each gate drives one BUFx8 beside it, so that its own delay does not
-   depend on where its leaf tree starts. A gate of more than 128 registers
-   (47 of the 109) has its registers halved, along the longer side, into
-   parts of at most 128, each behind a BUFx8 part buffer at its centre fed
-   from the gate's BUFx8, so that every leaf tree stays compact. The 4,569
+   A gate of up to 128 registers drives one BUFx8 beside it, so that its
+   own delay does not depend on where its leaf tree starts. A larger gate
+   (47 of the 109 on the frozen RTL, 48 now) has its registers halved, along
+   the longer side, into parts of at most 128, each behind a BUFx8 part
+   buffer at its centre, so that every leaf tree stays compact. Such a gate
+   is an ICGx5 and drives its part buffers itself. With a BUFx8 between gate
+   and parts, the split gates were a stage deeper than the others, and the
+   input skid's registers came out 19 to 37 ps after the mean at SS, which
+   the balance cannot correct since it only adds delay. The 4,569
    free registers are halved the same way into 32 groups of at most 160,
    each behind a BUFx4 group buffer and a BUFx8 beside it, two stages like a
    gate and its BUFx8. A gate or a group buffer joins the tap whose group

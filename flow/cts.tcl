@@ -122,14 +122,17 @@ foreach gate $gates {
 }
 puts [format "clock gates moved to their registers: %.0f um in all" $moved]
 
-# Each gate drives one BUFx8 beside it, so that the gate's own delay does
-# not depend on where the tree builder puts the root of its leaf tree. A
-# gate of up to 128 registers is balanced at its clock input, and the
-# driver drives its leaf tree. A larger one has its registers halved into
-# groups of at most 128, each behind a BUFx8 at its centre fed from the
-# driver, and is balanced at those buffers' inputs, so that each leaf tree
-# stays compact.
+# Each gate of up to 128 registers drives one BUFx8 beside it, so that the
+# gate's own delay does not depend on where the tree builder puts the root
+# of its leaf tree, and is balanced at its clock input. A larger gate has
+# its registers halved into groups of at most 128, each behind a BUFx8 at
+# its centre, and is balanced at those buffers' inputs, so that each leaf
+# tree stays compact. It drives the parts itself as an ICGx5. With a BUFx8
+# between gate and parts, the input skid's two gates (290 registers each)
+# ended a stage late, 19 to 37 ps after the mean at SS, and their port
+# registers missed hold at FF by up to 79 ps.
 set split_size 128
+set split_master [$db findMaster ICGx5_ASAP7_75t_R]
 set split_gates {}
 set driver_nets {}
 set split 0
@@ -142,18 +145,18 @@ foreach gate $gates {
     }
   }
   lassign [clock_trunk::centre $gate] x y
-  set driver [clock_trunk::buffer clkgate $output [lmap item $items {lindex $item 2}] $buf8 [expr {$x + 1500}] $y]
   if {[llength $items] <= $split_size} {
+    set driver [clock_trunk::buffer clkgate $output [lmap item $items {lindex $item 2}] $buf8 [expr {$x + 1500}] $y]
     lappend driver_nets [[$driver findITerm Y] getNet]
     continue
   }
   dict unset gate_level [$gate getName]
   dict set split_gates [$gate getName] $gate
   incr split
-  set from [[$driver findITerm Y] getNet]
+  $gate swapMaster $split_master
   foreach group [clock_trunk::groups_of $items $split_size] {
     lassign [clock_trunk::anchor $group] x y
-    set part [clock_trunk::buffer clkpart $from [lmap item $group {lindex $item 2}] $buf8 $x $y]
+    set part [clock_trunk::buffer clkpart $output [lmap item $group {lindex $item 2}] $buf8 $x $y]
     dict set gate_level [$part getName] [list $x $y [$part findITerm A]]
     lappend driver_nets [[$part findITerm Y] getNet]
   }
@@ -291,14 +294,10 @@ report_register_latency "with SRAM taps"
 # The name of the split gate above a part's clock input, or "".
 proc split_gate_of {input} {
   set feed [clock_trunk::feed_of $input]
-  if {$feed eq "" || ![string match clkgate_* [$feed getName]]} {
+  if {$feed eq "" || ![string match ICG* [[$feed getMaster] getName]]} {
     return ""
   }
-  set driver [[[$feed findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [[$driver getInst] getName]
+  return [$feed getName]
 }
 
 proc balance_round {round} {

@@ -1,11 +1,12 @@
 # Hold misses on paths from input ports, whose minimum delay of 0 counts from
 # the mean clock arrival, get a chain of delay buffers in front of the
-# endpoint, sized at 20 ps a stage, where its setup slack has room for twice
-# that. repair_timing stalls on them: on the scan chain heads it added
-# thousands of buffers without a gain. The endpoints are listed first,
-# because each search and each edit of the netlist frees the path ends that
-# OpenSTA returned before (a segmentation fault in sta::Path::vertex
-# otherwise).
+# endpoint, sized at 20 ps a stage at FF, where its setup slack at SS has room
+# for the chain. Once legalised, a stage took 48 to 84 ps at SS, so the room
+# is reckoned at 90 ps a stage. repair_timing stalls on these misses: on the
+# scan chain heads it added thousands of buffers without a gain. The
+# endpoints are listed first, because each search and each edit of the
+# netlist frees the path ends that OpenSTA returned before (a segmentation
+# fault in sta::Path::vertex otherwise).
 proc port_hold {prefix margin} {
   set hold_ends {}
   foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
@@ -19,7 +20,7 @@ proc port_hold {prefix margin} {
     set stages [expr {int(ceil(($margin - $slack) / 20e-12))}]
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-    if {$setup ne "" && [$setup slack] < 2 * $stages * 20e-12} continue
+    if {$setup ne "" && [$setup slack] < $stages * 90e-12} continue
     lappend port_ends [list $iterm $stages]
   }
 

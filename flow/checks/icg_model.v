@@ -39,3 +39,14 @@ module ICGx1_ASAP7_75t_SL (
   ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
+
+module ICGx5_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
