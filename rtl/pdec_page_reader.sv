@@ -788,6 +788,8 @@ module pdec_page_reader (
   logic        a_last;
   logic [5:0]  a_bytes;
   logic [4:0]  a_shift;
+  logic [7:0][4:0] a_shift_slice;    // one copy for each 32-bit slice of the aligner
+  logic [7:0][1:0] a_source_slice;
   logic [31:0] a_mask;
   logic [31:0] a_count;
   logic [4:0]  a_width;
@@ -860,6 +862,10 @@ module pdec_page_reader (
     a_last    <= r_last;
     a_bytes   <= r_bytes;
     a_shift   <= r_shift;
+    for (int k = 0; k < 8; k++) begin
+      a_shift_slice[k]  <= r_shift;
+      a_source_slice[k] <= r_source;
+    end
     a_count   <= r_count;
     a_width   <= r_width;
     a_mode    <= r_mode;
@@ -899,19 +905,28 @@ module pdec_page_reader (
   end
 
   // ALIGNER
-  logic [511:0]      doubled;
+  // The byte rotate is built as five steps, and each 32-bit slice takes its
+  // steps' selects and the previous word's select from its own register
+  // copy. One shared select drove 146 loads and set the block's worst path.
+  logic [5:0][255:0] rotate_step;
   logic [255:0]      rotated;
   logic [2:0][255:0] previous;
-  logic [255:0]      previous_word;
   logic [255:0]      aligned;
 
-  assign doubled       = {a_word, a_word};
-  assign rotated       = 256'(doubled >> {a_shift, 3'd0});
-  assign previous_word = previous[a_source];
+  assign rotate_step[0] = a_word;
+
+  for (genvar t = 0; t < 5; t++) begin : rotate
+    for (genvar j = 0; j < 32; j++) begin : rotate_byte
+      assign rotate_step[t + 1][8 * j +: 8] = a_shift_slice[j / 4][t] ? rotate_step[t][8 * ((j + (1 << t)) % 32) +: 8]
+                                                                    : rotate_step[t][8 * j +: 8];
+    end
+  end
+
+  assign rotated = rotate_step[5];
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      aligned[8 * j +: 8] = a_mask[j] ? previous_word[8 * j +: 8] : rotated[8 * j +: 8];
+      aligned[8 * j +: 8] = a_mask[j] ? previous[a_source_slice[j / 4]][8 * j +: 8] : rotated[8 * j +: 8];
     end
   end
 
