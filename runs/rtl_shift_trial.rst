@@ -1,73 +1,116 @@
-Page reader shift select copies, global route
-=============================================
+Page reader shift select copies
+==============================
 
 The fifth routing's setup and slew misses start at one byte-shift select net
 of the page reader's aligner (146 loads, over 500 ps of slew after routing).
-The trial gives each 32-bit slice of the aligner its own copy of the shift
-and source select registers (``a_shift_slice[0..7]``, ``a_source_slice[0..7]``)
-and builds the rotator as five byte-rotate steps. It is kept on a branch of
-its own (commit 484a84c) and is not merged, because it has no routed result.
+The change gives each 32-bit slice of the aligner its own copy of the shift
+and source select registers (``a_shift_slice[0..7]``,
+``a_source_slice[0..7]``) and builds the rotator as five byte-rotate steps,
+each byte's step selected by its slice's copy.
 
-On the RTL it gave 179 model tests passing, 15 of 15 bench items with the
-same cycles (95.72%), coverage 97.46% and 97.00%, mutants 27 of 30 and 20 of
-20 (same survivors), 125,405 cells after synthesis, and the `rtl` proof on
-its synthesized netlist (every output and 20,295 register next states).
+The first version was built to global route in an earlier session and kept
+on a branch that did not survive the replacement of the build machine. The
+change was written again from its description and built twice more. It is
+merged with the clock tree change of runs/clock_split_gates.rst.
 
-Flow
-----
-
-``make grt`` (8 threads) from an empty build folder on the present flow,
-with the trial merged. Synthesis to global route took two hours
-(synthesis 4 min, floorplan, grid and placement 29 min, tree 18 min, tree repair 38 min, global
-route with repair 31 min). Figures at SS, flow SDC, propagated clocks:
+RTL checks
+----------
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - fifth routing's RTL (read-position trial)
-     - with the select copies
-   * - placement, WNS / TNS
+   * - figure
+     - fifth routing's RTL
+     - first version
+     - present version
+   * - bench items, workload cycles
+     - 15 of 15, 36,317
+     - 15 of 15, 36,317
+     - 15 of 15, 36,317
+   * - coverage, lines and branches
+     - 97.45%, 97.00%
+     - 97.46%, 97.00%
+     - 97.45%, 97.00%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - cells after synthesis
+     - 125,864
+     - 125,405
+     - 126,411
+   * - cell area with scan flops, share of the core
+     - 17,471.7 um2, 54.5%
+     - not kept
+     - 17,478.3 um2, 54.5%
+
+The present figures are from ``signoff run signoff/pdec.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the change, with the errors
+case's two new repetition-level pages in the bench. The survivors are
+mutants 10, 15 and 17 as before. The rtl proof was not run on the new
+netlist.
+
+Flow
+----
+
+``make grt`` from an empty build folder. The first version ran at 8 threads
+on the flow of commit e642fc9. The present version ran at 4 threads to the
+end of placement, was stopped in the tree repair, and was built again from
+the tree at 6 threads with the split gate change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, WNS / TNS at SS
+     - fifth routing's RTL
+     - first version
+     - present version
+   * - placement
      - -10.85 ps / -29.1 ps
      - -5.37 ps / -11.6 ps
+     - -31.62 ps / -2.93 ns
    * - clock tree stage
      - -40.86 ps / -1.74 ns
      - -50.19 ps / -4.17 ns
+     - -66.20 ps / -5.37 ns
    * - global route, after repair
      - -44.57 ps / -5.95 ns
      - -63.31 ps / -9.97 ns
+     - -81.78 ps / -15.86 ns
    * - hold at global route
      - -2.66 ps
      - +4.79 ps
-   * - overflow, usage, cells
-     - 0, 26.02%, 135,758
-     - 0, 25.99%, 135,827
+     - -0.63 ps
+   * - overflow, cells
+     - 0, 135,758
+     - 0, 135,827
+     - 0, 137,383
 
-A report on the saved global-route database (global routes again, same
-layer adjustments, ``estimate_parasitics -global_routing``) read -65.47 ps
-and TNS -10.42 ns. The 40 worst endpoints are all in the hybrid decoders'
-loops: ``u_rep_decoder.run_left`` and ``out_count``,
-``u_def_decoder.run_left`` and ``u_value_unpacker.index.run_left`` and
-``items``, starting at their windows' read positions
-(``u_rep_decoder.window.read_position[5]`` to ``run_left[6]``, -65.47 ps).
-No page reader path is among them.
+Placement of the present version left the definition and repetition
+decoders' windows as the worst paths (``u_def_decoder.window.draining`` at
+-31.62 ps), where the first version had them within 6 ps; the two
+placements differ from the start, since the rotator is built differently.
+At the clock tree stage every path in the top 12 is a hybrid decoder's
+loop: the repetition decoder from its window's ``read_position[5]`` to
+``run_left`` and ``phase`` (-61.2 ps), and the stream FIFO head's valid to
+the index decoder's window (-66.2 ps). No page reader path is among them.
 
-::
-
-  u_rep_decoder.run_left[6]_reg/D (SDFHx1_ASAP7_75t_L) 1309.42 1374.89  -65.47 (VIOLATED)
-  u_def_decoder.run_left[11]_reg/D (SDFHx1_ASAP7_75t_L) 1314.68 1376.15  -61.47 (VIOLATED)
-  u_value_unpacker.index.window.active_reg/D (SDFHx1_ASAP7_75t_L) 1294.74 1355.02  -60.27 (VIOLATED)
-
-So the select copies take the page reader off the worst paths at global
-route, as the placement figure showed, and the hybrid decoders' loops, which
-keep the plain window (runs/rtl_window_timing.rst, late select in the hybrid
-decoders), limit the block. The global-route figure is 19 ps worse than the
-fifth routing's RTL at the same stage, from those loops; the routed figure,
-where the shift select net cost about 80 ps, is not known.
+At global route the repair ended at -81.78 ps. A report on the saved
+database (global routes again with the same layer adjustments,
+``estimate_parasitics -global_routing``) read -81.74 ps and TNS -18.38 ns,
+and its 40 worst endpoints are all in the hybrid decoders: the repetition
+decoder's ``phase``, ``run_left`` and window ``draining`` (-81.7 ps), the
+index decoder's ``items_left``, ``run_left`` and ``draining`` (-73.6 ps),
+and the definition decoder's (-69.1 ps), with one value unpacker register
+(``u_values[100]``, -64.2 ps) among them. The page reader is off the list,
+as in the first version. The global-route figure is 18 ps worse than the
+first version's and 37 ps worse than the fifth routing's RTL at the same
+stage, all of it in those loops, whose placement moves from run to run.
 
 Not run
 -------
 
-Detailed routing, finish and sign-off were not run on the trial: routing
-takes about five hours and did not fit the time left. The run's database
-is kept only in the build folder.
+Detailed routing, finish and sign-off were not run on the change: routing
+takes about five hours and did not fit the time left. The routed figure of
+the shift select net, which cost about 80 ps at the fifth routing, is
+therefore not known yet.

@@ -723,3 +723,55 @@ area of 16,369.6 um2 (17,843.8 um2 with scan flops) against 16,004.7, which
 puts the fixed core at about 55.3% with the macros, outside the floorplan
 check's band of 53 +/- 2%. The window's ``newest_bytes`` register and its
 ``fill`` and ``done`` outputs are now read by no instance.
+
+Block trial with the select copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch was applied on top of the page reader select copies
+(runs/rtl_shift_trial.rst) and built from an empty build folder at
+8 threads, first on the flow of commit e642fc9 and then again from the
+clock tree with the split gate change (runs/clock_split_gates.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - select copies alone
+     - with the late select
+   * - cells after synthesis
+     - 126,411
+     - 130,054
+   * - cell area with scan flops, share of the core
+     - 17,478.3 um2, 54.5%
+     - 17,859.4 um2, 55.4%
+   * - placement, WNS / TNS
+     - -31.62 ps / -2.93 ns
+     - -4.44 ps / -14.3 ps
+   * - clock tree stage, all paths
+     - -66.20 ps / -5.37 ns
+     - -76.40 ps / -2.80 ns (input skid, runs/clock_split_gates.rst)
+   * - clock tree stage, register to register
+     - -66.20 ps
+     - -53.2 ps
+   * - global route, after repair
+     - -81.78 ps / -15.86 ns
+     - stopped in the repair at -242.8 ps (input skid)
+
+The worst register paths at the tree stage now run from the definition
+decoder's ``window.shift_position[5]`` to its ``run_left`` (-53.2 ps with
+the fix, -46.5 ps in the first tree), so the late select gains about 13 ps
+on the decoders' loops at this stage and the shift position's fanout still
+limits them. The floorplan check fails on the synthesized netlist
+(``floorplan/utilisation``: 55.4% of the core against 53 +/- 2), which
+would fail CI.
+
+The bench passed 15 of 15 items with the same cycles, coverage was 97.49%
+of lines and 97.06% of branches, and mutants 28 of 30 and 20 of 20. Mutant
+29 (``working`` inverted in the offered view's ``ran_out`` of the
+repetition decoder) is now caught by two repetition-level pages of the
+errors case whose run header is cut at the end of a 33-byte stream, so that
+the shortage is found on the word on offer. Those pages are in the bench of
+every version.
+
+The patch stays unapplied: it puts the core outside the floorplan band for
+about 13 ps at the tree stage.

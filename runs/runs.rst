@@ -269,7 +269,7 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 13 cells added, 2 resized, 231 threshold swaps
      - routing_fifth.rst
-   * - page reader select copies, commit 484a84c (``make grt``, 8 threads, from an empty build folder)
+   * - page reader select copies, first version (``make grt``, 8 threads, from an empty build folder; its branch was lost with the build machine)
      - global route with repair, not routed
      - -50.19 (clock tree stage); -63.31 (global route)
      - -4.17 (clock tree stage); -9.97 (global route)
@@ -278,3 +278,30 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 135,827 cells at global route
      - rtl_shift_trial.rst
+   * - page reader select copies with the hybrid decoders' late select (``make grt``, 8 threads, from an empty build folder)
+     - clock tree stage, then stopped
+     - -4.44 (placement); -215.92 (clock tree stage, input skid hold buffers)
+     - -0.01 (placement); -4.84 (clock tree stage)
+     - 583 skid endpoints under 0 at FF before the port hold step
+     - n/a
+     - not run
+     - 17,859.4 um2 with scan flops, 55.4% of the core
+     - clock_split_gates.rst, rtl_window_timing.rst
+   * - the same, tree built again with the split gates as ICGx5 (8 threads)
+     - global route; stopped in its repair
+     - -76.40 (clock tree stage); -312.07 before and -242.8 during the global route repair
+     - -2.80 (clock tree stage)
+     - -56.46 ps at global route before repair
+     - 0
+     - not run
+     - as above
+     - clock_split_gates.rst, rtl_window_timing.rst
+   * - page reader select copies, present version, tree with the split gates as ICGx5 (``make grt``, 4 threads to placement, 6 from the tree)
+     - global route with repair, not routed
+     - -31.62 (placement); -66.20 (clock tree stage); -81.78 (global route)
+     - -2.93 (placement); -5.37 (clock tree stage); -15.86 (global route)
+     - -0.63 ps at global route
+     - 0
+     - not run
+     - 137,383 cells at global route
+     - rtl_shift_trial.rst, clock_split_gates.rst
