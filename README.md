@@ -9,11 +9,12 @@ and DELTA_BINARY_PACKED values of INT32, INT64, FLOAT and DOUBLE columns. The
 block is flat, in ASAP7, on one clock at 1.067 GHz (937 ps), with three value
 lanes and nine SRAM macros.
 
-The design is not signed off. The RTL was frozen at commit 25e1759, and the
-value unpacker has changed since with timing reports as the reason: its
-issue buffers (commit ded4fad) and its read-position loop (commits e2d0989
-and 7618db1). The last whole sign-off run is the fifth routing's, of the
-present RTL (`make signoff` at commit 55706f0, runs/routing_fifth.rst). It
+The design is not signed off. The RTL was frozen at commit 25e1759, and it
+has changed since with timing reports as the reason: the value unpacker's
+issue buffers (commit ded4fad) and read-position loop (commits e2d0989 and
+7618db1), and the page reader aligner's select copies (commit cc982e0). The
+last whole sign-off run is the fifth routing's, of the RTL before the
+aligner change (`make signoff` at commit 55706f0, runs/routing_fifth.rst). It
 gives SIGNOFF OPEN on `pdec`: 24 checks pass, among them DRC, LVS, routing,
 hold at every corner in both modes, clock slew and skew, the bench on the
 RTL and both netlists, coverage, mutants, equivalence and crossings. Setup
@@ -149,13 +150,20 @@ Open (each in signoff/pending):
   reader, which arrives with over 500 ps of slew; the hybrid decoders'
   loops follow. Attempts are recorded in runs/signoff_first.rst,
   runs/closure_trials.rst, runs/routing_third.rst, runs/rtl_window_timing.rst
-  and runs/routing_fifth.rst. A copy of the shift select for each 32-bit
-  slice of the aligner (runs/rtl_shift_trial.rst, on a branch, not merged)
-  takes the page reader off the worst paths at global route, where the
-  hybrid decoders' loops then limit the block at -63.3 ps; it has not been
-  routed. The late select of the value unpacker's window, applied to the
-  hybrid decoders, is kept as runs/rtl_index_window.patch and is not applied
-  (one more surviving mutant, core outside the floorplan band).
+  and runs/routing_fifth.rst. The aligner now has a copy of the shift
+  select for each 32-bit slice (commit cc982e0, runs/rtl_shift_trial.rst),
+  which takes the page reader off the worst paths; the hybrid decoders'
+  loops then limit the block (-66.2 ps at the tree stage, -81.8 ps at global route). It
+  has not been routed. The late select of the value unpacker's window,
+  applied to the hybrid decoders, is kept as runs/rtl_index_window.patch and
+  is not applied: in the block it gained about 13 ps at the tree stage and
+  put the core at 55.4%, outside the floorplan band
+  (runs/rtl_window_timing.rst).
+- The clock tree's split gates now drive their part buffers as ICGx5s
+  (commit 162a12f, runs/clock_split_gates.rst), which brought the input
+  skid registers to the mean in the select copies build. In the late select
+  build the skid gate's trunk tap lay 65 um off and the skid stayed 24 to
+  43 ps late, so a tap weighted by register count is still open.
 - Signal slew: 151 pins at SS and TT and 159 at FF, on the same select net
   and its neighbours. The post-route ECO stage (`make route-eco`) repairs
   slew, setup by threshold swaps and hold on extracted parasitics, and on the
@@ -164,7 +172,10 @@ Open (each in signoff/pending):
   finish: the distributed worker stopped on an assertion, and the plain
   router stopped with DRT-1231 on a pin that the ECO did not touch. Routing
   again after destroying the wires of the nets that DRT-1231 names is the
-  next attempt. The stage is not in the chain to finish.
+  next attempt. The stage now adds its 5 ps hold margin only when it adds,
+  removes or resizes a cell, and with no net to reroute (threshold swaps
+  alone) it starts no router (commit b246aaa); that path has not been run.
+  The stage is not in the chain to finish.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
   signoff/pdec_ir_estimate.toml stands in with 0.001 mW for that macro and
