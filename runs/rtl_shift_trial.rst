@@ -47,8 +47,11 @@ RTL checks
 The present figures are from ``signoff run signoff/pdec.toml --only
 lock,design,bench,coverage,mutants -j 3`` on the change, with the errors
 case's two new repetition-level pages in the bench. The survivors are
-mutants 10, 15 and 17 as before. The rtl proof was not run on the new
-netlist.
+mutants 10, 15 and 17 as before. ``signoff run ... --only rtl`` with a
+scratch configuration that names the synthesized database (the check needs
+the final one otherwise) proved all 441 outputs, 20,295 register next
+states, the clocks and resets of 20,023 registers and 1,069 macro inputs of
+the new netlist equal to the RTL (440 s).
 
 Flow
 ----
