@@ -110,16 +110,17 @@ as in the first version. The global-route figure is 18 ps worse than the
 first version's and 37 ps worse than the fifth routing's RTL at the same
 stage, all of it in those loops, whose placement moves from run to run.
 
-The worst path also carries clock skew against it. On the tree stage's
-database (placement estimates, -61.2 ps on the same path) the launching
-``u_rep_decoder.window.read_position[5]`` is a free register at the end of
-its group's leaf tree (clock group buffer ``clkgroup_191``, four buffer
-levels below it) and gets its clock at 453.9 ps at SS, while the capturing
-``phase[1]``, behind another group and a useful-skew buffer, gets it at
-412.1 ps. Less the 19.5 ps of common path, about 22 ps of the miss is
-skew. Taking the decoders' window registers off the deep leaves, or
-allowing the useful-skew step to clock such a launch register earlier, was
-not tried.
+The worst path also pays for its clock paths. On the tree stage's database
+(placement estimates, -61.2 ps on the same path) the launching
+``u_rep_decoder.window.read_position[5]`` and the capturing ``phase[1]``
+sit in two free-register groups (``clkgroup_191`` and ``clkgroup_197``,
+426.1 to 431.8 and 423.6 to 428.7 ps at SS midway) whose clock paths part
+at the trunk's second level. With the 5% derates the launch clock counts
+453.9 ps and the capture clock 412.1 ps (with a useful-skew buffer), and the
+common path gives back 19.5 ps, so about 22 ps of the miss is derate on the
+clock paths that the two registers do not share. Keeping a decoder's
+registers under one trunk tap, so that its paths share more of the tree,
+was not tried.
 
 Not run
 -------
