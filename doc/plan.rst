@@ -585,10 +585,19 @@ Gate level
    is an ICGx5 and drives its part buffers itself. With a BUFx8 between gate
    and parts, the split gates were a stage deeper than the others, and the
    input skid's registers came out 19 to 37 ps after the mean at SS, which
-   the balance cannot correct since it only adds delay. The 4,569
-   free registers are halved the same way into 32 groups of at most 160,
-   each behind a BUFx4 group buffer and a BUFx8 beside it, two stages like a
-   gate and its BUFx8. A gate or a group buffer joins the tap whose group
+   the balance cannot correct since it only adds delay. The free
+   registers (4,792 at present) are grouped within their top-level unit:
+   each unit with at least 32 of them has groups of its own, and the rest
+   are grouped by place. Each set is halved the same way into groups of at
+   most 160 registers and 60 um on a side (63 groups at present), each
+   behind a BUFx4 group buffer and a BUFx8 beside it, two stages like a gate
+   and its BUFx8. A unit's own paths, among them the hybrid decoders' step
+   loops, then share their clock path down to a group buffer: grouped by
+   place alone, the repetition decoder's read position and phase sat in two
+   groups whose paths parted at the trunk's second level, and about 22 ps
+   of that loop's miss was derate on the unshared clock paths. Without the
+   span limit, one group by place of 123 registers spanned 195 um and the
+   tree's skew at SS rose to 130.8 ps. A gate or a group buffer joins the tap whose group
    holds it. The SRAM clock pins are taken off ``clk`` before any of this.
 
 Leaf trees

@@ -104,14 +104,23 @@ proc clock_trunk::halve {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# Groups of at most size items, by repeated halving.
-proc clock_trunk::groups_of {items size} {
-  if {[llength $items] <= $size} {
+# Groups of at most size items, by repeated halving. With a span (in
+# database units), a group whose box is longer than that on either side is
+# halved too.
+proc clock_trunk::groups_of {items size {span 0}} {
+  set long 0
+  if {$span > 0 && [llength $items] > 1} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set long [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
+                    || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span}]
+  }
+  if {[llength $items] <= $size && !$long} {
     return [list $items]
   }
   set found {}
   foreach half [halve $items] {
-    lappend found {*}[groups_of $half $size]
+    lappend found {*}[groups_of $half $size $span]
   }
   return $found
 }

@@ -96,9 +96,10 @@ puts "clock sinks: [llength $gates] clock gates, [llength $free] free registers,
 # GATE LEVEL
 # Each clock gate moves onto the register nearest the median point of the
 # registers it drives (a centre can fall inside a macro), and the free
-# registers are grouped, by repeated halving along the longer side, in
-# groups of at most 160, each behind a group buffer (BUFx4) and a BUFx8
-# beside it, two stages like a gate and its driver. Gates and group buffers
+# registers are grouped within their unit, by repeated halving along the
+# longer side, in groups of at most 160 and 60 um, each behind a group
+# buffer (BUFx4) and a BUFx8 beside it, two stages like a gate and its
+# driver. Gates and group buffers
 # form one level, hung from the trunk taps.
 set gate_level {}
 set moved 0.0
@@ -169,10 +170,41 @@ foreach gate $gates {
   lappend trunk_cells [list $x $y [$gate findITerm CLK]]
 }
 
-set items [lmap iterm $free {list {*}[clock_trunk::centre [$iterm getInst]] $iterm}]
+# Free registers are grouped within their top-level unit, so that a unit's
+# own paths (the hybrid decoders' step loops among them) share their clock
+# path down to a group buffer and carry no derate on unshared clock paths.
+# Each unit with at least 32 free registers has groups of its own; the
+# remaining registers are grouped by place. Any group over 160 registers or
+# 60 um on a side is halved: without the span limit, one group by place of
+# 123 registers spanned 195 um and the tree's skew at SS rose to 130.8 ps.
+proc unit_of {iterm} {
+  set name [[$iterm getInst] getName]
+  set dot [string first . $name]
+  return [expr {$dot < 0 ? "" : [string range $name 0 [expr {$dot - 1}]]}]
+}
+set by_unit {}
+foreach iterm $free {
+  dict lappend by_unit [unit_of $iterm] [list {*}[clock_trunk::centre [$iterm getInst]] $iterm]
+}
+set free_groups {}
+set rest {}
+dict for {unit items} $by_unit {
+  if {$unit ne "" && [llength $items] >= 32} {
+    set unit_groups [clock_trunk::groups_of $items 160 [expr {60 * $units}]]
+    lappend free_groups {*}$unit_groups
+    puts "clock groups of $unit: [llength $items] free registers in [llength $unit_groups] groups"
+  } else {
+    lappend rest {*}$items
+  }
+}
+if {[llength $rest]} {
+  set rest_groups [clock_trunk::groups_of $rest 160 [expr {60 * $units}]]
+  lappend free_groups {*}$rest_groups
+  puts "clock groups by place: [llength $rest] free registers in [llength $rest_groups] groups"
+}
 set group_nets {}
 set group_cells {}
-foreach group [clock_trunk::groups_of $items 160] {
+foreach group $free_groups {
   lassign [clock_trunk::anchor $group] x y
   set inst [clock_trunk::buffer clkgroup $clock_net [lmap item $group {lindex $item 2}] $buf4 $x $y]
   dict set gate_level [$inst getName] [list $x $y [$inst findITerm A]]
