@@ -305,3 +305,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 137,383 cells at global route
      - rtl_shift_trial.rst, clock_split_gates.rst
+   * - clock groups by unit, present RTL, from the placement of the select copies build (``make grt``, 8 threads to placement, 4 from the tree)
+     - global route with repair, not routed
+     - -31.62 (placement); -43.67 (clock tree stage); -66.07 (global route)
+     - -2.93 (placement); -2.93 (clock tree stage); -12.13 (global route)
+     - -24.59 ps at global route (not repaired there)
+     - 0
+     - not run
+     - 136,693 cells at global route
+     - clock_unit_groups.rst
