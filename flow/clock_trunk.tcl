@@ -105,13 +105,15 @@ proc clock_trunk::halve {items} {
 }
 
 # Groups of at most size items, by repeated halving. With a span (in
-# database units), a group of more than 32 items whose box is longer than
-# that on either side is halved too. Smaller groups are not halved for their
-# span: a scattered register would otherwise end alone behind a group buffer,
-# and such a group came out 40 ps early at SS even with five delay buffers.
+# database units), a group of 16 items or more whose box is longer than that
+# on either side is halved too, so that no halving for span leaves fewer
+# than 8. A scattered register halved down to a group of its own came out
+# 40 ps early at SS even with five delay buffers; with no halving for span
+# below 33 items, a group of top-level output registers along the die's
+# edge came out 100 ps late.
 proc clock_trunk::groups_of {items size {span 0}} {
   set long 0
-  if {$span > 0 && [llength $items] > 32} {
+  if {$span > 0 && [llength $items] >= 16} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set long [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
