@@ -1,0 +1,135 @@
+Hybrid decoders' windows
+========================
+
+With the page reader's select copies, the worst paths at the tree stage and
+at global route are the hybrid decoders' step loops (runs/rtl_shift_trial.rst,
+-66.20 ps at the tree stage and -81.78 ps at global route). A report on
+the tree stage's database of the present RTL (commit dbd57ed, rebuilt on
+this machine with the same figures) shows the two kinds:
+
+* The repetition decoder, from its window's ``read_position[5]`` to
+  ``phase[1]`` (-61.2 ps) and ``run_left`` (-60.1 ps). The first 174 ps of
+  the data path are the read position's fanout to the byte shift: the
+  flop's output passes eight buffers and an inverter (``rebuffer*``,
+  ``place*``, ``clone*``) before the first shift mux, because bit 5 selects
+  296 muxes in the widest step. The front's bytes then pass the run
+  header's continuation chain, the count compares and the case decode.
+* The index decoder, from the stream FIFO head's ``head_valid`` through the
+  window's ``peek`` into the fill (stored bytes plus the offered word's
+  bytes less the read position) and on to ``draining`` (-66.2 ps).
+
+Changes tried
+-------------
+
+Each trial is a branch of the RTL; none of them changes a bench cycle.
+
+Shift copies (``SHIFT_COPIES``)
+   ``pdec_byte_window`` takes a count of registered copies of the read
+   position, loaded as the read position is. Copy c drives slice c of every
+   shift step, so that each select bit drives a quarter of the muxes, and
+   the read position keeps only the fill and the position candidates. The
+   decoders use four copies (72 flops in all).
+
+Staged window (``STAGED_FLAGS``)
+   The decoders use the value unpacker's staged window
+   (runs/rtl_window_timing.rst): the fill and bit 7 of each front byte come
+   from registers, the offered word's figures are added at the end, and the
+   shift takes a copy of the read position. The run header's continuation
+   chain (``continued``, ``stop``) reads ``front_flags`` instead of the
+   front's bit 7. ``offer_consume_select`` is tied to ``consume_select``.
+
+Results
+-------
+
+Every build ran ``make grt`` from an empty build folder with the present
+flow of its time (the reference and the two single changes with clock
+groups by place, the combination with clock groups by unit). Utilisation is
+the scan netlist's cell area and the macros over the fixed core of
+47,061.1 um2; the floorplan check allows 53 +/- 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reference (dbd57ed)
+     - shift copies, all three
+     - staged, all three
+   * - cells after synthesis, scan cell area
+     - 126,411, 17,478.3 um2
+     - 127,049, 17,552.6 um2
+     - 128,370, 17,708.8 um2
+   * - utilisation of the fixed core
+     - 54.5%
+     - 54.7%
+     - 55.04% (fails the floorplan band)
+   * - placement WNS / TNS at SS
+     - -31.62 ps / -2.93 ns
+     - -27.28 ps / -1.60 ns
+     - +5.91 ps / 0
+   * - tree stage WNS / TNS
+     - -66.20 ps / -5.37 ns
+     - -50.26 ps / -4.25 ns
+     - -27.17 ps / -1.16 ns
+   * - register skew of the tree, SS / FF
+     - 49.6 / 31.7 ps
+     - 61.0 / 38.4 ps
+     - 57.6 / 39.6 ps
+   * - global route WNS / TNS after repair
+     - -81.78 ps / -15.86 ns (previous machine)
+     - -79.69 ps / -15.92 ns
+     - -54.81 ps / -7.65 ns
+   * - hold at global route, overflow, cells
+     - -0.63 ps, 0, 137,383
+     - -3.38 ps, 0, 136,692
+     - +2.49 ps, 0, 137,688
+   * - worst endpoint at global route
+     - repetition decoder's ``run_left``
+     - repetition decoder's ``run_left[8]`` (-77.2 ps)
+     - index decoder's ``run_left[13]`` (-51.5 ps)
+
+The shift copies gained 16 ps at the tree stage and nothing at global
+route, where the repetition decoder's loop still ends the worst path. The
+staged window gained 39 ps at the tree stage and 27 ps at global route,
+but on all three decoders it puts the core 0.04 points outside the
+floorplan band, so it cannot be taken as it is. Both single-change trees
+broke the 50 ps skew target at SS, as a part of the stream FIFO head's split
+gate (``stream_fifo[2].fifo.head_gate``, 76 registers spread over 59 by
+62 um) came out at 451 to 465 ps; in the reference the same part sat at 447
+to 455 ps. At global route the staged build's worst path launches from
+that FIFO head (``head_data[300]``) with its clock at 506.6 ps against
+409.2 ps at the capture, of which the common path gives back 25.5 ps.
+
+Unit timing without wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pdec_rle_decoder`` alone at three lanes (the flow's synthesis script,
+OpenSTA at SS, ideal 937 ps clock, 28 ps uncertainty, 5% derates) showed
+little of this: the worst register path went from +92.3 to +104.8 ps for a
+level decoder and from +101.1 to +113.7 ps for the index decoder with the
+staged window, for 669.9 to 776.3 um2 and 625.8 to 725.9 um2 of cell
+area without scan. The gain in the block comes from the fanout and wires
+that the unit netlist does not carry.
+
+Combinations
+~~~~~~~~~~~~
+
+Two combinations were built with the clock groups by unit
+(runs/clock_unit_groups.rst):
+
+* The repetition and index decoders staged and the definition decoder with
+  shift copies (a parameter of ``pdec_rle_decoder``): 128,399 cells and
+  17,709.2 um2, 55.04%, outside the band as well. Placement read -10.15 ps
+  and -0.05 ns. Its tree had groups of a single register, which the span
+  rule of the clock groups had cut off, and a skew of 83.8 ps at SS; it was
+  stopped there.
+* The index decoder staged and the two level decoders with shift copies:
+  127,259 cells and 17,603.9 um2, 54.8%, inside the band. Placement read
+  -38.00 ps and -1.10 ns. Three trees were built on its placement while
+  the clock grouping was corrected: with single-register groups (-71.17 ps
+  and -8.52 ns at the tree stage, skew 87.9 ps), with no halving for span
+  below 33 registers (a group of top-level ``m_axis_value_tdata`` registers
+  at 526.6 ps, skew 120.4 ps) and with split-gate parts also halved to
+  40 um (the page buffer's beat gates' parts at 463 to 469 ps, skew 74.5
+  ps). The last two were stopped at the tree. The fourth tree uses the
+  flow as committed (groups of 16 or more halved for span, parts as
+  before).
