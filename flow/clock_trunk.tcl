@@ -105,15 +105,16 @@ proc clock_trunk::halve {items} {
 }
 
 # Groups of at most size items, by repeated halving. With a span (in
-# database units), a group of 16 items or more whose box is longer than that
-# on either side is halved too, so that no halving for span leaves fewer
-# than 8. A scattered register halved down to a group of its own came out
-# 40 ps early at SS even with five delay buffers; with no halving for span
-# below 33 items, a group of top-level output registers along the die's
-# edge came out 100 ps late.
+# database units), a group whose box is longer than that on either side is
+# halved too, down to a single item if need be. That met the skew target on
+# the present RTL (49.5 ps at SS). Two other rules were tried and gave worse
+# trees (runs/clock_unit_groups.rst): no halving for span below 33 items left
+# top-level output registers along the die's edge in one group, 100 ps late;
+# halving only groups of 16 or more gave 57.1 ps of skew at SS. On other RTL
+# this rule cut scattered registers into groups of one, 40 ps early.
 proc clock_trunk::groups_of {items size {span 0}} {
   set long 0
-  if {$span > 0 && [llength $items] >= 16} {
+  if {$span > 0 && [llength $items] > 1} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set long [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
