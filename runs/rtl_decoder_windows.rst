@@ -133,3 +133,76 @@ Two combinations were built with the clock groups by unit
   ps). The last two were stopped at the tree. The fourth tree uses the
   flow as committed (groups of 16 or more halved for span, parts as
   before).
+
+The fourth tree (flow as then committed, groups of 16 or more halved for
+span) still had 77.0 ps of skew at SS: three split-gate parts of the page
+buffer's beat gates (``head_beat[2]`` and ``head_beat[3]``, 128 registers
+each) at 457.6 to 471.5 ps, against a mean of 423.5 ps. At the tree stage
+the combination read -70.87 ps and -6.67 ns, limited by the repetition
+decoder's ``run_left[23]`` and ``draining``, so the shift copies did not
+shorten that loop here either. Its global route is given below if it
+finished within the session.
+
+Checks
+~~~~~~
+
+``signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants``
+(``-j 3``) on each trial's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - bench
+     - cycles of the workload
+     - lines, branches
+     - mutants, all and control
+   * - shift copies, all three
+     - 15 of 15
+     - 36,317 (95.72%)
+     - 97.457%, 97.011%
+     - 27 of 30, 20 of 20
+   * - staged, all three
+     - 15 of 15
+     - 36,317 (95.72%)
+     - 97.451%, 96.999%
+     - 27 of 30, 20 of 20
+   * - repetition and index staged, definition with copies
+     - 15 of 15
+     - 36,317 (95.72%)
+     - 97.457%, 97.011%
+     - 27 of 30, 20 of 20
+   * - index staged, level decoders with copies
+     - 15 of 15
+     - 36,317 (95.72%)
+     - 97.457%, 97.011%
+     - 27 of 30, 20 of 20
+
+Every bench case took the same cycles as on the reference, and the
+survivors are mutants 10, 15 and 17 as before. ``rtl`` on the last
+trial's synthesized netlist (a scratch configuration naming
+``build/pdec/1_synth.odb``, 308 s) proved all 441 outputs, 20,373 register
+next states, the clocks and resets of 20,101 registers and 1,069 macro
+inputs equal to the RTL. gatesim, equiv and the model tests were not run on
+any trial, nor ``rtl`` on the other three.
+
+Decision
+--------
+
+None of the trials is applied. The staged window is the change that
+shortens the loops (-54.81 ps at global route against -81.78 ps), but
+only on all three decoders, and there it puts the fixed core at 55.04%;
+on the index decoder alone, with shift copies on the other two, the
+repetition decoder's loop stays at the top. The two changes are kept as
+runs/rtl_decoder_staged.patch and runs/rtl_decoder_shift_copies.patch
+(``git diff`` of rtl/ against commit dbd57ed). Next:
+
+* Make the staged window cheaper for the decoders, whose counts never
+  exceed 7 bytes: the one-hot read position of the word on offer compares
+  the base with 11 positions for each of 7 counts, and the fill candidates
+  are formed once for each count. About 20 um2 brings all three inside
+  the band.
+* The split gates' parts that come out late (the stream FIFO heads' and
+  the page buffer beats') appear in every build, and the balance cannot
+  speed them; a clock gate cloned for each part, at the part, is the
+  structural fix that was not tried.
