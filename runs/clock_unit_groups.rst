@@ -103,6 +103,40 @@ at FF. The flow repairs hold after routing, in the post-route ECO stage,
 not at global route, so this build does not show whether it then closes.
 That stage has not been run on this change.
 
+Small groups
+------------
+
+On the RTL of the combined decoder trial (runs/rtl_decoder_windows.rst) the
+same rule cut scattered registers into groups of one register, which came
+out at 376.2 and 393.5 ps at SS with five delay buffers each, against a
+mean of 418.4 ps (tree skew 87.9 ps). Two limits on halving for span were
+tried on that placement, and the second also on the present RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - combined trial's RTL, skew at SS
+     - present RTL, skew at SS, tree stage WNS / TNS
+   * - halve for span at any size (commit ad767c2)
+     - 87.9 ps (groups of one)
+     - 49.5 ps, -43.67 ps / -2.93 ns
+   * - halve for span above 32 registers
+     - 120.4 ps: one group of top-level ``m_axis_value_tdata`` registers
+       along the die's edge at 526.6 ps
+     - not built
+   * - halve for span from 16 registers
+     - 77.0 ps: page buffer beat gate parts at up to 471.5 ps
+     - 57.1 ps, -47.59 ps / -3.12 ns
+
+The flow keeps the first rule (commit cf31138), which is the one that
+met the skew target on the present RTL; its groups of one on other RTL are
+an open weakness. A trial of halving split gates' parts for a 40 um span as
+well, on the present RTL, gave 42.2 ps of skew but -54.35 ps and -4.76 ns
+at the tree stage, and on the combined trial's RTL it left the page
+buffer's beat gate parts at up to 469.0 ps (skew 74.5 ps); it was not
+kept.
+
 Not run
 -------
 

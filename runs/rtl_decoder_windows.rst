@@ -199,7 +199,7 @@ runs/rtl_decoder_staged.patch and runs/rtl_decoder_shift_copies.patch
 
 * Make the staged window cheaper for the decoders, whose counts never
   exceed 7 bytes: the one-hot read position of the word on offer compares
-  the base with 11 positions for each of 7 counts, and the fill candidates
+  the base with 11 positions for each of 7 or 8 counts, and the fill candidates
   are formed once for each count. About 20 um2 brings all three inside
   the band.
 * The split gates' parts that come out late (the stream FIFO heads' and

@@ -314,3 +314,57 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 136,693 cells at global route
      - clock_unit_groups.rst
+   * - hybrid decoders' shift copies (four copies of the window's read position), present flow of commit dbd57ed (``make grt``, 8 threads, from an empty build folder)
+     - global route with repair, not routed
+     - -27.28 (placement); -50.26 (clock tree stage); -79.69 (global route)
+     - -1.60 (placement); -4.25 (clock tree stage); -15.92 (global route)
+     - -3.38 ps at global route
+     - 0
+     - not run
+     - 17,552.6 um2 with scan flops, 54.7% of the core; 136,692 cells at global route
+     - rtl_decoder_windows.rst
+   * - hybrid decoders' staged windows, flow of commit dbd57ed (``make grt``, 4 threads, from an empty build folder)
+     - global route with repair, not routed
+     - +5.91 (placement); -27.17 (clock tree stage); -54.81 (global route)
+     - 0 (placement); -1.16 (clock tree stage); -7.65 (global route)
+     - +2.49 ps at global route
+     - 0
+     - not run
+     - 17,708.8 um2 with scan flops, 55.04% of the core (outside the floorplan band); 137,688 cells at global route
+     - rtl_decoder_windows.rst
+   * - repetition and index decoders staged, definition decoder with shift copies, clock groups by unit (6 threads)
+     - clock tree, stopped
+     - -10.15 (placement); tree skew 83.8 ps at SS (groups of one register)
+     - -0.05 (placement)
+     - n/a
+     - n/a
+     - not run
+     - 17,709.2 um2 with scan flops, 55.04% of the core
+     - rtl_decoder_windows.rst, clock_unit_groups.rst
+   * - index decoder staged, level decoders with shift copies, clock groups by unit; four trees on one placement (6 then 8 threads)
+     - clock tree stage (fourth tree), global route started
+     - -38.00 (placement); -71.17 (first tree stage); -70.87 (fourth tree stage)
+     - -1.10 (placement); -8.52 (first); -6.67 (fourth)
+     - +14.22 ps at the fourth tree stage
+     - n/a
+     - not run
+     - 17,603.9 um2 with scan flops, 54.8% of the core
+     - rtl_decoder_windows.rst, clock_unit_groups.rst
+   * - present RTL, clock groups halved for span from 16 registers (4 threads, from the reference placement)
+     - clock tree stage, stopped
+     - -47.59 (clock tree stage); tree skew 57.1 ps at SS
+     - -3.12 (clock tree stage)
+     - +14.67 ps at the tree stage
+     - n/a
+     - not run
+     - as the reference
+     - clock_unit_groups.rst
+   * - present RTL, clock groups by unit with split-gate parts halved to 40 um (4 threads, from the reference placement)
+     - clock tree stage, stopped
+     - -54.35 (clock tree stage); tree skew 42.2 ps at SS
+     - -4.76 (clock tree stage)
+     - +14.67 ps at the tree stage
+     - n/a
+     - not run
+     - as the reference
+     - clock_unit_groups.rst
