@@ -154,16 +154,34 @@ Open (each in signoff/pending):
   select for each 32-bit slice (commit cc982e0, runs/rtl_shift_trial.rst),
   which takes the page reader off the worst paths; the hybrid decoders'
   loops then limit the block (-66.2 ps at the tree stage, -81.8 ps at global route). It
-  has not been routed. The late select of the value unpacker's window,
-  applied to the hybrid decoders, is kept as runs/rtl_index_window.patch and
-  is not applied: in the block it gained about 13 ps at the tree stage and
-  put the core at 55.4%, outside the floorplan band
+  has not been routed. The free registers' clock groups now follow the
+  units (commit ad767c2, runs/clock_unit_groups.rst), so that a decoder's
+  loop shares its clock path down to a group buffer: on the same placement
+  the tree stage went from -66.20 to -43.67 ps and global route from -81.78
+  to -66.07 ps (TNS -12.13 ns), with 49.5 ps of tree skew at SS. The
+  staged window of the value unpacker, given to the three hybrid decoders,
+  took global route to -54.81 ps (TNS -7.65 ns) with clock groups by place,
+  but puts the fixed core at 55.04%, 0.04 points outside the floorplan
+  band; on the index decoder alone, with copies of the read position for
+  the level decoders' byte shift, the repetition decoder's loop stayed at
+  -70.9 ps at the tree stage. Both are kept as patches and not applied
+  (runs/rtl_decoder_windows.rst). The late select of the value unpacker's
+  window, applied to the hybrid decoders, is kept as
+  runs/rtl_index_window.patch and is not applied either: in the block it
+  gained about 13 ps at the tree stage and put the core at 55.4%
   (runs/rtl_window_timing.rst).
 - The clock tree's split gates now drive their part buffers as ICGx5s
   (commit 162a12f, runs/clock_split_gates.rst), which brought the input
   skid registers to the mean in the select copies build. In the late select
   build the skid gate's trunk tap lay 65 um off and the skid stayed 24 to
-  43 ps late, so a tap weighted by register count is still open.
+  43 ps late, so a tap weighted by register count is still open. In every
+  build of this kind one or more split-gate parts come out 25 to 45 ps
+  after the mean (the stream FIFO heads' and the page buffer beats'), which
+  the balance cannot correct; in the decoder trials that put the tree's
+  skew at 57.6 to 77.0 ps at SS. The clock groups' span rule can also cut
+  scattered registers into groups of one, 40 ps early, on other RTL
+  (runs/clock_unit_groups.rst). A clock gate cloned for each part is the
+  next attempt.
 - Signal slew: 151 pins at SS and TT and 159 at FF, on the same select net
   and its neighbours. The post-route ECO stage (`make route-eco`) repairs
   slew, setup by threshold swaps and hold on extracted parasitics, and on the
