@@ -360,3 +360,83 @@ these findings. The fix column gives what was done once the tree was built
      - Fixed as proposed. The macros are found by query, and the plan says
        nine at three lanes.
      - own clock skew check at FF, with the SRAM lead on every macro clock pin
+
+Clock groups by unit
+--------------------
+
+The Clocking section, with the free registers grouped by unit and halved
+to 160 registers and 60 um, was read against the requirements and the
+architecture, before the change was built on more than one RTL. The
+findings rest on reading and arithmetic. The response column gives what
+the builds of runs/clock_unit_groups.rst and runs/rtl_decoder_windows.rst
+then showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Response
+     - Covered by
+   * - G1
+     - With no lower limit on group size, halving a scattered set for its
+       span leaves groups of a few registers with no leaf levels, 70 to
+       120 ps early, which five BUFx2 (105 ps) cannot always bring to the
+       target, so the skew can pass 50 ps.
+     - major
+     - Seen on the combined decoder trial's RTL: groups of one register at
+       376.2 and 393.5 ps at SS, skew 87.9 ps. A limit of 33 left a group
+       of output registers along the die's edge 100 ps late, and a limit
+       of 16 gave 57.1 ps on the present RTL, so neither was kept. On the
+       present RTL the rule as written met 49.5 ps. Open: merging a small
+       group into its nearest neighbour under the same tap was not tried.
+     - own clock skew check on every build
+   * - G2
+     - The halving is geometric, so a unit's loop registers can still fall
+       into two groups under different taps, and paths between units that
+       used to share a group now part at the tap.
+     - major
+     - The repetition decoder still has two groups. Setup at the tree stage
+       gained 22.5 ps on the present RTL (-66.20 to -43.67 ps), but where
+       the worst paths' clock paths part was not reported. Open.
+     - setup at the tree stage and at global route
+   * - G3
+     - Taps drive about 11 gate-level cells each instead of 9, and the tree
+       builder does not buffer those nets, so clock slew at TT could rise by
+       5 ps from 55.7 ps.
+     - minor
+     - Not measured.
+     - signoff clocks after routing
+   * - G4
+     - Port registers at the die's edges fall into small groups whose delay
+       is mostly BUFx2 cells, set at SS only, and may land 10 to 15 ps early
+       at FF.
+     - minor
+     - Not measured on the new grouping: the own skew check was not run.
+     - own clock skew check (port registers at every corner)
+   * - G5
+     - Second-level trunk nets are near the 60 um repeater threshold, so a
+       repeater on only one split makes half the taps a stage late.
+     - minor
+     - Not changed. Both builds report two repeaters, as before.
+     - tree log (trunk levels)
+   * - G6
+     - The span limit covers free groups only, while gate parts are limited
+       by count, and a part can spread widely.
+     - minor
+     - Confirmed in every build: parts of the stream FIFO heads' and the
+       page buffer beats' gates come out 25 to 45 ps late. Halving parts to
+       40 um gave 42.2 ps of skew on the present RTL but lost 10.7 ps of
+       setup at the tree stage, and left parts at up to 469.0 ps on the
+       combined trial's RTL, so it was not kept. A gate cloned for each part
+       is the open fix.
+     - own clock skew check
+   * - G7
+     - The design figures still describe the tree with 32 groups, and the
+       gate count is that of the frozen RTL.
+     - minor
+     - The plan now says which figures were measured on the new grouping
+       and gives the present gate count.
+     - the plan's Design figures

@@ -572,7 +572,7 @@ Root and trunk
    of the tree.
 
 Gate level
-   Each of the 109 clock gates hangs directly from a trunk tap, and is
+   Each of the 109 clock gates (112 on the present RTL) hangs directly from a trunk tap, and is
    placed on the register nearest the median point of its registers (the
    placer leaves some gates 60 um from their registers, because it weighs
    the gated clock net lightly, and the centre of a group can fall inside a
@@ -652,6 +652,12 @@ check run with ``CHECK_SPEF=estimate``; setup and hold with the flow SDC
 and both flow corners, as in the repair stage). A trunk stage with its wire
 takes 30 to 35 ps at SS, not 20, so the insertion is higher than first
 estimated, and the design figures are those of the measured structure.
+They describe the tree with free-register groups by place (32 groups).
+With groups by unit (63 groups on the present RTL, 112 gates) only the
+register skew (49.5 ps at SS, 29.3 ps at FF) and the setup slack after the
+tree have been measured (runs/clock_unit_groups.rst); the cell counts,
+balance points, slew and port-register figures below have not been
+measured again.
 
 .. list-table::
    :header-rows: 1
