@@ -94,7 +94,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
-`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit cc982e0, run with an empty HOME, passed it in 24.6 minutes beside a global-route build on 6 threads (a clone of commit 733304d took 12.6 minutes alone).
+`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit cf31138, run with an empty HOME, passed it in 11.1 minutes beside a global-route build on 8 threads (a clone of commit cc982e0 took 24.6 minutes beside one on 6 threads).
 
 ## Layout of the repository
 
