@@ -197,11 +197,14 @@ repetition decoder's loop stays at the top. The two changes are kept as
 runs/rtl_decoder_staged.patch and runs/rtl_decoder_shift_copies.patch
 (``git diff`` of rtl/ against commit dbd57ed). Next:
 
-* Make the staged window cheaper for the decoders, whose counts never
-  exceed 7 bytes: the one-hot read position of the word on offer compares
-  the base with 11 positions for each of 7 or 8 counts, and the fill candidates
-  are formed once for each count. About 20 um2 brings all three inside
-  the band.
+* Make the staged window cheaper for the decoders. About 19 um2 over the
+  three windows brings the core inside the band. The window alone, at a
+  level decoder's sizes (6-byte front, counts up to 6), synthesized with the
+  flow's script, has 253.7 um2 of cells without scan plain and 327.6 um2
+  staged. Removing one part at a time (which breaks the window, so only for
+  the figure) gave what each part costs: the shift of the stored words'
+  flags by the next base 31.9 um2, the fill candidates 18.6 um2 and the
+  one-hot position of the word on offer 15.9 um2.
 * The split gates' parts that come out late (the stream FIFO heads' and
   the page buffer beats') appear in every build, and the balance cannot
   speed them; a clock gate cloned for each part, at the part, is the
