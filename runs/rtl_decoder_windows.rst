@@ -140,8 +140,8 @@ buffer's beat gates (``head_beat[2]`` and ``head_beat[3]``, 128 registers
 each) at 457.6 to 471.5 ps, against a mean of 423.5 ps. At the tree stage
 the combination read -70.87 ps and -6.67 ns, limited by the repetition
 decoder's ``run_left[23]`` and ``draining``, so the shift copies did not
-shorten that loop here either. Its global route is given below if it
-finished within the session.
+shorten that loop here either. Its global route ended at -107.55 ps and
+TNS -15.48 ns after repair (-112.20 ps before), with hold at +0.24 ps.
 
 Checks
 ~~~~~~

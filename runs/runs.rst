@@ -342,11 +342,11 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - 17,709.2 um2 with scan flops, 55.04% of the core
      - rtl_decoder_windows.rst, clock_unit_groups.rst
    * - index decoder staged, level decoders with shift copies, clock groups by unit; four trees on one placement (6 then 8 threads)
-     - clock tree stage (fourth tree), global route started
-     - -38.00 (placement); -71.17 (first tree stage); -70.87 (fourth tree stage)
-     - -1.10 (placement); -8.52 (first); -6.67 (fourth)
-     - +14.22 ps at the fourth tree stage
-     - n/a
+     - global route with repair (fourth tree), not routed
+     - -38.00 (placement); -71.17 (first tree stage); -70.87 (fourth tree stage); -107.55 (global route)
+     - -1.10 (placement); -8.52 (first); -6.67 (fourth); -15.48 (global route)
+     - +0.24 ps at global route
+     - 0
      - not run
      - 17,603.9 um2 with scan flops, 54.8% of the core
      - rtl_decoder_windows.rst, clock_unit_groups.rst
