@@ -143,6 +143,15 @@ decoder's ``run_left[23]`` and ``draining``, so the shift copies did not
 shorten that loop here either. Its global route ended at -107.55 ps and
 TNS -15.48 ns after repair (-112.20 ps before), with hold at +0.24 ps.
 
+A third build put the staged windows of all three decoders under the clock
+groups by unit, on the staged build's placement (4 threads). Its tree had
+two groups of one register (391.2 and 405.6 ps at SS) and the stream FIFO
+heads' late parts (up to 470.4 ps), a skew of 79.2 ps at SS, and the tree
+stage read -38.39 ps and -2.45 ns, against -27.17 ps and -1.16 ns with the
+groups by place. So on this RTL the grouping by unit lost what it gained on
+the present RTL, through the two faults of the tree that the design review
+names (G1 and G6).
+
 Checks
 ~~~~~~
 

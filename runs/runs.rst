@@ -368,3 +368,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - as the reference
      - clock_unit_groups.rst
+   * - staged windows on all three decoders with clock groups by unit, from the staged build's placement (4 threads)
+     - clock tree stage; global route started
+     - -38.39 (clock tree stage); tree skew 79.2 ps at SS
+     - -2.45 (clock tree stage)
+     - +14.80 ps at the tree stage
+     - n/a
+     - not run
+     - 17,708.8 um2 with scan flops, 55.04% of the core
+     - rtl_decoder_windows.rst, clock_unit_groups.rst
