@@ -131,7 +131,9 @@ tried on that placement, and the second also on the present RTL:
 
 The flow keeps the first rule (commit cf31138), which is the one that
 met the skew target on the present RTL; its groups of one on other RTL are
-an open weakness. A trial of halving split gates' parts for a 40 um span as
+an open weakness. On the staged decoder trial's RTL it made two more
+(391.2 and 405.6 ps at SS, skew 79.2 ps with the late parts of G6 in the
+design review). A trial of halving split gates' parts for a 40 um span as
 well, on the present RTL, gave 42.2 ps of skew but -54.35 ps and -4.76 ns
 at the tree stage, and on the combined trial's RTL it left the page
 buffer's beat gate parts at up to 469.0 ps (skew 74.5 ps); it was not
