@@ -390,8 +390,10 @@ then showed.
        376.2 and 393.5 ps at SS, skew 87.9 ps. A limit of 33 left a group
        of output registers along the die's edge 100 ps late, and a limit
        of 16 gave 57.1 ps on the present RTL, so neither was kept. On the
-       present RTL the rule as written met 49.5 ps. Open: merging a small
-       group into its nearest neighbour under the same tap was not tried.
+       present RTL the rule as written met 49.5 ps. Merging every group of
+       under 8 registers into the nearest larger group took the present
+       RTL's tree to 55.9 ps and the staged trial's from 79.2 to 66.3 ps,
+       so it was not kept. Open.
      - own clock skew check on every build
    * - G2
      - The halving is geometric, so a unit's loop registers can still fall

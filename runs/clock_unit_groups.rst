@@ -133,7 +133,30 @@ The flow keeps the first rule (commit cf31138), which is the one that
 met the skew target on the present RTL; its groups of one on other RTL are
 an open weakness. On the staged decoder trial's RTL it made two more
 (391.2 and 405.6 ps at SS, skew 79.2 ps with the late parts of G6 in the
-design review). A trial of halving split gates' parts for a 40 um span as
+design review).
+
+Merging every group of under 8 registers into the nearest larger group
+(review finding G1) was tried on both placements and stopped after the
+tree, since neither tree met the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - small groups merged
+     - skew at SS, before and after the merge
+     - latest and earliest register at SS
+   * - present (commit dbd57ed)
+     - 12
+     - 49.5 ps, 55.9 ps
+     - 459.0 ps, 403.0 ps
+   * - staged decoder windows
+     - 14
+     - 79.2 ps, 66.3 ps
+     - 466.4 ps, 400.1 ps
+
+The merge removes the early groups but makes the present RTL's tree worse,
+and the late split-gate parts (G6) remain, so it is not in the flow. A trial of halving split gates' parts for a 40 um span as
 well, on the present RTL, gave 42.2 ps of skew but -54.35 ps and -4.76 ns
 at the tree stage, and on the combined trial's RTL it left the page
 buffer's beat gate parts at up to 469.0 ps (skew 74.5 ps); it was not

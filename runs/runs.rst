@@ -377,3 +377,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 17,708.8 um2 with scan flops, 55.04% of the core
      - rtl_decoder_windows.rst, clock_unit_groups.rst
+   * - clock groups by unit with groups of under 8 registers merged into the nearest group, present RTL and staged decoder RTL, from their placements (6 and 5 threads)
+     - clock tree, stopped
+     - tree skew 55.9 ps (present RTL) and 66.3 ps (staged) at SS
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - as their placements
+     - clock_unit_groups.rst
