@@ -148,7 +148,9 @@ groups by unit, on the staged build's placement (4 threads). Its tree had
 two groups of one register (391.2 and 405.6 ps at SS) and the stream FIFO
 heads' late parts (up to 470.4 ps), a skew of 79.2 ps at SS, and the tree
 stage read -38.39 ps and -2.45 ns, against -27.17 ps and -1.16 ns with the
-groups by place. So on this RTL the grouping by unit lost what it gained on
+groups by place. At global route it ended at -59.34 ps and -9.48 ns
+(-77.17 ps before repair, hold -3.11 ps, no overflow), against -54.81 ps
+and -7.65 ns. So on this RTL the grouping by unit lost what it gained on
 the present RTL, through the two faults of the tree that the design review
 names (G1 and G6).
 

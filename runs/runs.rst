@@ -369,11 +369,11 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - as the reference
      - clock_unit_groups.rst
    * - staged windows on all three decoders with clock groups by unit, from the staged build's placement (4 threads)
-     - clock tree stage; global route started
-     - -38.39 (clock tree stage); tree skew 79.2 ps at SS
-     - -2.45 (clock tree stage)
-     - +14.80 ps at the tree stage
-     - n/a
+     - global route with repair, not routed
+     - -38.39 (clock tree stage, tree skew 79.2 ps at SS); -59.34 (global route)
+     - -2.45 (clock tree stage); -9.48 (global route)
+     - -3.11 ps at global route
+     - 0
      - not run
      - 17,708.8 um2 with scan flops, 55.04% of the core
      - rtl_decoder_windows.rst, clock_unit_groups.rst
