@@ -94,7 +94,7 @@ $(PNR_DIR)/6_2_eco_before.spef $(PNR_DIR)/6_2_eco.spef: flow/checks/extract.tcl
 	  flow/checks/extract.tcl > $(PNR_DIR)/logs/$(basename $(notdir $@))_extract.log 2>&1 || (rm -f $@.tmp; false)
 	mv $@.tmp $@
 
-$(PNR_DIR)/stamps/eco: $(PNR_DIR)/6_2_eco_before.spef $(FLOW_SDC) $(SHIFT_SDC) flow/route_eco.tcl flow/route_eco_timing.tcl FORCE
+$(PNR_DIR)/stamps/eco: $(PNR_DIR)/6_2_eco_before.spef $(FLOW_SDC) $(SHIFT_SDC) flow/route_eco.tcl flow/route_eco_timing.tcl flow/hold_vt.tcl FORCE
 	$(stamp)
 
 $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco

@@ -211,7 +211,21 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Nothing is buffered while the extracted wires meet every slew and
+# capacitance limit: repair_design estimates every net from placement here,
+# and would add cells, and with them a reroute, for misses that the
+# extraction does not show.
+set electrical_misses 0
+foreach corner $corners {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner
+  incr electrical_misses [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+}
+if {$electrical_misses > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+} else {
+  puts "eco electrical: no slew or capacitance miss on the extracted wires, repair_design not run"
+}
 foreach inst $gates {
   $inst setDoNotTouch 1
 }
@@ -252,6 +266,18 @@ foreach name [dict keys $before_cells] {
 }
 set hold_margin [expr {($reshaped > 0 || [llength $edited_nets] > 0) ? 5 : 0}]
 puts "eco hold margin: $hold_margin ps, $reshaped cells added, removed or resized, [llength $edited_nets] nets edited"
+
+# Threshold swaps first (flow/hold_vt.tcl), which keep every wire; buffers
+# only for what they leave. Setup through a swapped cell stays at 10 ps or
+# more. The parasitics of the swapped cells' nets are restored from the
+# extraction between rounds, and those of nets edited above from placement.
+source [file dirname [info script]]/hold_vt.tcl
+set ::hold_vt::refresh [list apply {{spef} {
+  estimate_parasitics -placement
+  read_spef_corners $spef
+}} $build/6_2_eco_before.spef]
+set hold_swaps [hold_vt_repair [expr {$hold_margin + 1.0}] 10.0 6 "eco hold swaps:"]
+puts "eco hold swaps: $hold_swaps threshold swaps"
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # SHIFT MODE
