@@ -6,7 +6,8 @@ file mkdir $reports $final
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
-read_db $build/6_route.odb
+# The post-route ECO's database, or the routed one with ROUTE_ECO=0.
+read_db $build/[expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "6_route.odb"}]
 
 # SUPPLY PINS
 # global_connect skips dont_touch cells (ODB-0383), which left the supply

@@ -70,7 +70,7 @@ endif
 # routed database. The global router follows the edits and gives the changed
 # nets new guides, and the routing stage's scripts route them again, in a
 # folder of their own, with every other wire in place. The router must end
-# with no violation. The stage is not yet in the chain to finish.
+# with no violation. The finishing stage starts from its database.
 ECO_THREADS ?= 4
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
 ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC)
@@ -137,12 +137,17 @@ $(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/6_2_eco.spef flow/route_ec
 	grep "^eco after" $(PNR_DIR)/logs/6_2_eco_report.log
 
 # FILL, DATABASE, NETLIST
-$(PNR_DIR)/stamps/finish: $(PNR_DIR)/6_route.odb $(FLOW_SDC) flow/finish.tcl FORCE
+# The finished design is the post-route ECO's database. ROUTE_ECO=0 finishes
+# the routed database as it is, without the ECO.
+ROUTE_ECO ?= 1
+FINISH_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),6_2_eco.odb,6_route.odb)
+
+$(PNR_DIR)/stamps/finish: $(PNR_DIR)/$(FINISH_SOURCE) $(FLOW_SDC) flow/finish.tcl FORCE
 	$(stamp)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(PNR_DIR)/stamps/finish
 	@mkdir -p $(FINAL_DIR)
-	$(PNR_ENV) $(OPENROAD) -log $(PNR_DIR)/logs/7_finish.log flow/finish.tcl > $(PNR_DIR)/logs/7_finish.out 2>&1 \
+	$(PNR_ENV) FINISH_ODB=$(FINISH_SOURCE) $(OPENROAD) -log $(PNR_DIR)/logs/7_finish.log flow/finish.tcl > $(PNR_DIR)/logs/7_finish.out 2>&1 \
 	  || (rm -f $@; false)
 	grep "^tns\|^worst slack" $(PNR_DIR)/logs/7_finish.log
 
