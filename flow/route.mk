@@ -73,7 +73,9 @@ endif
 # with no violation. The finishing stage starts from its database.
 ECO_THREADS ?= 4
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
-ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC)
+# ECO_REROUTE=0 allows threshold swaps only, so that no wire changes.
+ECO_REROUTE ?= 1
+ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC) ECO_REROUTE=$(ECO_REROUTE)
 ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
 # The distributed router's worker stops in its guide processing on the ECO's
@@ -94,8 +96,10 @@ $(PNR_DIR)/6_2_eco_before.spef $(PNR_DIR)/6_2_eco.spef: flow/checks/extract.tcl
 	  flow/checks/extract.tcl > $(PNR_DIR)/logs/$(basename $(notdir $@))_extract.log 2>&1 || (rm -f $@.tmp; false)
 	mv $@.tmp $@
 
-$(PNR_DIR)/stamps/eco: $(PNR_DIR)/6_2_eco_before.spef $(FLOW_SDC) $(SHIFT_SDC) flow/route_eco.tcl flow/route_eco_timing.tcl flow/hold_vt.tcl FORCE
-	$(stamp)
+$(PNR_DIR)/stamps/eco: $(PNR_DIR)/6_2_eco_before.spef $(FLOW_SDC) $(SHIFT_SDC) flow/route_eco.tcl flow/route_eco_timing.tcl flow/vt_swaps.tcl FORCE
+	@mkdir -p $(dir $@)
+	@(cat $(filter-out FORCE,$^); echo "ECO_REROUTE=$(ECO_REROUTE)") | sha256sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
 	$(ROUTE_ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_1_eco.log \

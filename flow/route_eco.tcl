@@ -8,6 +8,12 @@ suppress_message STA 1212
 read_db $build/6_route.odb
 set block [ord::get_db_block]
 
+# ECO_REROUTE=0 keeps every wire: only threshold swaps are made, and the
+# edits that need new wires (SRAM tap stages, clock drivers, slew and hold
+# buffers) are reported and left.
+set reroute [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE)}]
+puts "eco reroute: [expr {$reroute ? {allowed} : {not allowed, threshold swaps only}}]"
+
 # The global router follows every edit from here, and gives guides to the
 # nets that change, so that the routing stage can route them again with
 # every other wire in place.
@@ -100,6 +106,9 @@ foreach inst [$block getInsts] {
     }
 
     set trimmed 0
+    if {!$reroute} {
+      set chain {}
+    }
     foreach stage $chain {
       set stage_delay [expr {[fast_arrival [get_pins [$stage getName]/Y]] - [fast_arrival [get_pins [$stage getName]/A]]}]
       if {$error < $stage_delay / 2.0} break
@@ -158,6 +167,10 @@ foreach net [$block getNets] {
   }
   if {$worst <= $clock_slew_target} continue
   set driver [$output getInst]
+  if {!$reroute} {
+    puts [format "clock slew %s: %.1f ps at TT, left (no reroute)" [$net getName] $worst]
+    continue
+  }
   set size [lsearch $clock_sizes [[$driver getMaster] getName]]
   if {$size < 0 || $size == [llength $clock_sizes] - 1} {
     puts [format "clock slew %s: %.1f ps at TT, driver %s left as it is" [$net getName] $worst [[$driver getMaster] getName]]
@@ -221,8 +234,10 @@ foreach corner $corners {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
   incr electrical_misses [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
 }
-if {$electrical_misses > 0} {
+if {$electrical_misses > 0 && $reroute} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+} elseif {$electrical_misses > 0} {
+  puts "eco electrical: $electrical_misses slew or capacitance misses on the extracted wires, left (no reroute)"
 } else {
   puts "eco electrical: no slew or capacitance miss on the extracted wires, repair_design not run"
 }
@@ -238,6 +253,20 @@ foreach net $clock_nets {
 # swapped cell keeps its place and wires, and nothing is rerouted for it.
 # Hold is repaired after it.
 repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp -verbose
+
+# The resizer's dont-use list bars the scan registers, so the registers at
+# both ends of each path under 5 ps of setup slack are moved to SLVT here
+# (flow/vt_swaps.tcl), while the hold slack at their pins stays at 3 ps or
+# more. The parasitics
+# of the swapped cells' nets are restored from the extraction between rounds,
+# and those of nets edited above from placement.
+source [file dirname [info script]]/vt_swaps.tcl
+set ::hold_vt::refresh [list apply {{spef} {
+  estimate_parasitics -placement
+  read_spef_corners $spef
+}} $build/6_2_eco_before.spef]
+set register_swaps [setup_register_vt 5.0 3.0 4 "eco register swaps:"]
+puts "eco register swaps: $register_swaps registers to SLVT"
 
 # HOLD
 # Sign-off reads the same extracted hold as the flow at FF, so the margin only
@@ -267,23 +296,21 @@ foreach name [dict keys $before_cells] {
 set hold_margin [expr {($reshaped > 0 || [llength $edited_nets] > 0) ? 5 : 0}]
 puts "eco hold margin: $hold_margin ps, $reshaped cells added, removed or resized, [llength $edited_nets] nets edited"
 
-# Threshold swaps first (flow/hold_vt.tcl), which keep every wire; buffers
+# Threshold swaps first (flow/vt_swaps.tcl), which keep every wire; buffers
 # only for what they leave. Setup through a swapped cell stays at 10 ps or
-# more. The parasitics of the swapped cells' nets are restored from the
-# extraction between rounds, and those of nets edited above from placement.
-source [file dirname [info script]]/hold_vt.tcl
-set ::hold_vt::refresh [list apply {{spef} {
-  estimate_parasitics -placement
-  read_spef_corners $spef
-}} $build/6_2_eco_before.spef]
+# more.
 set hold_swaps [hold_vt_repair [expr {$hold_margin + 1.0}] 10.0 6 "eco hold swaps:"]
 puts "eco hold swaps: $hold_swaps threshold swaps"
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {$reroute} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+} else {
+  puts "eco hold: no buffers (no reroute)"
+}
 
 # SHIFT MODE
 # Hold does not depend on the period, so a miss left under the shift SDC is
 # on a scan path alone, and its repair cannot cost functional setup.
-if {[shift_hold "eco repaired:" $hold_margin]} {
+if {[shift_hold "eco repaired:" $hold_margin] && $reroute} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 flow_constraints
