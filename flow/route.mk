@@ -66,11 +66,12 @@ endif
 	grep "DRT-0199\|Number of violations" $(PNR_DIR)/logs/6_route.log | tail -2
 
 # POST-ROUTE ECO
-# Hold, slew and setup by threshold swaps are repaired on the extracted
-# routed database. The global router follows the edits and gives the changed
-# nets new guides, and the routing stage's scripts route them again, in a
-# folder of their own, with every other wire in place. The router must end
-# with no violation. The finishing stage starts from its database.
+# Setup (threshold swaps), hold, slew and clock slew are repaired on the
+# extracted routed database. The global router follows the edits and gives
+# the changed nets new guides. When a cell was added, removed or resized,
+# the whole die is routed again from the kept guides in a folder of its own
+# (eco-reroute); threshold swaps alone keep every wire. The router must end
+# with no violation. The finishing stage starts from the ECO's database.
 ECO_THREADS ?= 4
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
 # ECO_REROUTE=0 allows threshold swaps only, so that no wire changes.
@@ -78,13 +79,13 @@ ECO_REROUTE ?= 1
 ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC) ECO_REROUTE=$(ECO_REROUTE)
 ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
-# The distributed router's worker stops in its guide processing on the ECO's
-# database (an assertion in GuideProcessor::coverPins, after the main session
-# has found access for the new pins), so the reroute runs the plain router.
-# That stops in its first iteration with DRT-1231 on a pin that the ECO did
-# not touch, at about 39 GB, so the stage stays out of the chain.
-ECO_ROUTE_DISTRIBUTED ?= 0
-ECO_ROUTE_THREADS ?= 8
+# The router's ECO mode does not serve this block (flow/eco_unroute.tcl), so
+# the reroute takes every wire off and routes the whole die again from the
+# kept guides, in the routing stage's distributed run at its pinned thread
+# count. ECO_ROUTE_DISTRIBUTED=0 runs the plain router instead, which needs
+# the memory of a full routing.
+ECO_ROUTE_DISTRIBUTED ?= 1
+ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 
 .PHONY: route-eco
 route-eco: $(PNR_DIR)/reports/6_2_eco_electrical.rpt
@@ -106,7 +107,7 @@ $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
 	  flow/route_eco.tcl > $(PNR_DIR)/logs/6_2_1_eco.out 2>&1 || (rm -f $@; false)
 	grep "^eco \|^sram tap" $(PNR_DIR)/logs/6_2_1_eco.log
 
-$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb flow/detail_route.tcl flow/detail_route.sh FORCE
+$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb flow/eco_unroute.tcl flow/detail_route.tcl flow/detail_route.sh FORCE
 	$(stamp)
 
 # With no net to reroute (threshold swaps only), the ECO's database is the
@@ -121,7 +122,10 @@ $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/stamps/eco_route
 .PHONY: eco-reroute
 eco-reroute:
 	mkdir -p $(ECO_ROUTE_DIR)/logs
-	ln -s ../6_2_1_eco_place.odb $(ECO_ROUTE_DIR)/6_1_grt.odb
+	$(PNR_ENV) ECO_ODB=$(PNR_DIR)/6_2_1_eco_place.odb ECO_OUT=$(ECO_ROUTE_DIR)/6_1_grt.odb openroad -exit -no_init \
+	  -threads $(THREADS) -log $(ECO_ROUTE_DIR)/logs/unroute.log flow/eco_unroute.tcl > $(ECO_ROUTE_DIR)/logs/unroute.out 2>&1 \
+	  || (tail -3 $(ECO_ROUTE_DIR)/logs/unroute.log; false)
+	grep "^eco unroute" $(ECO_ROUTE_DIR)/logs/unroute.log | tail -1
 ifeq ($(ECO_ROUTE_DISTRIBUTED),1)
 	$(PNR_ENV) BUILD_DIR=$(ECO_ROUTE_DIR) flow/detail_route.sh $(ECO_ROUTE_THREADS) $(ECO_ROUTE_DIR)/logs \
 	  || (grep "Error" $(ECO_ROUTE_DIR)/logs/6_route*.log; false)
