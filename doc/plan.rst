@@ -1134,9 +1134,11 @@ inputs changed.
      - on the extracted routed database at SS, TT and FF: the SRAM taps
        trimmed toward 40 ps ahead of the register mean at FF, the driver of
        any clock net over 55 ps at TT one size up, ``repair_design`` with a
-       10% margin, threshold swaps for setup, and
-       hold with a 5 ps margin under the flow SDC and again under the shift
-       SDC with ``scan_en`` free
+       10% margin where the extraction shows a slew or capacitance miss,
+       threshold swaps for setup, the scan registers at both ends of every
+       path under 5 ps moved to SLVT, hold by threshold swaps on the failing
+       paths, then hold buffers with a 5 ps margin under the flow SDC and
+       again under the shift SDC with ``scan_en`` free
 
 Detailed routing runs in the router's distributed mode, with one local
 worker at 12 threads and a balancer beside the main session. The plain
@@ -1153,21 +1155,27 @@ so the estimate is left as it is and the global-route stage repairs again.
 
 The ECO changes as little of the routed database as it can. Unchanged cells
 are locked during legalisation, and a threshold swap keeps the footprint and
-pins of its cell, so neither is rerouted. Nets whose pins changed and nets
-of new, moved or resized cells lose their wires. The global router follows
-the edits from the start of the session (incremental mode) and gives those
-nets new guides, and the routing stage's scripts then route them with every
-other wire in place over the whole die. The router must end with no
-violation. The distributed router's worker stops on the ECO's new pins, and
-the plain router repeats pin access and a full first iteration at the
-memory of a full routing (runs/routing_fifth.rst), so this reroute is still
-open. An earlier form routed the nets one
-strip of the die a session with the other nets held as fixed metal, because
-the plain router needed over 20 GB a session; the router then missed some
-end-of-line and corner rules against the held wires (142 markers on the
-second routing) and stopped with DRT-0222 in a strip on the third. The stage
-is not yet part of make's chain, and the finish stage reads the routed
-database.
+pins of its cell, so a database that needs only swaps keeps every wire. The
+resizer keeps to the flow's dont-use list, which bars the scan registers, so
+its swaps never reach a register; the stage's own register swaps
+(flow/vt_swaps.tcl) move both registers of a near-critical path to SLVT
+while the hold slack at their pins stays at 3 ps or more, and its hold swaps
+move data-path cells with setup room to a slower threshold before any hold
+buffer is added. Both read every slack after a full timing update, because
+OpenSTA's incremental slacks went wrong once a cell had been replaced.
+
+When a cell is added, removed or resized, the global router, which follows
+the edits from the start of the session, gives the changed nets new
+guides, and the whole die is then routed again from the kept guides by the
+routing stage's distributed run (flow/eco_unroute.tcl). The router's ECO
+mode does not serve this block: the distributed worker stops on the new
+cells' pins, and the plain router builds every clip of the die at the
+memory of a full routing and stops on untouched pins without access
+(runs/routing_fifth.rst). An earlier form routed the changed nets one
+strip of the die a session with the other nets held as fixed metal; the
+router then missed some end-of-line and corner rules against the held
+wires (142 markers on the second routing). The finishing stage reads the
+ECO's database (``ROUTE_ECO=0`` finishes the routed one as it is).
 
 Verification
 ------------
