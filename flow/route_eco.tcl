@@ -265,7 +265,10 @@ set ::hold_vt::refresh [list apply {{spef} {
   estimate_parasitics -placement
   read_spef_corners $spef
 }} $build/6_2_eco_before.spef]
-set register_swaps [setup_register_vt 5.0 3.0 4 "eco register swaps:"]
+# Two rounds: the first makes nearly every swap (207 of 209 and 515 of 526
+# on trial databases), and each round costs two full timing updates with
+# the SPEF read again at every corner.
+set register_swaps [setup_register_vt 5.0 3.0 2 "eco register swaps:"]
 puts "eco register swaps: $register_swaps registers to SLVT"
 
 # HOLD
@@ -299,7 +302,7 @@ puts "eco hold margin: $hold_margin ps, $reshaped cells added, removed or resize
 # Threshold swaps first (flow/vt_swaps.tcl), which keep every wire; buffers
 # only for what they leave. Setup through a swapped cell stays at 10 ps or
 # more.
-set hold_swaps [hold_vt_repair [expr {$hold_margin + 1.0}] 10.0 6 "eco hold swaps:"]
+set hold_swaps [hold_vt_repair [expr {$hold_margin + 1.0}] 10.0 2 "eco hold swaps:"]
 puts "eco hold swaps: $hold_swaps threshold swaps"
 if {$reroute} {
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -115,10 +115,12 @@ proc hold_vt::swap {name master_name} {
 # extracted SPEF again on a routed database, a new estimate on a placed one.
 proc hold_vt::full_update {} {
   variable refresh
+  set start [clock seconds]
   if {$refresh ne ""} {
     uplevel #0 $refresh
   }
   sta::find_timing_cmd 1
+  puts "vt swaps: timing updated in [expr {[clock seconds] - $start}] s"
 }
 
 proc hold_vt_repair {target setup_floor max_rounds label} {
