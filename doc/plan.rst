@@ -1164,10 +1164,13 @@ move data-path cells with setup room to a slower threshold before any hold
 buffer is added. Both read every slack after a full timing update, because
 OpenSTA's incremental slacks went wrong once a cell had been replaced.
 
-When a cell is added, removed or resized, the global router, which follows
-the edits from the start of the session, gives the changed nets new
-guides, and the whole die is then routed again from the kept guides by the
-routing stage's distributed run (flow/eco_unroute.tcl). The router's ECO
+When a cell is added, removed or resized, every wire is taken off, the die
+is routed globally again with the global-route stage's layers and
+adjustments, and the routing stage's distributed run routes it in full
+(flow/eco_unroute.tcl); the clock trunk above the gate level is routed
+there at twice the width and spacing. The guides that the routed database
+kept were not enough: the distributed worker stopped on 126 nets whose
+guides no longer reached their pins (DRT-0218). The router's ECO
 mode does not serve this block: the distributed worker stops on the new
 cells' pins, and the plain router builds every clip of the die at the
 memory of a full routing and stops on untouched pins without access

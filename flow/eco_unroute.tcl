@@ -3,11 +3,12 @@
 # stops on the new cells' pins, and the plain router builds every clip of the
 # die at the memory of a full routing and stops on untouched pins without
 # access (DRT-1231, runs/routing_fifth.rst). So every signal and clock wire
-# of the ECO's database is taken off and the whole die is routed again by the
-# routing stage's distributed run, from the guides that the database keeps:
-# the first global routing's for unchanged nets, the ECO's incremental
-# global routing's for the changed ones. A net of two or more pins without a
-# guide stops the step.
+# of the ECO's database is taken off, the die is routed globally again with
+# the global-route stage's layers and adjustments, and the routing stage's
+# distributed run routes it in full. The guides that the database kept were
+# not enough: on the clock groups' routing the distributed worker stopped on
+# 126 nets whose kept guides no longer reached their pins (DRT-0218). The
+# global router stops while any overflow is left.
 set_thread_count $::env(THREADS)
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
@@ -48,7 +49,6 @@ if {$trunk == 0} {
   error "eco unroute: no clock trunk net found"
 }
 set unrouted 0
-set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -56,12 +56,29 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
     incr unrouted
   }
+}
+puts "eco unroute: $unrouted nets' wires taken off"
+
+# GLOBAL ROUTE
+# The clock nets are found through the SDC, so that they keep to M4 to M7.
+set platform $::env(PLATFORM_DIR)
+source [file dirname [info script]]/route_eco_timing.tcl
+flow_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file [file dirname $::env(ECO_OUT)]/congestion.rpt
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
     puts "eco unroute: [$net getName] has no guide"
     incr unguided
   }
 }
-puts "eco unroute: $unrouted nets' wires taken off, $unguided nets without a guide"
+puts "eco unroute: $unguided nets without a guide after global routing"
 if {$unguided > 0} {
   error "eco unroute: $unguided nets have no guide"
 }

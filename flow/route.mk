@@ -69,8 +69,8 @@ endif
 # Setup (threshold swaps), hold, slew and clock slew are repaired on the
 # extracted routed database. The global router follows the edits and gives
 # the changed nets new guides. When a cell was added, removed or resized,
-# the whole die is routed again from the kept guides in a folder of its own
-# (eco-reroute); threshold swaps alone keep every wire. The router must end
+# the whole die is routed again, globally and in detail, in a folder of its
+# own (eco-reroute); threshold swaps alone keep every wire. The router must end
 # with no violation. The finishing stage starts from the ECO's database.
 ECO_THREADS ?= 4
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
@@ -80,8 +80,8 @@ ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC) ECO_RER
 ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
 # The router's ECO mode does not serve this block (flow/eco_unroute.tcl), so
-# the reroute takes every wire off and routes the whole die again from the
-# kept guides, in the routing stage's distributed run at its pinned thread
+# the reroute takes every wire off, routes the die globally again and then
+# in full, in the routing stage's distributed run at its pinned thread
 # count. ECO_ROUTE_DISTRIBUTED=0 runs the plain router instead, which needs
 # the memory of a full routing.
 ECO_ROUTE_DISTRIBUTED ?= 1
@@ -107,7 +107,8 @@ $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
 	  flow/route_eco.tcl > $(PNR_DIR)/logs/6_2_1_eco.out 2>&1 || (rm -f $@; false)
 	grep "^eco \|^sram tap" $(PNR_DIR)/logs/6_2_1_eco.log
 
-$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb flow/eco_unroute.tcl flow/detail_route.tcl flow/detail_route.sh FORCE
+$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb $(FLOW_SDC) flow/eco_unroute.tcl flow/route_eco_timing.tcl \
+  flow/detail_route.tcl flow/detail_route.sh FORCE
 	$(stamp)
 
 # With no net to reroute (threshold swaps only), the ECO's database is the
