@@ -80,8 +80,8 @@ ROUTE_ECO_ENV = $(PNR_ENV) THREADS=$(ECO_THREADS) SHIFT_SDC=$(SHIFT_SDC) ECO_RER
 ECO_ROUTE_DIR := $(PNR_DIR)/6_2_route
 
 # The router's ECO mode does not serve this block (flow/eco_unroute.tcl), so
-# the reroute takes every wire off, routes the die globally again and then
-# in full, in the routing stage's distributed run at its pinned thread
+# the reroute takes every wire off, reads the design into a new database
+# from DEF (flow/eco_regrt.tcl), routes it globally and then in full, in the routing stage's distributed run at its pinned thread
 # count. ECO_ROUTE_DISTRIBUTED=0 runs the plain router instead, which needs
 # the memory of a full routing.
 ECO_ROUTE_DISTRIBUTED ?= 1
@@ -107,7 +107,7 @@ $(PNR_DIR)/6_2_1_eco_place.odb: $(PNR_DIR)/stamps/eco
 	  flow/route_eco.tcl > $(PNR_DIR)/logs/6_2_1_eco.out 2>&1 || (rm -f $@; false)
 	grep "^eco \|^sram tap" $(PNR_DIR)/logs/6_2_1_eco.log
 
-$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb $(FLOW_SDC) flow/eco_unroute.tcl flow/route_eco_timing.tcl \
+$(PNR_DIR)/stamps/eco_route: $(PNR_DIR)/6_2_1_eco_place.odb $(FLOW_SDC) flow/eco_unroute.tcl flow/eco_regrt.tcl flow/route_eco_timing.tcl \
   flow/detail_route.tcl flow/detail_route.sh FORCE
 	$(stamp)
 
@@ -123,10 +123,13 @@ $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/stamps/eco_route
 .PHONY: eco-reroute
 eco-reroute:
 	mkdir -p $(ECO_ROUTE_DIR)/logs
-	$(PNR_ENV) ECO_ODB=$(PNR_DIR)/6_2_1_eco_place.odb ECO_OUT=$(ECO_ROUTE_DIR)/6_1_grt.odb openroad -exit -no_init \
+	$(PNR_ENV) ECO_ODB=$(PNR_DIR)/6_2_1_eco_place.odb ECO_DEF=$(ECO_ROUTE_DIR)/unrouted.def openroad -exit -no_init \
 	  -threads $(THREADS) -log $(ECO_ROUTE_DIR)/logs/unroute.log flow/eco_unroute.tcl > $(ECO_ROUTE_DIR)/logs/unroute.out 2>&1 \
 	  || (tail -3 $(ECO_ROUTE_DIR)/logs/unroute.log; false)
-	grep "^eco unroute" $(ECO_ROUTE_DIR)/logs/unroute.log | tail -1
+	$(PNR_ENV) ECO_LEFS="$(STREAM_LEFS)" ECO_DEF=$(ECO_ROUTE_DIR)/unrouted.def ECO_OUT=$(ECO_ROUTE_DIR)/6_1_grt.odb \
+	  openroad -exit -no_init -threads $(THREADS) -log $(ECO_ROUTE_DIR)/logs/regrt.log flow/eco_regrt.tcl \
+	  > $(ECO_ROUTE_DIR)/logs/regrt.out 2>&1 || (tail -3 $(ECO_ROUTE_DIR)/logs/regrt.log; false)
+	grep "^eco unroute" $(ECO_ROUTE_DIR)/logs/unroute.log $(ECO_ROUTE_DIR)/logs/regrt.log
 ifeq ($(ECO_ROUTE_DISTRIBUTED),1)
 	$(PNR_ENV) BUILD_DIR=$(ECO_ROUTE_DIR) flow/detail_route.sh $(ECO_ROUTE_THREADS) $(ECO_ROUTE_DIR)/logs \
 	  || (grep "Error" $(ECO_ROUTE_DIR)/logs/6_route*.log; false)
