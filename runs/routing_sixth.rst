@@ -1,0 +1,187 @@
+Sixth routing
+=============
+
+The present RTL (commit dbd57ed, unchanged since) with the clock groups by
+unit (commit ad767c2, runs/clock_unit_groups.rst), routed in full and taken
+through the post-route ECO stage for the first time on a database of this
+design. The build started from the global-route database of the groups'
+trial (build folder of commit 47c1405), whose tree scripts differ from the
+checkout's only in comments; the content stamps of the tree, tree-repair
+and global-route stages were written again by hand for that reason, and
+the routing stage ran from there (``make route``, flow of commit 002ee82).
+At global route the design stood at -66.07 ps and -12.13 ns at SS, hold
+-24.59 ps at FF, 0 overflow and 136,693 cells, which is outside the rule of
+starting detailed routing within about 10 ps of met. It was routed because
+no routed database of the present design existed, and the ECO, the
+sign-off and the hand-off views all need one.
+
+Detailed route
+--------------
+
+Distributed mode, one local worker at 12 threads (flow/detail_route.sh):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - violations after it
+     - elapsed
+   * - pin access (main session)
+     -
+     - 4.1 min
+   * - iteration 0
+     - 45,230
+     - 27.4 min
+   * - 1
+     - 7,274
+     - 37.5 min
+   * - 2
+     - 5,323
+     - 24.3 min
+   * - 3
+     - 188
+     - 14.2 min
+   * - 4 to 7
+     - 12, 3, 3, 0
+     - 2.4 min
+
+The step took 1 h 46 min (the fifth routing's took 4 h 52 min at the same
+thread count), with 816,504 um of signal wire (M2 166,203, M3 291,020, M4
+206,110, M5 85,759, M6 60,024, M7 7,386) and 1,484,682 vias. The main
+session peaked at 9.8 GB.
+
+The routed database, extracted (OpenRCX, flow SDC, propagated clocks), as
+the ECO's first step read it:
+
+.. code-block:: text
+
+   eco before: slow     setup -63.6 ps, 327 ends, tns -8.0 ns  hold 0.0 ps, 0 ends, tns 0.0 ns  slew/cap 21 pins
+   eco before: typical  setup 0.0 ps, 0 ends, tns 0.0 ns  hold -8.3 ps, 4 ends, tns -0.0 ns  slew/cap 23 pins
+   eco before: fast     setup 0.0 ps, 0 ends, tns 0.0 ns  hold -16.2 ps, 41 ends, tns -0.2 ns  slew/cap 46 pins
+
+Setup at SS reads 2.5 ps better than at global route and about 59 ps better
+than the fifth routing's -122.3 ps. The SRAM clock pins came out 32.0 to
+52.9 ps ahead of the register mean at FF, so no tap stage was removed.
+
+Post-route ECO
+--------------
+
+``make gds`` from the routed database, ECO at 4 threads (flow/route_eco.tcl):
+
+.. code-block:: text
+
+   clock slew clknet_0_clkpart_100_net: 79.3 ps at TT, clkbuf_0_clkpart_100_net to BUFx12_ASAP7_75t_L
+   clock slew clknet_2_3__leaf_clkgate_272_net: 63.3 ps at TT, clkbuf_2_3__f_clkgate_272_net to BUFx12_ASAP7_75t_L
+   clock slew clknet_0_clkgate_254_net: 57.3 ps at TT, clkbuf_0_clkgate_254_net to BUFx12_ASAP7_75t_L
+   clock slew clktrunk_330_net: 114.9 ps at TT, driver BUFx16f_ASAP7_75t_L left as it is
+   [INFO RSZ-0038] Inserted 4 buffers in 5 nets.
+   [INFO RSZ-0051] Resized 222 instances: 0 up, 0 up match, 0 down, 222 VT
+   eco register swaps: round 1: 336 endpoints under 5.0 ps, worst -58.7 ps, 347 registers to SLVT, 0 undone
+   eco register swaps: round 2: 215 endpoints under 5.0 ps, worst -39.7 ps, 4 registers to SLVT, 0 undone
+   eco hold swaps: round 1: 84 endpoints under 6.0 ps, worst -16.2 ps, 82 swaps, 1 undone, 0 endpoints without a candidate
+   eco hold swaps: round 2: 33 endpoints under 6.0 ps, worst -7.8 ps, 3 swaps, 0 undone, 30 endpoints without a candidate
+   [INFO RSZ-0032] Inserted 30 hold buffers.
+   eco cells: 34 new, 3 resized, 0 moved, 656 threshold swaps, 906 decap and filler placed again
+   eco repaired: slow     setup -36.1 ps, 168 ends, tns -2.4 ns  hold 0.0 ps, 0 ends, tns 0.0 ns  slew/cap 21 pins
+   eco repaired: typical  setup 0.0 ps, 0 ends, tns 0.0 ns  hold 0.0 ps, 0 ends, tns 0.0 ns  slew/cap 23 pins
+   eco repaired: fast     setup 0.0 ps, 0 ends, tns 0.0 ns  hold 0.0 ps, 0 ends, tns 0.0 ns  slew/cap 30 pins
+
+"Repaired" is before the reroute, with the new and changed nets on
+placement estimates and every other net on the extraction. The resizer's
+threshold swaps took setup from -63.6 to -58.7 ps; the new register swaps
+(flow/vt_swaps.tcl) took it to -39.7 ps after one round, and the figure
+before the reroute is -36.1 ps (TNS -8.0 to -2.4 ns). Hold swaps mended 55
+of the 84 endpoints under 6 ps without a cell, and 30 hold buffers took the
+rest. Each round of swaps costs two full timing updates of 138 to 141 s
+with the SPEF read again at each corner; the first run of the stage, with
+four rounds allowed, had not finished its first round after 15 minutes and
+was stopped, and the rounds were cut to two.
+
+The slew and capacitance pins that the extraction shows (21 at SS) are not
+mended: ``repair_design`` estimates every net from placement here and found
+only 5 slew violations. One trunk net of the tree, clktrunk_330_net (13
+loads over 66 x 55 um behind a BUFx16f), read 114.9 ps of slew at TT at its
+far sink against 22 ps at its driver, so its wire's resistance sets it.
+
+Reroute
+-------
+
+The ECO added and resized cells, so its database must be routed again.
+Four attempts on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - every wire taken off, guides as kept in the database, distributed run
+     - the worker stopped in guide processing: 126 nets whose guides no
+       longer reached their pins (DRT-0218)
+   * - every wire taken off, a new global routing (4,106 clock nets, no
+       overflow), distributed run
+     - the worker stopped on 142 nets (DRT-0218) and then read past the end
+       of a pin's access list (an assertion in
+       ``GuideProcessor::coverPins``), as on the fifth routing's ECO
+   * - as the second, with the stored pin access cleared from every master
+       pin and instance terminal
+     - 960 nets (DRT-0218); then, with each instance's pattern index unset
+       (-1) as well, the same assertion
+   * - the design without wires written as DEF and read into a new
+       database, the clock trunk at twice the width and spacing, a new
+       global routing, distributed run
+     - pin access and guide processing passed; see below
+
+The routed database keeps the first routing's pin access and each cell's
+pattern index, and a threshold swap gives a cell a new master while its
+index still points at patterns of the old one. A database read from DEF
+holds no pin access, like the global-route stage's database that the first
+routing started from. The 35 trunk nets above the gate level (the clock
+port's net and the clkroot, clkrep and clktrunk nets) had no routing rule
+of their own and are routed at twice the width and spacing of each layer
+from here.
+
+Register swaps before routing (trial)
+-------------------------------------
+
+The register swaps found the largest setup gain of the ECO, so the same
+step was tried at the tree stage and at global route on a branch
+(``trial-register-vt``), from the groups' tree database (``5_1_tree.odb``)
+at 4 threads, beside the reroute. At the tree stage, after the Vt and
+sizing pass, the registers of every path under 10 ps went to SLVT while
+their hold slack stayed at 5 ps or more:
+
+.. code-block:: text
+
+   cts register swaps: round 1: 609 endpoints under 10.0 ps, worst -42.7 ps, 515 registers to SLVT, 0 undone
+   cts register swaps: round 2: 143 endpoints under 10.0 ps, worst -24.7 ps, 8 registers to SLVT, 0 undone
+   cts register swaps: round 3: 140 endpoints under 10.0 ps, worst -24.7 ps, 3 registers to SLVT, 0 undone
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the end of the tree stage
+     - flow of this routing
+     - with register swaps
+   * - setup WNS at SS
+     - -43.67 ps
+     - -25.68 ps
+   * - setup TNS
+     - -2.93 ns
+     - -0.64 ns
+   * - hold (15 ps margin)
+     - +14.24 ps
+     - +14.31 ps
+   * - hold buffers
+     - 2,580
+     - 4,219
+
+The faster registers cost 1,639 more hold buffers. The first run stopped
+after the port hold chains with EST-0104 (inconsistent parasitics state) in
+``repair_timing -hold``; a placement estimate made again after the chains
+cured it. At global route the swaps took the first figure on the global
+routes from -72.08 ps (-91.00 ps on this routing's flow) only to -62.6 ps,
+since the worst paths' registers were already SLVT, and the stage stopped
+in the next repair with EST-0104 again. The trial was not finished, and
+nothing of it is in the flow before routing: a change there rebuilds the
+tree, the global route and the routing. It is the first change for the
+next build.
