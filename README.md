@@ -86,11 +86,11 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make floorplan`, `make pdn`, `make place` | the OpenROAD stages, each saved as a database under `build/pdec/`; `make place` adds setup repair and legalisation |
 | `make cts` | the trunk clock tree with its gate-level balance and SRAM taps (`5_1_tree.odb`), then the scan chains ordered by clock arrival, design repair, setup repair, useful skew, a Vt and sizing pass, port hold chains and hold repair (`5_cts.odb`) |
 | `make grt`, `make route` | global routing with setup and slew repair on the routed wires, port hold chains, decaps and fillers (`6_1_grt.odb`), then detailed routing in the router's distributed mode, one local worker at `ROUTE_THREADS` (12) threads (`6_route.odb`), under 12 GB in all (`ROUTE_DISTRIBUTED=0` runs the plain router, which needs 38 to 47 GB) |
-| `make finish`, `make gds` | the final database, DEF, netlist, SPEF and a layout picture under `build/pdec/final/`, and the GDS |
+| `make finish`, `make gds` | the post-route ECO (below), then the final database, DEF, netlist, SPEF and a layout picture under `build/pdec/final/`, and the GDS (`ROUTE_ECO=0` finishes the routed database without the ECO) |
 | `make views` | from the ECO's final database (or `VIEWS_SOURCE=build/pdec/final`): the GDS, the abstract LEF, the netlist, SPEF and a Liberty model for SS, TT and FF, and the SDC of each mode, under `build/pdec_eco/views/` (doc/integration.rst) |
 | `make signoff` | everything above as needed, then `signoff run signoff/pdec.toml`, power and static drop under `signoff/pdec_ir_estimate.toml` (workload) and `signoff/pdec_virus.toml` (virus), the virus IR ECO (`make eco`) and its sign-off under `signoff/pdec_eco.toml` and `signoff/pdec_eco_ir_estimate.toml`, and the project's own checks (`make own-checks`), whatever each verdict |
 | `make eco` | the power-virus IR ECO on the frozen final database: M7 straps and V7 arrays at the virus's hot spots, connection, fill and the GDS under `build/pdec_eco/final/` (runs/virus_eco.rst) |
-| `make route-eco` | the post-route ECO on the routed database: clock drivers upsized where a clock pin is over 55 ps at TT, slew, setup by threshold swaps and hold repaired on extracted parasitics, the changed nets given new guides by the incremental global router and routed again over the whole die with every other wire in place; not in the chain to finish |
+| `make route-eco` | the post-route ECO on the extracted routed database: clock drivers upsized where a clock pin is over 55 ps at TT, slew repair where the extraction shows a miss, setup by threshold swaps, the scan registers of near-critical paths moved to SLVT, hold by threshold swaps and then buffers; when a cell was added or resized, the design is read again from DEF and routed globally and in full (`ECO_REROUTE=0` allows threshold swaps only) |
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
