@@ -1167,10 +1167,12 @@ OpenSTA's incremental slacks went wrong once a cell had been replaced.
 When a cell is added, removed or resized, every wire is taken off, the die
 is routed globally again with the global-route stage's layers and
 adjustments, and the routing stage's distributed run routes it in full
-(flow/eco_unroute.tcl); the clock trunk above the gate level is routed
-there at twice the width and spacing. The guides that the routed database
+(flow/eco_unroute.tcl, flow/eco_regrt.tcl), from a database read again
+from DEF. The guides that the routed database
 kept were not enough: the distributed worker stopped on 126 nets whose
-guides no longer reached their pins (DRT-0218). The router's ECO
+guides no longer reached their pins (DRT-0218), and the routed database's
+stored pin access no longer fits cells whose master a threshold swap
+changed (runs/routing_sixth.rst). The router's ECO
 mode does not serve this block: the distributed worker stops on the new
 cells' pins, and the plain router builds every clip of the die at the
 memory of a full routing and stops on untouched pins without access

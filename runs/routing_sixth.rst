@@ -129,7 +129,8 @@ Four attempts on this database:
    * - the design without wires written as DEF and read into a new
        database, the clock trunk at twice the width and spacing, a new
        global routing, distributed run
-     - pin access and guide processing passed; see below
+     - pin access and guide processing passed; the router then stalled
+       (below)
 
 The routed database keeps the first routing's pin access and each cell's
 pattern index, and a threshold swap gives a cell a new master while its
@@ -137,8 +138,58 @@ index still points at patterns of the old one. A database read from DEF
 holds no pin access, like the global-route stage's database that the first
 routing started from. The 35 trunk nets above the gate level (the clock
 port's net and the clkroot, clkrep and clktrunk nets) had no routing rule
-of their own and are routed at twice the width and spacing of each layer
-from here.
+of their own and were given twice the width and spacing of each layer for
+this run, against the 114.9 ps trunk net.
+
+The fourth attempt's detailed route (12 threads, distributed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10 to 14
+   * - violations
+     - 47,164
+     - 7,975
+     - 6,133
+     - 666
+     - 382
+     - 296
+     - 258
+     - 241
+     - 223
+     - 200
+     - 187 each
+
+Iteration 0 took about 45 minutes and iteration 2 34.6 minutes, slower than
+the first routing's with the register-swap trial beside it at 4 threads.
+Of the 187 markers at iteration 10, 180 were LEF58 RECTONLY on the wide
+trunk nets (clktrunk_343_net 22, clktrunk_330_net 16 and the others), on
+M5 and other layers: M2 to M7 take rectangles only, and a wide wire that
+meets a via is not one. The run was stopped after iteration 14, and the
+trunk rule was taken out of the flow (flow/eco_regrt.tcl); the next run of
+``make gds`` routes the ECO's database again without it. The trunk net's
+slew stays open, and a buffer placed between its far sinks, which keeps
+the default width, is the next attempt.
+
+Signal slew
+-----------
+
+The 46 slew pins of the routed database lie on two nets: net22569 (a
+BUFx24, 132 loads over 34.4 x 13.5 um, up to 361.3 ps at SS) and net25114
+(a BUFx10, 93 loads over 8.2 x 23.8 um, up to 328.5 ps). Both were buffered
+by the placement stage and are judged there on estimates that read them
+within the limit.
 
 Register swaps before routing (trial)
 -------------------------------------
