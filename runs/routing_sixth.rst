@@ -236,3 +236,58 @@ in the next repair with EST-0104 again. The trial was not finished, and
 nothing of it is in the flow before routing: a change there rebuilds the
 tree, the global route and the routing. It is the first change for the
 next build.
+
+Sign-off without the ECO
+------------------------
+
+The reroute was stopped and the routed database finished as it is
+(``make gds ROUTE_ECO=0``, then ``make signoff ROUTE_ECO=0
+SIGNOFF_FLAGS=--record`` at commit 787f34b in a copy of the build folder):
+SIGNOFF FAIL on ``pdec``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - slack
+     - fail
+     - setup -63.6 ps at SS, 327 of 41,398 endpoints, TNS -7.97 ns (pending
+       row); hold +6.9 / -8.3 / -16.2 ps at SS / TT / FF in both modes, 41
+       endpoints at FF, from u_value_unpacker.u_values[127]_reg to
+       r_min_delta[58]_reg/SI
+   * - clocks
+     - fail
+     - clock slew 63.3 ps at TT (9 of 20,180 pins); port registers at most
+       27.4 ps from the mean at SS; insertion 420.2 ps at SS
+   * - electrical
+     - open
+     - slew 21 / 23 / 46 pins at SS / TT / FF, worst 361.3 ps
+   * - power, ir
+     - open (``tool:``)
+     - the register file's zero macro_mw stops the check again; the stand-in
+       configurations read 104.57 mW, VDD 2.06%, VSS 1.51% at the workload
+       and 130.89 mW, VDD 2.29%, VSS 1.83% under the virus, all passing
+   * - rtl
+     - open (``tool:``)
+     - 179 registers without a partner on the final netlist and one next
+       state reported different; on the synthesized netlist (a
+       configuration naming ``build/pdec/1_synth.odb``) 6 of 6 items pass
+   * - drc, lvs, routing, equiv, gatesim, bench, coverage, mutants,
+       crossings, macros, grid, placement, sdc, constrained, exceptions
+     - pass
+     - DRC 1,355 s on 108 of 540 windows; gatesim 24 of 24 runs
+
+Own checks on the same database (``make own-checks ROUTE_ECO=0``): Vt mix
+passes (SLVT 13.4% of 136,693 cells), outline passes (54.5% of the core),
+the reset simulation passes; the clock skew check fails at SS (68.9 ps over
+20,180 registers, latest at u_value_unpacker.r_min_delta[11]_reg; 57.6 ps at
+TT and 54.2 ps at FF pass) and the shift-timing check fails at FF (-16.2
+ps, the hold miss above).
+
+The virus IR ECO's routing check (eco/finish.tcl) was killed by the kernel
+out of memory at 43.8 GB resident, once beside the sign-off run and once
+with only the own checks beside it, so ``pdec_eco`` was not signed off on
+this routing, and runs/signoff.csv holds only its bench and synthesis
+figures from this run.

@@ -386,3 +386,30 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - as their placements
      - clock_unit_groups.rst
+   * - sixth routing (groups by unit)
+     - detailed route, sign-off without ECO
+     - -63.6
+     - -7.97
+     - -16.2 ps at FF
+     - 0
+     - 0
+     - 18,856.5
+     - routing_sixth.rst
+   * - sixth routing, post-route ECO
+     - ECO repairs; reroute stalled (wide trunk rule)
+     - -36.1 (estimate)
+     - -2.4
+     - met (estimate)
+     - 0
+     - 187 (stopped)
+     - n/a
+     - routing_sixth.rst
+   * - register swaps at the tree stage
+     - tree stage (trial)
+     - -25.68
+     - -0.64
+     - +14.31 ps
+     - n/a
+     - n/a
+     - n/a
+     - routing_sixth.rst

@@ -13,24 +13,27 @@ The design is not signed off. The RTL was frozen at commit 25e1759, and it
 has changed since with timing reports as the reason: the value unpacker's
 issue buffers (commit ded4fad) and read-position loop (commits e2d0989 and
 7618db1), and the page reader aligner's select copies (commit cc982e0). The
-last whole sign-off run is the fifth routing's, of the RTL before the
-aligner change (`make signoff` at commit 55706f0, runs/routing_fifth.rst). It
-gives SIGNOFF OPEN on `pdec`: 24 checks pass, among them DRC, LVS, routing,
-hold at every corner in both modes, clock slew and skew, the bench on the
-RTL and both netlists, coverage, mutants, equivalence and crossings. Setup
-at SS (-122.3 ps) and signal slew (151 pins at SS) fail, both from one
-146-load byte-shift select net in the page reader, and the power, IR and
-rtl rows are faults of the sign-off command (`tool:` rows in
-signoff/pending). The virus IR ECO's level, `pdec_eco`, fails the same
-setup and slew items, and its `frozen` check passes. The block is flat, so
-there is one level (`pdec`) and no flat-timing script across levels.
+last whole sign-off run is the sixth routing's, the present RTL with the
+clock groups by unit, finished without its post-route ECO (`make signoff
+ROUTE_ECO=0` at commit 787f34b, runs/routing_sixth.rst). It gives SIGNOFF
+FAIL on `pdec`: DRC, LVS, routing, equivalence, the bench on the RTL and
+both netlists, coverage, mutants, crossings and the port skew pass; setup at
+SS (-63.6 ps), hold at TT and FF (-16.2 ps on 41 endpoints) and clock slew
+(63.3 ps at TT) fail, signal slew (21 pins at SS) is open, and the power,
+IR and rtl rows are faults of the sign-off command (`tool:` rows in
+signoff/pending). The post-route ECO repairs hold and takes setup to
+-36.1 ps before its reroute, and that reroute has not yet finished. The
+virus IR ECO's level, `pdec_eco`, was not signed off on this routing (its
+routing check ran out of memory), and no release is tagged. The block is
+flat, so there is one level (`pdec`) and no flat-timing script across
+levels.
 
 ## Targets and results
 
-The figures are from the fifth routing's sign-off run (`make signoff` at
-commit 55706f0, whose `--record` wrote runs/signoff.csv) unless the last
-column names another run. The own checks named in the last column ran on the
-same routed database at commit 7826bb5. Power and IR come from
+The figures are from the sixth routing's sign-off run without its ECO
+(`make signoff ROUTE_ECO=0` at commit 787f34b, whose `--record` wrote
+runs/signoff.csv) unless the last column names another run; the own checks
+ran on the same database. Power and IR come from
 signoff/pdec_ir_estimate.toml and signoff/pdec_virus.toml, which have every
 value of the specification's limits but the register file's `macro_mw`
 (0.001 mW for 0.0). The SRAM and register-file models are the platform's
@@ -38,38 +41,38 @@ typical-only abstracts, so the power and drop figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off | -122.3 ps, 737 of 41,286 endpoints, TNS -19.48 ns (TT +134.7 ps, FF +214.9 ps) | signoff `slack` (fails) |
-| hold at SS, TT and FF, both modes | no violation | +20.8, +13.6 and +0.57 ps | signoff `slack` |
-| register skew of the balanced tree | at most 50 ps at SS | 42.8 ps at SS, 36.6 ps at TT, 36.3 ps at FF | own clock-skew check |
-| port registers | within 30 ps of the mean | -10.6 to +21.1 ps at SS, -5.5 to +16.9 ps at FF | own clock-skew check, signoff `clocks` |
-| clock slew | at most 60 ps at TT | 51.2 ps | signoff `clocks` |
-| clock insertion | | 418.6 ps at SS | signoff `clocks` |
-| SRAM clock | about 40 ps early at FF | 31.9 to 48.6 ps early | own clock-skew check |
-| slew, capacitance, fanout | Liberty's limits | 151 pins over 320 ps at SS and TT, 159 at FF, worst 578.3 ps | signoff `electrical` (fails) |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off | -63.6 ps, 327 of 41,398 endpoints, TNS -7.97 ns (TT +117.0 ps, FF +179.6 ps); -36.1 ps after the post-route ECO's repairs, before its reroute | signoff `slack` (fails); ECO: runs/routing_sixth.rst |
+| hold at SS, TT and FF, both modes | no violation | +6.9, -8.3 (4 endpoints) and -16.2 ps (41 endpoints); met at every corner after the ECO's repairs, before its reroute | signoff `slack` (fails) |
+| register skew of the balanced tree | at most 50 ps at SS | 68.9 ps at SS, 57.6 ps at TT, 54.2 ps at FF | own clock-skew check (fails at SS) |
+| port registers | within 30 ps of the mean | -26.3 to +8.6 ps at SS; 27.4 ps at most in sign-off | own clock-skew check, signoff `clocks` |
+| clock slew | at most 60 ps at TT | 63.3 ps, 9 of 20,180 clock pins over | signoff `clocks` (fails) |
+| clock insertion | | 420.2 ps at SS | signoff `clocks` |
+| SRAM clock | about 40 ps early at FF | 32.0 to 52.9 ps early | post-route ECO's first step |
+| slew, capacitance, fanout | Liberty's limits | 21 pins over 320 ps at SS, 23 at TT, 46 at FF, worst 361.3 ps, on two nets | signoff `electrical` (open) |
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% (36,317 cycles) | signoff `bench` |
 | bench runs | all pass | 15 of 15 bench items on the RTL, 24 of 24 runs on the two netlists | signoff `bench`, `gatesim` |
 | coverage (lines, branches) | 90% | 97.45%, 97.00% | signoff `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff `mutants` |
-| netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a scratch configuration), on the final one 179 registers left without a partner | signoff `equiv`, `rtl` (`tool:` row) |
-| cells | 240,000 at most | 125,864 after synthesis, 135,758 placed | signoff `design` |
-| outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2, 57.8% utilisation | signoff `design`, own outline check |
-| Vt mix | SLVT at most 35% of cells | 13.4% of 135,758 cells | own vt-mix check |
-| shift-mode hold | no violation | +0.8 ps at FF | own shift-timing check |
-| detailed route | no violation | 0 after 7 iterations, 816,192 um of wire, 1,480,654 vias | signoff `routing` |
-| power at the workload | | 104.6 mW | signoff/pdec_ir_estimate.toml (`tool:` row) |
-| static IR drop | 2.4% at the workload | VDD 2.08%, VSS 1.54% | signoff/pdec_ir_estimate.toml (`tool:` row) |
-| power and drop under the virus | | 131.3 mW, VDD 2.31%, VSS 1.90% | signoff/pdec_virus.toml |
+| netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a configuration naming it, 6 of 6 items); on the final one 179 registers without a partner and one next state reported different | signoff `equiv`, `rtl` (`tool:` row) |
+| cells | 240,000 at most | 126,411 after synthesis, 136,693 placed | signoff `design` |
+| outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2, 57.9% utilisation | signoff `design`, own outline check |
+| Vt mix | SLVT at most 35% of cells | 13.4% of 136,693 cells | own vt-mix check |
+| shift-mode hold | no violation | +6.9 ps at SS, -16.2 ps at FF | own shift-timing check (fails at FF) |
+| detailed route | no violation | 0 after 8 iterations, 816,505 um of wire, 1,484,682 vias | signoff `routing` |
+| power at the workload | | 104.57 mW | signoff/pdec_ir_estimate.toml (`tool:` row) |
+| static IR drop | 2.4% at the workload | VDD 2.06%, VSS 1.51% | signoff/pdec_ir_estimate.toml (`tool:` row) |
+| power and drop under the virus | | 130.89 mW, VDD 2.29%, VSS 1.83% | signoff/pdec_virus.toml |
 | static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check, third routing |
 | power virus | more than any legal workload | 100.76 mW; one legal stream draws 101.03 mW over the steady window | runs/virus_power.rst (own power check fails) |
 | DRC, LVS | no class of error beyond a stock block's | pass (0 violations) | signoff `drc`, `lvs` |
 
 ## Layout
 
-![Routed design](runs/routed_fifth.png)
+![Routed design](runs/routed_sixth.png)
 
-The fifth routing (runs/routing_fifth.rst). The nine macros stand upright
-against the north edge: the four page-buffer macros at the west end, then the
-two level queues and the three dictionary copies.
+The sixth routing without its ECO (runs/routing_sixth.rst). The nine macros
+stand upright against the north edge: the four page-buffer macros at the
+west end, then the two level queues and the three dictionary copies.
 
 ## Building and testing
 
@@ -94,7 +97,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
-`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit cf31138, run with an empty HOME, passed it in 11.1 minutes beside a global-route build on 8 threads (a clone of commit cc982e0 took 24.6 minutes beside one on 6 threads).
+`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit ce30e32, run with an empty HOME, passed it in 13.3 minutes beside the sixth routing's sign-off run (a clone of commit cc982e0 took 24.6 minutes beside a global-route build on 6 threads).
 
 ## Layout of the repository
 
@@ -119,7 +122,7 @@ Closed:
 - The reference model, checked against pyarrow-written files (179 model tests).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
 - The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
-  both netlists of the fifth routing, including reset in mid-traffic and
+  both netlists of the sixth routing, including reset in mid-traffic and
   random start states; workload throughput 95.72% of ideal.
 - Coverage at 90% of lines and branches, and mutants, in CI. The three
   surviving mutants cannot be reached by a bench input: a count bit above the
@@ -127,49 +130,51 @@ Closed:
   records in one chunk, and a clock inverted at one gate, which zero-delay
   simulation does not show.
 - Synthesis keeps every register and its state encoding, and the rtl proof
-  passes on the fifth routing's synthesized netlist (all 441 outputs, 20,239
-  register next states, 1,069 SRAM inputs).
+  passes on the sixth routing's synthesized netlist (6 of 6 items, no
+  register without a partner).
 - The trunk clock tree (runs/clock_tree_trunk.rst), with the port registers
   within 30 ps of the mean and the SRAM clock pins about 40 ps early at FF
   after routing.
-- Hold at every corner in both modes, shift-mode timing, Vt mix and outline
-  on the fifth routing, and the reset and scan checks on the third.
+- Vt mix, outline and the four-state reset simulation on the sixth
+  routing; hold at every corner in both modes and shift-mode timing on the
+  fifth (on the sixth they wait for the ECO's reroute).
 - The grid is designed to a drop budget by layer (runs/ir_grid.rst), and the
   third routing's drop is 2.09% on VDD at the workload and 2.89% at 1.25
   times the virus's power.
-- DRC, LVS and routing with no violation on the third and fifth routings.
+- DRC, LVS and routing with no violation on the third, fifth and sixth
+  routings.
 - The virus toggles every input bit, nests four list levels and reads every
   dictionary copy on every cycle of its window, each shown by an own check
   that fails on a planted fault (runs/virus_power.rst).
 
-Open (each in signoff/pending):
+Open (each in signoff/pending, or as an own check that fails):
 
-- Setup at SS: -122.3 ps on 737 endpoints after the fifth routing (best
-  figure -60.7 ps on the third routing, before the read-position change).
-  The worst paths start at one 146-load byte-shift select net of the page
-  reader, which arrives with over 500 ps of slew; the hybrid decoders'
-  loops follow. Attempts are recorded in runs/signoff_first.rst,
-  runs/closure_trials.rst, runs/routing_third.rst, runs/rtl_window_timing.rst
-  and runs/routing_fifth.rst. The aligner now has a copy of the shift
-  select for each 32-bit slice (commit cc982e0, runs/rtl_shift_trial.rst),
-  which takes the page reader off the worst paths; the hybrid decoders'
-  loops then limit the block (-66.2 ps at the tree stage, -81.8 ps at global route). It
-  has not been routed. The free registers' clock groups now follow the
-  units (commit ad767c2, runs/clock_unit_groups.rst), so that a decoder's
-  loop shares its clock path down to a group buffer: on the same placement
-  the tree stage went from -66.20 to -43.67 ps and global route from -81.78
-  to -66.07 ps (TNS -12.13 ns), with 49.5 ps of tree skew at SS. The
-  staged window of the value unpacker, given to the three hybrid decoders,
-  took global route to -54.81 ps (TNS -7.65 ns) with clock groups by place,
-  but puts the fixed core at 55.04%, 0.04 points outside the floorplan
-  band; on the index decoder alone, with copies of the read position for
-  the level decoders' byte shift, the repetition decoder's loop stayed at
-  -70.9 ps at the tree stage. Both are kept as patches and not applied
-  (runs/rtl_decoder_windows.rst). The late select of the value unpacker's
-  window, applied to the hybrid decoders, is kept as
-  runs/rtl_index_window.patch and is not applied either: in the block it
-  gained about 13 ps at the tree stage and put the core at 55.4%
-  (runs/rtl_window_timing.rst).
+- Setup at SS: -63.6 ps on 327 endpoints on the sixth routing (the fifth
+  was -122.3 ps), from the index decoder's read position to its items_left
+  registers: the hybrid decoders' run_left and items_left loops limit the
+  block. The post-route ECO's new register swaps (flow/vt_swaps.tcl) move
+  both registers of each near-critical path to SLVT, which the resizer's
+  dont-use list never allowed, and took the routed design to -36.1 ps
+  before its reroute; the same swaps at the tree stage gave -25.68 ps there
+  against -43.67 ps (a trial, not yet in the flow, runs/routing_sixth.rst).
+  Earlier attempts are recorded in runs/signoff_first.rst,
+  runs/closure_trials.rst, runs/routing_third.rst, runs/routing_fifth.rst,
+  runs/clock_unit_groups.rst and runs/rtl_decoder_windows.rst; the
+  decoders' staged windows (-54.81 ps at global route) put the core 0.04
+  points outside the floorplan band and are kept as a patch.
+- Hold at TT and FF (-16.2 ps on 41 endpoints), shift-mode hold and clock
+  slew (63.3 ps at TT) on the sixth routing without its ECO. The ECO mends
+  every hold endpoint (55 of 84 by threshold swaps, 30 buffers) and
+  upsizes three clock drivers, but its database must be routed again: the
+  routed database cannot be routed again in place (stored pin access that
+  threshold swaps leave pointing at old masters), so the stage now writes
+  the design without wires as DEF, reads it into a new database, routes it
+  globally and in full. That run passed pin access and then stalled at 187
+  violations, 180 of them RECTONLY on a wide rule given to the clock trunk
+  for its 114.9 ps net; the rule is taken out and the reroute without it
+  has not been run (about two hours at 12 threads).
+- The tree's register skew at SS is 68.9 ps on the sixth routing (50 ps
+  allowed), latest at the value unpacker's r_min_delta registers.
 - The clock tree's split gates now drive their part buffers as ICGx5s
   (commit 162a12f, runs/clock_split_gates.rst), which brought the input
   skid registers to the mean in the select copies build. In the late select
@@ -182,18 +187,9 @@ Open (each in signoff/pending):
   scattered registers into groups of one, 40 ps early, on other RTL
   (runs/clock_unit_groups.rst). A clock gate cloned for each part is the
   next attempt.
-- Signal slew: 151 pins at SS and TT and 159 at FF, on the same select net
-  and its neighbours. The post-route ECO stage (`make route-eco`) repairs
-  slew, setup by threshold swaps and hold on extracted parasitics, and on the
-  fifth routing its edits took setup to -33.4 ps and the slew misses to none
-  on placement estimates (runs/routing_fifth.rst). Its reroute did not
-  finish: the distributed worker stopped on an assertion, and the plain
-  router stopped with DRT-1231 on a pin that the ECO did not touch. Routing
-  again after destroying the wires of the nets that DRT-1231 names is the
-  next attempt. The stage now adds its 5 ps hold margin only when it adds,
-  removes or resizes a cell, and with no net to reroute (threshold swaps
-  alone) it starts no router (commit b246aaa); that path has not been run.
-  The stage is not in the chain to finish.
+- Signal slew: 21 pins at SS, 23 at TT and 46 at FF, worst 361.3 ps, on two
+  placement-buffered nets of 132 and 93 loads. The ECO's `repair_design`
+  judges nets on placement estimates and does not see them.
 - Power and IR: signoff 1.6d stops the power and ir checks on the
   specification's zero `macro_mw` for the register file (a `tool:` row), so
   signoff/pdec_ir_estimate.toml stands in with 0.001 mW for that macro and
@@ -202,22 +198,18 @@ Open (each in signoff/pending):
   stream of its own plain pages 101.03 mW, because the dictionary window that
   reads every copy leaves the page reader and value unpacker mostly idle.
 - The virus IR ECO (`make eco`, runs/virus_eco.rst) ran on the fifth
-  routing: M7 straps and V7 arrays at the worst 1% of pins under the virus.
-  Its level, `pdec_eco`, is OPEN in the same run: the `frozen` check, LVS,
-  equivalence and crossings pass, and setup (-122.4 ps) and slew fail as on
-  `pdec`. The views (`make views`) have not been built from it, and there is
-  no release has been tagged.
-- A rebuild from an empty build folder takes about seven hours to a routed
-  database (two hours to global route, about five for detailed routing) and
-  then the sign-off run, more than one working session. The fifth routing's
-  database is not kept; make rebuilds it from commit 55706f0.
-- Detailed routing now runs in the router's distributed mode with a
-  local worker, because the plain router held a whole checkerboard colour of
-  clips and needed 38 to 47 GB at 6 threads. The fifth routing (the
-  read-position change) ended with 0 violations, and its main session,
-  worker and balancer peaked at 7.6, 6.4 and 0.2 GB, so no swap is needed.
-  It took 4 h 52 min at 12 threads against 3 h 44 min for the plain router
-  at 6 threads on the third routing (runs/router_memory.rst).
+  routing, whose `pdec_eco` level was OPEN with the `frozen` check, LVS,
+  equivalence and crossings passing. On the sixth routing its routing check
+  was killed out of memory at 43.8 GB, twice, so `pdec_eco` was not signed
+  off on it. The views (`make views`) have not been built, and no release
+  has been tagged.
+- A rebuild from an empty build folder takes about two hours to global
+  route, 1 h 46 min of detailed routing (sixth routing), the post-route ECO
+  with its reroute (about three hours), and then the sign-off run.
+- Detailed routing runs in the router's distributed mode with a local
+  worker, because the plain router held a whole checkerboard colour of clips
+  and needed 38 to 47 GB at 6 threads. The sixth routing ended with 0
+  violations in 1 h 46 min at 12 threads, its main session at 9.8 GB.
 - The bench: empty bit-packed and repeat runs are now played at a clock
   edge in the dictionary case, shown by cover properties on a scratch copy
   of the decoder, which are not in the repository. Deleting the decoder's
