@@ -442,3 +442,109 @@ then showed.
      - The plan now says which figures were measured on the new grouping
        and gives the present gate count.
      - the plan's Design figures
+
+Closure stages
+--------------
+
+The Closure stages section, with the post-route ECO's register and hold
+threshold swaps and the whole-die reroute through DEF, was read against the
+requirements and the architecture only, after the sixth routing had been
+routed and signed off without the ECO. The findings rest on reading. The
+response column gives what runs/routing_sixth.rst shows, and says where
+nothing was measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Response
+     - Covered by
+   * - E1
+     - Placement repairs setup to a 10 ps margin, although the section itself
+       measures 27 ps between the estimate and the global routes on the
+       worst path, and the gap to the extraction is not measured.
+     - major
+     - Measured on the sixth routing: -43.67 ps after the tree, -66.07 ps
+       at global route and -63.6 ps extracted at sign-off, so the global
+       routes read slightly worse than the extraction. No correlation over
+       many endpoints was made. Open.
+     - a slack correlation of the worst endpoints across the stages
+   * - E2
+     - Hold is repaired at the tree stage and not again before the post-route
+       ECO, so internal misses come back at the last stage.
+     - major
+     - Confirmed: -24.59 ps at FF on the global routes and -16.2 ps on 41
+       endpoints at sign-off. The ECO mended all of them before its reroute.
+       Hold repair at global route is not in the flow (it took 20 to 60
+       minutes and 3,200 buffers on an earlier RTL). Open.
+     - signoff slack, hold at FF
+   * - E3
+     - The hold swaps slow cells that the setup swaps had just made faster.
+     - minor
+     - A hold swap stands only while setup through the cell stays at 10 ps
+       or more, on the worst slack of every path through its output after a
+       full update, and the register swaps and hold swaps touched different
+       cells on the sixth routing's ECO (351 registers, 85 data-path cells).
+       The cells swapped both ways were not counted.
+     - the ECO log
+   * - E4
+     - A register moved to SLVT shortens every path it launches, among them
+       its scan path, which is hold-critical in shift mode at FF.
+     - major
+     - The swap is checked on the hold slack at the register's output and
+       every data input after a full update, under the flow SDC with
+       scan_en free, so the shift paths from the output are in that slack.
+       Sign-off's shift-mode hold after the ECO has not been measured, since
+       the ECO's reroute has not finished.
+     - signoff slack in shift mode, own shift-timing check
+   * - E5
+     - Nothing tracks the SLVT fraction or its leakage across the stages.
+     - minor
+     - The own Vt check counts 13.4% SLVT on the sixth routing before the
+       ECO. The ECO adds 351 registers and up to 222 resizer swaps (under
+       0.5 points). Power by threshold and the IR map after the swaps were
+       not measured.
+     - own vt-mix check, signoff power on the ECO's database
+   * - E6
+     - Every ECO repair is computed on an extraction that the reroute throws
+       away, and nothing checks timing after the reroute.
+     - major
+     - Agreed. The reroute changes every wire, and its result has not been
+       timed. The finishing stage and sign-off read the rerouted database,
+       and a second ECO round is not scripted. Open.
+     - signoff on the ECO's database
+   * - E7
+     - The DEF round trip can drop dont_touch marks, routing rules and
+       clock-net handling.
+     - major
+     - The clock nets are found again from the SDC for global routing (4,106
+       clock nets, as before), and the tree's own routing rules come back
+       from DEF. The dont_touch marks are lost, and the finishing stage does
+       not need them. No database diff was made. Open.
+     - a count of marks, rules and clock nets before and after the round trip
+   * - E8
+     - Clock edits after useful skew are not held to the skew targets.
+     - major
+     - The sixth routing's tree reads 68.9 ps of register skew at SS before
+       the ECO (the own check fails), and its clock slew misses at TT. The
+       ECO's three driver upsizes were not measured after a reroute. Open.
+     - own clock skew check, signoff clocks
+   * - E9
+     - Run time and repeatability of the ECO stage are not stated.
+     - minor
+     - The ECO session took about 55 minutes at 4 threads with two rounds
+       of each swap kind, each round two timing updates of about 140 s. The
+       routing stage is pinned to 12 threads. Two routings of one input were
+       not compared.
+     - the stage logs
+   * - E10
+     - It is not stated which database is frozen for the virus ECO level.
+     - minor
+     - The frozen database is the finishing stage's (build/pdec/final), by
+       default after the post-route ECO. On the sixth routing the virus ECO
+       ran on the routed database without the ECO (``ROUTE_ECO=0``) and its
+       routing check ran out of memory. Open.
+     - pdec_eco frozen check
