@@ -535,7 +535,7 @@ nothing was measured.
    * - E9
      - Run time and repeatability of the ECO stage are not stated.
      - minor
-     - The ECO session took about 55 minutes at 4 threads with two rounds
+     - The ECO session took about 35 minutes at 4 threads with two rounds
        of each swap kind, each round two timing updates of about 140 s. The
        routing stage is pinned to 12 threads. Two routings of one input were
        not compared.
