@@ -281,10 +281,17 @@ SIGNOFF FAIL on ``pdec``.
 
 Own checks on the same database (``make own-checks ROUTE_ECO=0``): Vt mix
 passes (SLVT 13.4% of 136,693 cells), outline passes (54.5% of the core),
-the reset simulation passes; the clock skew check fails at SS (68.9 ps over
-20,180 registers, latest at u_value_unpacker.r_min_delta[11]_reg; 57.6 ps at
-TT and 54.2 ps at FF pass) and the shift-timing check fails at FF (-16.2
-ps, the hold miss above).
+the reset simulation, the input toggles of the virus (all 295 judged input
+bits), the dictionary reads (all 3 copies on 256 edges) and the scan shift
+simulation (16 chains, 20,178 flops) pass, and the drop at 1.25 times the
+workload's power passes for the frozen design (VDD 2.58%, VSS 1.89%, limit
+3%). Four fail. The clock skew check fails at SS (68.9 ps over 20,180
+registers, latest at u_value_unpacker.r_min_delta[11]_reg; 57.6 ps at TT and
+54.2 ps at FF pass). The shift-timing check fails at FF (-16.2 ps, the hold
+miss above). The power check fails with 26 runs compared: the virus draws
+101.44 mW and the model's virus_pages_long stream 101.70 mW (margin -0.27
+mW), as on the second routing. The IR margin check fails on its second
+half, because the ECO level's IR run did not run (no ECO database).
 
 The virus IR ECO's routing check (eco/finish.tcl) was killed by the kernel
 out of memory at 43.8 GB resident, once beside the sign-off run and once

@@ -62,8 +62,8 @@ typical-only abstracts, so the power and drop figures are estimates.
 | power at the workload | | 104.57 mW | signoff/pdec_ir_estimate.toml (`tool:` row) |
 | static IR drop | 2.4% at the workload | VDD 2.06%, VSS 1.51% | signoff/pdec_ir_estimate.toml (`tool:` row) |
 | power and drop under the virus | | 130.89 mW, VDD 2.29%, VSS 1.83% | signoff/pdec_virus.toml |
-| static IR drop at 1.25 times | 3% | VDD 2.61% at the workload, 2.89% under the virus | own ir-margin check, third routing |
-| power virus | more than any legal workload | 100.76 mW; one legal stream draws 101.03 mW over the steady window | runs/virus_power.rst (own power check fails) |
+| static IR drop at 1.25 times | 3% | VDD 2.58%, VSS 1.89% at the workload; under the virus 2.89% (third routing) | own ir-margin check (the ECO level's half did not run) |
+| power virus | more than any legal workload | 101.44 mW; one legal stream draws 101.70 mW over the steady window (26 runs compared) | own power check (fails) |
 | DRC, LVS | no class of error beyond a stock block's | pass (0 violations) | signoff `drc`, `lvs` |
 
 ## Layout
@@ -135,8 +135,9 @@ Closed:
 - The trunk clock tree (runs/clock_tree_trunk.rst), with the port registers
   within 30 ps of the mean and the SRAM clock pins about 40 ps early at FF
   after routing.
-- Vt mix, outline and the four-state reset simulation on the sixth
-  routing; hold at every corner in both modes and shift-mode timing on the
+- Vt mix, outline, the four-state reset simulation, the scan shift
+  simulation, the virus's input toggles and dictionary reads, and the drop
+  at 1.25 times the workload (VDD 2.58%) on the sixth routing; hold at every corner in both modes and shift-mode timing on the
   fifth (on the sixth they wait for the ECO's reroute).
 - The grid is designed to a drop budget by layer (runs/ir_grid.rst), and the
   third routing's drop is 2.09% on VDD at the workload and 2.89% at 1.25
@@ -194,9 +195,10 @@ Open (each in signoff/pending, or as an own check that fails):
   specification's zero `macro_mw` for the register file (a `tool:` row), so
   signoff/pdec_ir_estimate.toml stands in with 0.001 mW for that macro and
   every other value the specification's. It passes.
-- The own power check: the virus's steady window draws 100.76 mW and a legal
-  stream of its own plain pages 101.03 mW, because the dictionary window that
-  reads every copy leaves the page reader and value unpacker mostly idle.
+- The own power check: on the sixth routing the virus's steady window draws
+  101.44 mW and a legal stream of its own plain pages 101.70 mW, because the
+  dictionary window that reads every copy leaves the page reader and value
+  unpacker mostly idle.
 - The virus IR ECO (`make eco`, runs/virus_eco.rst) ran on the fifth
   routing, whose `pdec_eco` level was OPEN with the `frozen` check, LVS,
   equivalence and crossings passing. On the sixth routing its routing check
