@@ -10,6 +10,11 @@ suppress_message STA 1212
 read_db $build/[expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "6_route.odb"}]
 
 # SUPPLY PINS
+# The ECO's reroute reads the design back from DEF, which holds no global
+# connection rules, so they are declared again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 # global_connect skips dont_touch cells (ODB-0383), which left the supply
 # pins of the tree's delay and skew buffers on no net. They are freed for
 # the connection only. Their rails are drawn, so no wire changes.
