@@ -90,10 +90,19 @@ ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
 .PHONY: route-eco
 route-eco: $(PNR_DIR)/reports/6_2_eco_electrical.rpt
 
-$(PNR_DIR)/6_2_eco_before.spef: $(PNR_DIR)/6_route.odb
-$(PNR_DIR)/6_2_eco.spef: $(PNR_DIR)/6_2_eco.odb
-$(PNR_DIR)/6_2_eco_before.spef $(PNR_DIR)/6_2_eco.spef: flow/checks/extract.tcl
-	CHECK_ODB=$(filter %.odb,$^) CHECK_SPEF=$@.tmp THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
+# EXTRACTION BEFORE AND AFTER
+$(PNR_DIR)/stamps/extract_before: $(PNR_DIR)/6_route.odb flow/checks/extract.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/stamps/extract_after: $(PNR_DIR)/6_2_eco.odb flow/checks/extract.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/6_2_eco_before.spef: EXTRACT_ODB = $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/6_2_eco_before.spef: $(PNR_DIR)/stamps/extract_before
+$(PNR_DIR)/6_2_eco.spef: EXTRACT_ODB = $(PNR_DIR)/6_2_eco.odb
+$(PNR_DIR)/6_2_eco.spef: $(PNR_DIR)/stamps/extract_after
+$(PNR_DIR)/6_2_eco_before.spef $(PNR_DIR)/6_2_eco.spef:
+	CHECK_ODB=$(EXTRACT_ODB) CHECK_SPEF=$@.tmp THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
 	  flow/checks/extract.tcl > $(PNR_DIR)/logs/$(basename $(notdir $@))_extract.log 2>&1 || (rm -f $@.tmp; false)
 	mv $@.tmp $@
 
@@ -143,7 +152,10 @@ endif
 	  test "$$violations" = 0 || { echo "eco route: '$$violations' violations left"; exit 1; }
 	mv $(ECO_ROUTE_DIR)/6_route.odb $(PNR_DIR)/6_2_eco.odb
 
-$(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/6_2_eco.spef flow/route_eco_report.tcl flow/route_eco_timing.tcl
+$(PNR_DIR)/stamps/eco_report: $(PNR_DIR)/6_2_eco.spef flow/route_eco_report.tcl flow/route_eco_timing.tcl FORCE
+	$(stamp)
+
+$(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/stamps/eco_report
 	$(ROUTE_ECO_ENV) openroad -exit -no_init -threads $(ECO_THREADS) -log $(PNR_DIR)/logs/6_2_eco_report.log \
 	  flow/route_eco_report.tcl > $(PNR_DIR)/logs/6_2_eco_report.out 2>&1 || (rm -f $@; false)
 	grep "^eco after" $(PNR_DIR)/logs/6_2_eco_report.log
