@@ -298,3 +298,105 @@ out of memory at 43.8 GB resident, once beside the sign-off run and once
 with only the own checks beside it, so ``pdec_eco`` was not signed off on
 this routing, and runs/signoff.csv holds only its bench and synthesis
 figures from this run.
+
+Reroute without the trunk rule
+------------------------------
+
+``make gds`` at commit 9163d5e routed the ECO's database again through DEF,
+with the clock trunk on the default rule (distributed, 12 threads, the tree
+stage of the next build beside it at low priority from the second hour):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 44,955
+     - 7,236
+     - 5,226
+     - 234
+     - 9
+     - 1
+     - 1
+     - 0
+
+It finished in 1 h 41 min with no violation, 816,454 um of wire and
+1,484,592 vias, and a peak of 9.46 GB. The finishing stage then stopped on
+1,106 supply pins on no net: a database read from DEF holds no global
+connection rules, so ``global_connect`` connected nothing. The stage now
+declares the two rules itself (commit 159764c), and the rerun of the
+finishing stage alone passed. Its report on the extracted database reads
+setup -54.83 ps and TNS -4.19 ns at SS and hold +3.17 ps, against -36.1 ps
+estimated before the reroute, so about 19 ps of the ECO's gain was lost to
+the new routes.
+
+The virus IR ECO's router check is out of the stage (commit 9163d5e). The
+check loaded the whole routed block before it looked at its window and was
+killed at 43.8 GB. Without it, ``make eco`` on the sixth routing without its
+post-route ECO ran in 2 min 29 s at 2.45 GB and laid 34 supply shapes. The
+straps are laid against the technology LEF's spacing tables, and the ECO
+level's own sign-off judges them with the DRC deck and the routing check.
+
+``make views`` ran once on that ECO database (2 threads, 7 min 8 s,
+2.48 GB). It wrote the GDS, the abstract (``SIZE 440.64 BY 110.16``, supply
+pins VDD and VSS on M9), the netlist, three SPEF copies, the Liberty models
+at SS, TT and FF, and both SDCs. The FF model gives ``clk`` a
+``min_clock_tree_path`` of 200.1 ps. The views were not read back into a
+top-level run.
+
+Sign-off with the ECO
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 6f0c36c, in a second
+checkout of that commit on the same build folder. A checkout of its own
+would have rebuilt the ECO's first extraction, since that rule followed
+file dates; it is stamped by content now, and its stamp was written by hand
+for this build folder, whose extraction came first. SIGNOFF FAIL on
+``pdec``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - without the ECO
+     - with the ECO
+   * - setup at SS
+     - -63.6 ps, 327 endpoints, TNS -7.97 ns
+     - -54.8 ps, 221 endpoints, TNS -4.19 ns
+   * - hold, worst corner
+     - -16.2 ps at FF, 41 endpoints
+     - +3.17 ps, met at every corner in both modes
+   * - clock slew at TT
+     - 63.3 ps, 9 pins over
+     - 64.7 ps, 9 pins over
+   * - signal slew, pins over at SS / TT / FF
+     - 21 / 23 / 46, worst 361.3 ps
+     - 74 / 96 / 112, worst 375.8 ps at SS
+   * - power and drop at the workload (stand-in)
+     - 104.57 mW, VDD 2.06%, VSS 1.51%
+     - 104.63 mW, VDD 2.06%, VSS 1.51%
+   * - power and drop under the virus (stand-in)
+     - 130.89 mW, VDD 2.29%, VSS 1.83%
+     - 130.95 mW, VDD 2.29%, VSS 1.83%
+
+The worst setup path now runs from the value unpacker's staged window
+(``stored_fill[3]``) to its ``widths[7]`` register. DRC, LVS, routing,
+equivalence, gatesim (24 of 24), bench, coverage, mutants, crossings,
+macros, grid and the constraint checks pass. The power, ir and rtl rows
+fail as before, on the faults of the sign-off command.
+
+The slew misses grew. Every one of the worst pins sits on a placement
+buffer with 100 to 132 loads (``place28572``, a BUFx24 for 108 loads,
+``place21480`` for 100, ``place22569`` for 132), whose new routes through
+the DEF round trip came out longer than the first. The ECO's
+``repair_design`` judges these nets on placement estimates and leaves them.
+The clock pin over the limit is the same register as before, now 1.4 ps
+worse, after the leaf wires were routed again.

@@ -413,3 +413,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - n/a
      - n/a
      - routing_sixth.rst
+   * - sixth routing, post-route ECO rerouted through DEF (default trunk rule)
+     - detailed route, sign-off with ECO
+     - -54.8
+     - -4.19
+     - +3.17 ps
+     - 0
+     - 0
+     - 18,860
+     - routing_sixth.rst
+   * - seventh build: register swaps at the tree stage (8 threads)
+     - global route
+     - -50.84
+     - -7.10
+     - -24.47 ps (not repaired at this stage)
+     - 0
+     - routing, not finished
+     - 27,235 with macros (sixth routing: 27,231)
+     - routing_seventh.rst
