@@ -97,8 +97,8 @@ has a clock-to-output table over its load. The model leaves out:
 - power, and the supply pins' function (``VDD`` and ``VSS`` appear without
   arcs)
 
-The model's ``area`` is a cell area (26,391 um2 on the frozen database), not
-the outline.
+The model's ``area`` is a cell area (26,899.5 um2 in release 1.0), not the
+outline.
 
 Abstract
 ~~~~~~~~
@@ -205,18 +205,18 @@ Clock
    * - uncertainty allowed for
      - 28 ps setup, 8 ps hold
    * - register insertion (mean), SS / TT / FF
-     - 432.7 / 326.6 / 266.1 ps, trunk tree on placement estimates
-       (clock tree design figures of the plan)
+     - 412.4 / 309.7 / 251.1 ps on the release database (own clock skew
+       check)
 
 The block has one clock domain and no generated clock. Its tree is built
 from the ``clk`` pin and contains the block's clock gates. The port
 delays count from the mean clock arrival at the block's registers, not from
 the pin, so the chip's tree must balance the neighbours' registers against
 the block's insertion, and any skew left between them comes out of the port
-budgets. The timing models of the frozen database (second routing, with the
-earlier tree) give the insertion range as 309.5 to 445.3 ps at SS, 235.9 to
-341.6 ps at TT and 193.0 to 281.7 ps at FF (rising edge, earliest and latest
-clock pin).
+budgets. The timing models of release 1.0 (the sixth routing with both
+ECOs) give the insertion range as 308.9 to 491.6 ps at SS, 234.7 to
+371.9 ps at TT and 192.3 to 304.9 ps at FF (earliest and latest clock pin,
+rise and fall).
 
 Reset
 -----
@@ -271,8 +271,8 @@ there is no combinational path from an input to an output. The ready inputs
 are held to the same 420 ps as the page input, although they come from the
 south edge.
 
-The timing models of the frozen database give these ranges (ps, rising
-``clk`` at the pin, clock insertion included, clock-to-output at 5.76 fF):
+The timing models of release 1.0 give these ranges (ps, rising ``clk`` at
+the pin, clock insertion included, clock-to-output at 5.76 fF):
 
 .. list-table::
    :header-rows: 1
@@ -283,17 +283,17 @@ The timing models of the frozen database give these ranges (ps, rising
      - TT
      - FF
    * - input setup, worst
-     - 34.2
-     - -25.4
-     - -17.1
+     - -37.0
+     - -31.1
+     - -29.4
    * - input hold, worst
-     - 322.3
-     - 254.5
-     - 218.0
+     - 334.9
+     - 254.0
+     - 208.4
    * - clock to output
-     - 514.8 to 586.9
-     - 381.3 to 432.3
-     - 303.7 to 345.1
+     - 484.7 to 589.7
+     - 363.1 to 431.5
+     - 293.5 to 340.6
 
 The large hold values come from the insertion, because the capturing
 registers are clocked that much after the pin. A neighbour whose registers
@@ -357,8 +357,9 @@ against 2.4%, which is the same limit because static drop is linear in
 current.
 
 Every power figure below rests on the typical-only Liberty views of the SRAM
-macros and is an estimate. All were read on the second routing's database
-(frozen RTL at commit 4181581, earlier grid and clock tree), before the ECO.
+macros and is an estimate. All were read in the sign-off run of release 1.0
+(``make signoff`` at commit 6f0c36c, the sixth routing with its post-route
+ECO, and the virus IR ECO on it).
 
 .. list-table::
    :header-rows: 1
@@ -368,33 +369,34 @@ macros and is an estimate. All were read on the second routing's database
      - Value
      - Run
    * - power, ``test=workload``
-     - 103.8 mW
+     - 104.63 mW
      - ``signoff run signoff/pdec_ir_estimate.toml --only power,ir``
    * - static drop, ``test=workload``
-     - VDD 3.69% (25.8 mV), VSS 3.02% (21.1 mV)
+     - VDD 2.06% (14.4 mV), VSS 1.51% (10.6 mV)
      - same run
    * - power, ``test=virus``
-     - 109.8 mW
+     - 130.95 mW
      - ``signoff run signoff/pdec_virus.toml --only power,ir``
    * - static drop, ``test=virus``
-     - VDD 3.72% (26.0 mV), VSS 3.05% (21.3 mV)
+     - VDD 2.29% (16.1 mV), VSS 1.83% (12.8 mV)
      - same run
-   * - drop at 1.25 times the workload
-     - VDD 4.61%, VSS 3.77%
+   * - static drop, ``test=virus``, after the ECO
+     - VDD 2.27% (15.9 mV), VSS 1.81% (12.7 mV)
+     - ``signoff run signoff/pdec_eco_ir_estimate.toml --only power,ir``
+   * - drop at 1.25 times the workload, frozen design
+     - VDD 2.58%, VSS 1.89%
      - ``make ir-margin`` on the workload run
-   * - drop at 1.25 times the virus
-     - VDD 4.64%
-     - ``make ir-margin`` on the virus run
-   * - drop at the workload, new grid
-     - VDD 2.17%, VSS 1.68%
-     - scratch solve on the same placement with the new grid, described in
-       the run record "Power grid for the drop budget"
+   * - drop at 1.25 times the virus, after the ECO
+     - VDD 2.83%, VSS 2.26%
+     - ``make ir-margin`` on the ECO's virus run
 
-The two sign-off runs use a stand-in configuration that gives the register
-file 0.001 mW in place of the specification's zero, because sign-off stops on
-a zero macro power. On whole-run means at TT (the project's power check on
-the same netlist), the virus draws 97.00 mW and the heaviest legal stream
-found 97.79 mW, so the virus does not yet draw the most.
+The sign-off runs use stand-in configurations that give the register file
+0.001 mW in place of the specification's zero, because sign-off stops on a
+zero macro power. Over the steady windows at TT (the project's power check
+on the sixth routing without its post-route ECO), the virus drew 101.44 mW
+and the heaviest legal stream found, the virus's own plain pages played as a
+model stream, 101.70 mW, so the virus does not yet draw the most. The same
+check on the release database had not finished when this was written.
 
 Other hand-off items
 --------------------
@@ -409,8 +411,40 @@ Other hand-off items
   run's power and ir results and scales each rail's drop to 1.25 times the
   power, against 3%. ``IR_SIGNOFF`` names the run folder.
 
-Views of the frozen database
-----------------------------
+Views of release 1.0
+--------------------
+
+``make views`` ran on the virus IR ECO's database of release 1.0 at 2
+threads, in the checkout of the release's sign-off run, and took 5 min 25 s
+with a peak of 2.41 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Size (bytes)
+   * - ``pdec.gds``
+     - 197,543,592
+   * - ``pdec.lef``
+     - 137,916
+   * - ``pdec.v``
+     - 17,449,494
+   * - ``pdec_{ss,tt,ff}.spef``
+     - 209,985,941 each
+   * - ``pdec_ss.lib``, ``pdec_tt.lib``, ``pdec_ff.lib``
+     - 681,379, 680,027, 679,561
+   * - ``pdec_func.sdc``, ``pdec_shift.sdc``
+     - 3,181, 3,148
+
+The abstract has 771 pins, with 88 ``VDD`` and 87 ``VSS`` straps on M9, and
+each model has 771 pin bits. The figures of the Clock and Port timing sections
+above are read from these models. The models were not read back into a
+top-level timing run for this release, and the checks below were made on
+the second routing's views only.
+
+Views of the second routing
+---------------------------
 
 We built the views once from the second routing's database, with
 ``make BUILD=<scratch> VIEWS_SOURCE=<scratch>/pdec/final THREADS=3 views`` in

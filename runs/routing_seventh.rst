@@ -90,3 +90,37 @@ folder of its own:
 
 It was started at low priority beside the sign-off run and is to be judged at
 global route against the seventh build.
+
+At the tree stage the eighth build reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seventh build
+     - eighth build
+   * - placement, setup WNS / TNS at SS
+     - -31.62 ps / -2.93 ns
+     - +8.02 ps / 0
+   * - design repair at the tree stage
+     - 186 buffers in 90 nets
+     - 343 buffers in 160 nets (79 fanout violations)
+   * - register swaps to SLVT
+     - 526
+     - 461
+   * - tree stage, setup WNS / TNS at SS
+     - -25.68 ps / -0.64 ns
+     - -15.32 ps / -0.09 ns
+   * - tree stage, hold (15 ps margin)
+     - +14.31 ps
+     - +14.61 ps
+   * - hold buffers
+     - 4,219
+     - 3,963
+   * - cells / design area with macros
+     - 136,865 / 27,235 um2 (global route)
+     - 136,490 / 27,254 um2 (tree stage)
+
+The floorplan stage of the eighth build reports 17,615.0 um2 of cells and
+54.8% of the core, as the window record found. Its global route was running
+when this record was written.

@@ -400,3 +400,39 @@ the DEF round trip came out longer than the first. The ECO's
 ``repair_design`` judges these nets on placement estimates and leaves them.
 The clock pin over the limit is the same register as before, now 1.4 ps
 worse, after the leaf wires were routed again.
+
+The own checks of the same run, on the ECO's frozen database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Vt mix
+     - pass, SLVT 13.8% of 136,727 cells
+   * - clock skew
+     - fails at SS (66.3 ps, latest at u_value_unpacker.r_min_delta[1]_reg);
+       TT 54.6 ps and FF 47.1 ps pass; 520 useful-skew registers 18.5 to
+       22.4 ps late at SS; SRAM clock pins 30.9 to 52.6 ps early at FF;
+       port registers -24.9 to +7.9 ps around the mean at SS
+   * - shift timing
+     - pass, hold +19.9 ps at SS and +6.9 ps at FF on 20,178 scan inputs
+   * - reset simulation, outline
+     - pass
+   * - drop at 1.25 times the power (``flow/checks/ir_margin.py`` by hand
+       on the run's two stand-in IR results)
+     - pass, VDD 2.58% and VSS 1.89% for the frozen design at the workload,
+       VDD 2.83% and VSS 2.26% for the ECO under the virus
+   * - power check, input toggles, dictionary reads, scan chains, scan shift
+     - still running when this record was written (the power check had
+       simulated 14 of its runs after 35 minutes)
+
+The virus IR ECO laid 11 M7 straps for VDD with 55 V7 arrays (8,250 cuts)
+at the virus's VDD hot spot (230 to 275 um, 80 to 110 um) and 22 for VSS
+with 151 arrays (22,650 cuts) over its six VSS regions, and took the
+virus's drop from VDD 2.29% to 2.27% and VSS 1.83% to 1.81%. The worst
+VDD node stays at the SRAM clock buffer sramclk_357 on the rails, which M7
+straps do not reach.
+
+``make views`` on that ECO database then took 5 min 25 s at 2 threads
+(2.41 GB); doc/integration.rst gives the models' figures.

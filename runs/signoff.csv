@@ -1,18 +1,29 @@
 name,figure,value
 pdec,bench_cycles,36317
 pdec,bench_throughput_pct,95.72
-pdec,cell_area_um2,18856.5
+pdec,cell_area_um2,18860.3
 pdec,core_area_um2,47061
 pdec,die_area_um2,48540.9
 pdec,excepted_endpoints,4
 pdec,exceptions,6
-pdec,hold_slack_ns,-0.01618
+pdec,hold_slack_ns,0.00317
 pdec,max_delays_ns,0.937
 pdec,period_ns,0.937
-pdec,setup_slack_ns,-0.063639
+pdec,setup_slack_ns,-0.054826
 pdec,synth_cells,126411
 pdec,timed_endpoints,83710
-pdec,wire_length_um,816505
+pdec,wire_length_um,816454
 pdec_eco,bench_cycles,10113
 pdec_eco,bench_throughput_pct,95.72
+pdec_eco,cell_area_um2,18860.3
+pdec_eco,core_area_um2,47061
+pdec_eco,die_area_um2,48540.9
+pdec_eco,excepted_endpoints,4
+pdec_eco,exceptions,6
+pdec_eco,hold_slack_ns,0.003164
+pdec_eco,max_delays_ns,0.937
+pdec_eco,period_ns,0.937
+pdec_eco,setup_slack_ns,-0.054817
 pdec_eco,synth_cells,126411
+pdec_eco,timed_endpoints,83710
+pdec_eco,wire_length_um,816454
