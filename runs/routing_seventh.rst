@@ -68,9 +68,8 @@ stages.
      - value unpacker's index window ``draining``
 
 The swaps gain 18 ps at the tree stage and 15 ps at global route, for 1,639
-more hold buffers and four more um2 of design area. The detailed route of
-this database started beside the sixth routing's sign-off run, at low
-priority, and had not finished when this record was written.
+more hold buffers and four more um2 of design area. The routed result is
+below (Seventh build, routed).
 
 Eighth build
 ------------
@@ -122,5 +121,56 @@ At the tree stage the eighth build reads:
      - 136,490 / 27,254 um2 (tree stage)
 
 The floorplan stage of the eighth build reports 17,615.0 um2 of cells and
-54.8% of the core, as the window record found. Its global route was running
-when this record was written.
+54.8% of the core, as the window record found. At global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - sixth routing
+     - seventh build
+     - eighth build
+   * - setup before repair
+     - -91.00 ps
+     - -72.08 ps
+     - -51.57 ps
+   * - setup after repair, WNS / TNS
+     - -66.07 ps / -12.13 ns
+     - -50.84 ps / -7.10 ns
+     - -35.30 ps / -1.73 ns
+   * - hold (not repaired at this stage)
+     - -24.59 ps
+     - -24.47 ps
+     - -1.26 ps
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - cells / design area with macros
+     - 136,693 / 27,231 um2
+     - 136,865 / 27,235 um2
+     - 136,513 / 27,267 um2
+   * - worst endpoint
+     - index decoder's ``run_left[18]``
+     - index window's ``draining``
+     - repetition decoder's ``run_left[13]``
+
+The eighth build gains 31 ps over the sixth routing's flow at global route
+and 15 ps over the seventh. Its detailed route was started at low priority.
+
+Seventh build, routed
+---------------------
+
+The seventh build's detailed route (``make route``, distributed, 12
+threads, at low priority beside the sign-off run) took 2 h 26 min and ended
+with no violation after six iterations (45,129, 7,107, 5,337, 172, 8, 0),
+816,421 um of wire and 1,484,261 vias.
+
+The finishing stage on it without the post-route ECO (``make finish
+ROUTE_ECO=0``, extracted parasitics, the stage's own timing report) reads
+setup -42.09 ps and TNS -4.18 ns at SS, and hold -15.96 ps, which the
+post-route ECO repairs. On the sixth routing the same report read
+-54.83 ps with the ECO, and sign-off -54.8 ps. The seventh build without
+its ECO is thus 21 ps better than the sixth routing without its ECO
+(-63.6 ps in sign-off). Neither its post-route ECO nor a sign-off run was
+started on it, because the eighth build is ahead of it at every stage.

@@ -428,6 +428,24 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - -7.10
      - -24.47 ps (not repaired at this stage)
      - 0
-     - routing, not finished
+     - n/a
      - 27,235 with macros (sixth routing: 27,231)
+     - routing_seventh.rst
+   * - seventh build, routed (distributed, 12 threads, low priority)
+     - detailed route, finishing stage without ECO
+     - -42.09 (finishing report, extracted)
+     - -4.18
+     - -15.96 ps (no ECO)
+     - 0
+     - 0
+     - n/a
+     - routing_seventh.rst
+   * - eighth build: seventh with the one-slot staged decoder windows and a fanout limit of 80
+     - global route
+     - -35.30
+     - -1.73
+     - -1.26 ps (not repaired at this stage)
+     - 0
+     - routing started
+     - 27,267 with macros
      - routing_seventh.rst
