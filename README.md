@@ -188,12 +188,13 @@ Open (each in signoff/pending, or as an own check that fails):
   DEF gave back about 19 ps. Earlier attempts are recorded in
   runs/signoff_first.rst, runs/closure_trials.rst, runs/routing_third.rst,
   runs/routing_fifth.rst, runs/clock_unit_groups.rst and
-  runs/rtl_decoder_windows.rst. Two builds carry the next changes and are
-  not yet routed to the end: the register swaps at the tree stage (seventh
-  build, -50.84 ps at global route against -66.07 ps,
-  runs/routing_seventh.rst), and with them the decoders' one-slot staged
-  windows at 54.84% of the core (runs/rtl_window_cost.rst) and a fanout
-  limit of 80 at the tree stage (eighth build).
+  runs/rtl_decoder_windows.rst. Two builds on branches carry the next
+  changes and are not signed off (runs/routing_seventh.rst): the register
+  swaps at the tree stage (seventh build, -50.84 ps at global route against
+  -66.07 ps, routed with no violation and -42.09 ps extracted without its
+  post-route ECO), and with them the decoders' one-slot staged windows at
+  54.84% of the core and a fanout limit of 80 at the tree stage (eighth
+  build, -35.30 ps and TNS -1.73 ns at global route, its routing started).
 - Clock slew: 64.7 ps at TT on 9 clock pins. One trunk net
   (clktrunk_330_net) reads 114.9 ps at its far sink behind a BUFx16f, which
   its wire sets; a buffer between its far sinks is the next attempt.
