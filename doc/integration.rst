@@ -393,10 +393,9 @@ ECO, and the virus IR ECO on it).
 The sign-off runs use stand-in configurations that give the register file
 0.001 mW in place of the specification's zero, because sign-off stops on a
 zero macro power. Over the steady windows at TT (the project's power check
-on the sixth routing without its post-route ECO), the virus drew 101.44 mW
-and the heaviest legal stream found, the virus's own plain pages played as a
-model stream, 101.70 mW, so the virus does not yet draw the most. The same
-check on the release database had not finished when this was written.
+on the release database), the virus draws 101.35 mW and the heaviest
+legal stream found, the virus's own plain pages played as a model stream,
+101.62 mW, so the virus does not yet draw the most.
 
 Other hand-off items
 --------------------

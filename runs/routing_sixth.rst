@@ -423,9 +423,12 @@ The own checks of the same run, on the ECO's frozen database:
        on the run's two stand-in IR results)
      - pass, VDD 2.58% and VSS 1.89% for the frozen design at the workload,
        VDD 2.83% and VSS 2.26% for the ECO under the virus
-   * - power check, input toggles, dictionary reads, scan chains, scan shift
-     - still running when this record was written (the power check had
-       simulated 14 of its runs after 35 minutes)
+   * - power check
+     - fails, 26 runs compared in 1 h 38 min: the virus 101.35 mW,
+       virus_pages_long 101.62 mW (margin -0.27 mW), nested_pair_flip_long
+       101.20 mW
+   * - input toggles, dictionary reads, scan chains, scan shift
+     - still running when this record was written
 
 The virus IR ECO laid 11 M7 straps for VDD with 55 V7 arrays (8,250 cuts)
 at the virus's VDD hot spot (230 to 275 um, 80 to 110 um) and 22 for VSS

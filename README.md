@@ -68,7 +68,7 @@ typical-only abstracts, so the power and drop figures are estimates.
 | power and drop under the virus | | 130.95 mW, VDD 2.29%, VSS 1.83% | signoff/pdec_virus.toml |
 | static IR drop under the virus after its ECO | 2.4% | VDD 2.27%, VSS 1.81% at 130.95 mW | signoff/pdec_eco_ir_estimate.toml (`tool:` row) |
 | static IR drop at 1.25 times | 3% | VDD 2.58%, VSS 1.89% for the frozen design at the workload; VDD 2.83%, VSS 2.26% for the ECO under the virus | own ir-margin script, by hand on the run's IR results |
-| power virus | more than any legal workload | 101.44 mW; one legal stream draws 101.70 mW over the steady window (26 runs compared, sixth routing without its ECO); on the release database the check was still running when this table was written | own power check (fails) |
+| power virus | more than any legal workload | 101.35 mW; one legal stream (the virus's own plain pages) draws 101.62 mW over the steady window, margin -0.27 mW, 26 runs compared | own power check (fails) |
 | virus IR ECO | SIGNOFF PASS on `pdec_eco` with `frozen` passing | `frozen` passes (21 of 21), DRC, LVS and routing pass; SIGNOFF FAIL on the frozen design's setup and slew misses | signoff `pdec_eco` |
 | DRC, LVS | no class of error beyond a stock block's | pass (0 violations) | signoff `drc`, `lvs` |
 
@@ -204,13 +204,12 @@ Open (each in signoff/pending, or as an own check that fails):
 - The tree's register skew at SS is 66.3 ps (50 ps allowed), latest at
   the value unpacker's r_min_delta registers, behind the clock part of
   clkpart_9; TT (54.6 ps) and FF (47.1 ps) pass.
-- The own power check: on the sixth routing without its ECO the virus's
-  steady window drew 101.44 mW and a legal stream of its own plain pages
-  101.70 mW, because the dictionary window that reads every copy leaves the
-  page reader and value unpacker mostly idle. Its run on the release
-  database, and the checks after it in `make own-checks` (input toggles,
-  dictionary reads, scan chains and the scan shift simulation), had not
-  finished when this README was written.
+- The own power check: on the release database the virus's steady window
+  draws 101.35 mW and a legal stream of its own plain pages 101.62 mW,
+  because the dictionary window that reads every copy leaves the page
+  reader and value unpacker mostly idle. The checks after it in
+  `make own-checks` (input toggles, dictionary reads, scan chains and the
+  scan shift simulation) had not finished when this README was written.
 - The clock tree's split gates: in every build of this kind one or more
   split-gate parts come out 25 to 45 ps after the mean (the stream FIFO
   heads' and the page buffer beats'), which the balance cannot correct. A
