@@ -427,8 +427,17 @@ The own checks of the same run, on the ECO's frozen database:
      - fails, 26 runs compared in 1 h 38 min: the virus 101.35 mW,
        virus_pages_long 101.62 mW (margin -0.27 mW), nested_pair_flip_long
        101.20 mW
-   * - input toggles, dictionary reads, scan chains, scan shift
-     - still running when this record was written
+   * - input toggles, dictionary reads, scan shift
+     - pass: all 295 judged input bits toggle, all 3 copies read on 256
+       edges, 16 chains of 20,178 flops shift in 1,326 cycles
+   * - scan chains (``flow/check_scan.py``)
+     - fails: ``block property scan_strip_edges missing or not 17 edges``.
+       The reroute through DEF builds a new database, and DEF carries no
+       block properties, so the stitch stage's record is lost. The chains
+       themselves are reported intact (16 chains of 1,261 to 1,262 flops)
+
+``make own-checks`` ended with 8 passed and 3 failed (clock skew, power
+check, scan chains).
 
 The virus IR ECO laid 11 M7 straps for VDD with 55 V7 arrays (8,250 cuts)
 at the virus's VDD hot spot (230 to 275 um, 80 to 110 um) and 22 for VSS

@@ -207,9 +207,16 @@ Open (each in signoff/pending, or as an own check that fails):
 - The own power check: on the release database the virus's steady window
   draws 101.35 mW and a legal stream of its own plain pages 101.62 mW,
   because the dictionary window that reads every copy leaves the page
-  reader and value unpacker mostly idle. The checks after it in
-  `make own-checks` (input toggles, dictionary reads, scan chains and the
-  scan shift simulation) had not finished when this README was written.
+  reader and value unpacker mostly idle. The input toggles (all 295 judged
+  bits), dictionary reads (all 3 copies on 256 edges) and the scan shift
+  simulation (16 chains, 20,178 flops) pass on the release database.
+- The own scan-chain check fails on the release database: `check_scan:
+  FAIL block property scan_strip_edges missing`. The post-route ECO's
+  reroute reads the design back from DEF into a new database, which keeps
+  no block properties, so the stitch stage's record of its strip edges is
+  lost. The chains are intact (16 chains of 1,261 to 1,262 flops, and the
+  shift simulation passes). The fix is to carry the properties over in the
+  reroute or the finishing stage.
 - The clock tree's split gates: in every build of this kind one or more
   split-gate parts come out 25 to 45 ps after the mean (the stream FIFO
   heads' and the page buffer beats'), which the balance cannot correct. A
