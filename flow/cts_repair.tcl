@@ -68,7 +68,9 @@ group_path -name scan_enable -from [get_ports scan_en]
 # on M2 and M3 and broke the 320 ps slew limit by up to 190 ps at SS. The
 # slew margin of 40% covers that gap. A fanout limit of 32 was tried instead
 # and buffered 1,309 nets, which raised the failing setup endpoints from
-# 2,141 to 7,722.
+# 2,141 to 7,722. A limit of 80 leaves those paths alone and splits the
+# placement buffers of 100 to 132 loads whose far pins still broke the slew
+# limit after routing.
 #
 # The clock gates are dont_touch, which stops repair_design at their enable
 # and test pins (RSZ-3006). They are freed for this step only. Their cells
@@ -76,6 +78,7 @@ group_path -name scan_enable -from [get_ports scan_en]
 set gates [get_cells -filter "ref_name =~ ICG*"]
 unset_dont_touch $gates
 estimate_parasitics -placement
+set_max_fanout 80 [current_design]
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 set_dont_touch $gates
 
@@ -95,7 +98,18 @@ source [file dirname [info script]]/useful_skew.tcl
 # cell, which the worst-path pass above did not reach.
 repair_timing -setup -sequence vt_swap,sizeup -repair_tns 100 -max_passes 20 -skip_last_gasp -verbose
 
+# REGISTER SWAPS
+# The resizer's dont-use list bars the scan registers, so the registers at
+# both ends of each path under 10 ps of setup slack are moved to SLVT here,
+# while their hold slack stays at 5 ps or more. Swapped cells lose their
+# nets' estimates, which are made again between rounds.
+source [file dirname [info script]]/vt_swaps.tcl
+set ::corners {slow fast}
+set ::hold_vt::refresh {estimate_parasitics -placement}
+setup_register_vt 10.0 5.0 3 "tree register swaps:"
+
 # HOLD
+estimate_parasitics -placement
 source [file dirname [info script]]/port_hold.tcl
 port_hold porthold_cts 15e-12
 repair_timing -hold -hold_margin 15 -verbose

@@ -68,8 +68,9 @@ global_route -start_incremental
 # SETUP ON ROUTED WIRES
 # The global routes read setup about 50 ps worse than the placement's
 # estimate, so the worst paths are repaired again on them, with the cheap
-# moves first on every failing endpoint. Slew is repaired with the same
-# margin as after the tree. The clock gates are freed for that step only.
+# moves first on every failing endpoint. Slew is repaired with a margin of
+# 20%, half the tree stage's, because the nets now have their global routes.
+# The clock gates are freed for that step only.
 repair_timing -setup -sequence vt_swap,sizeup -repair_tns 100 -max_passes 10 -skip_last_gasp -verbose
 repair_timing -setup -repair_tns 0 -max_passes 50 -max_iterations 100 -skip_last_gasp -verbose
 set gates [get_cells -filter "ref_name =~ ICG*"]
