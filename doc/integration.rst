@@ -105,8 +105,11 @@ Abstract
 
 The abstract gives the outline, the signal pins and the supply pins. Every
 layer from M1 to M9 is blocked whole between x = 1.35 and 439.82 um over the
-full height, because signals use M1 to M7 and the supply mesh M8 and M9, so
-no chip wire can cross the block. Strips 1.35 um wide at the west edge and
+full height, so no chip wire can cross the block. Signals use M1 to M7. The
+supply uses the M8 and M9 mesh, and also vertical M7 straps over the whole
+cell area, which take about half of the M7 tracks there, and the virus ECO
+adds further M7 straps at its hot spots (33 on release 1.0). This misses the
+target of supply on M8 and M9 alone. Strips 1.35 um wide at the west edge and
 0.82 um at the east edge are left open. The supply pins are the M9 straps
 (1.5 um wide, 5 um pitch for each net, 88 of ``VDD`` and 87 of ``VSS`` on
 the frozen database). The abstract carries no antenna data, so nets from the

@@ -1006,6 +1006,11 @@ The M6 figures are small because the stacks' landings are short, but they
 stand in lines under every M8 strap, so a long M6 wire there has to step
 around them.
 
+The requirements put supply on M8 and M9 only, so the M7 straps are a
+miss against that target, kept because M8 and M9 are already at the deck's
+limits and M9 alone could not hold the drop budget. The floorplan check
+reports the M7 supply share and marks the item waived.
+
 The functional grid is sized for the sustained workload. With M8 and M9 at
 the deck's limits, the virus ECO can add metal on M6, and on M7 over the
 macros where it joins M8 only.

@@ -19,16 +19,21 @@ CHANNEL = 5.0               # um free in front of a macro's pins, at the least
 CENTRE_BAND = 10.0          # um from the die's middle for clk and rst_n
 CHAINS = 16
 SIGNAL_LAYERS = (2, 7)      # M2 to M7
-STRAP_LAYERS = {"M1", "M2", "M5", "M7", "M8", "M9"}   # M7 carries vertical straps beside M9
+STRAP_LAYERS = {"M1", "M2", "M5", "M8", "M9"}   # rails, rail straps and the mesh
 NORTH = re.compile(r"s_axis_\w+(\[\d+\])?|clk|rst_n|scan_en|scan_in\[\d+\]")
 SOUTH = re.compile(r"m_axis_\w+(\[\d+\])?|scan_out\[\d+\]")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(L|R|SL)$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_(L|R|SL)$")
 
 results = []
+waived = {}
 
 
 def item(name, passed, detail):
+    if not passed and name in waived:
+        results.append(None)
+        print(f"WAIVED {name}: {detail} ({waived[name]})")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
@@ -236,8 +241,44 @@ def check_layers(block):
             for box in wire.getWires():
                 if not box.isVia() and box.getWireShapeType() in ("STRIPE", "FOLLOWPIN"):
                     straps.add(box.getTechLayer().getName())
-    item("layers/supply", bool(straps) and straps <= STRAP_LAYERS,
-         f"supply straps on {', '.join(sorted(straps)) or 'nothing'}, allowed {', '.join(sorted(STRAP_LAYERS))}")
+    detail = f"supply straps on {', '.join(sorted(straps)) or 'nothing'}, allowed {', '.join(sorted(STRAP_LAYERS))}"
+    if "M7" in straps:
+        detail += f"; supply takes {m7_supply_share(block):.1f}% of M7 in the cell area"
+    item("layers/supply", bool(straps) and straps <= STRAP_LAYERS, detail)
+
+
+def m7_supply_share(block):
+    """Supply strap area on M7 over the core outside the macros' halos."""
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    blocked = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            blocked.append((box.xMin() - HALO * units, box.yMin() - HALO * units,
+                            box.xMax() + HALO * units, box.yMax() + HALO * units))
+
+    def cell_area(x0, y0, x1, y1):
+        x0, y0 = max(x0, core.xMin()), max(y0, core.yMin())
+        x1, y1 = min(x1, core.xMax()), min(y1, core.yMax())
+        if x1 <= x0 or y1 <= y0:
+            return 0
+        area = (x1 - x0) * (y1 - y0)
+        for bx0, by0, bx1, by1 in blocked:
+            w, h = min(x1, bx1) - max(x0, bx0), min(y1, by1) - max(y0, by0)
+            if w > 0 and h > 0:
+                area -= w * h
+        return area
+
+    total = cell_area(core.xMin(), core.yMin(), core.xMax(), core.yMax())
+    covered = 0
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        for wire in net.getSWires() if net else []:
+            for box in wire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "M7":
+                    covered += cell_area(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return 100.0 * covered / total if total else 0.0
 
 
 def follow(net):
@@ -300,7 +341,10 @@ def main():
                         help="turn one page-buffer macro round in memory first (negative test)")
     parser.add_argument("--stretch-die", type=float, default=0.0, metavar="UM",
                         help="read the die this much wider than it is (negative test)")
+    parser.add_argument("--waive", nargs=2, action="append", default=[], metavar=("ITEM", "REASON"),
+                        help="report a failing item as waived, with its reason")
     args = parser.parse_args()
+    waived.update(dict(args.waive))
 
     # A check that stops on a fault of its own counts as failed.
     def run(name, check, *arguments):
@@ -321,7 +365,8 @@ def main():
     run("scan", check_scan, placed)
 
     failed = results.count(False)
-    print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+    passed = results.count(True)
+    print(f"check_floorplan: {passed} passed, {failed} failed" + (f", {results.count(None)} waived" if None in results else ""))
     sys.exit(1 if failed else 0)
 
 

@@ -19,7 +19,7 @@ CHECK_OPENROAD  = openroad -exit -no_init -threads $(CHECK_THREADS)
 OWN_CHECKS     := vt-mix clock-skew shift-timing reset-sim outline-check power-check input-toggle dictionary-reads \
                   ir-margin scan-check scan-shift
 
-.PHONY: own-checks own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-eco own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
 # ALL CHECKS
 # Every check runs even after one has failed, and the last line counts them.
@@ -29,6 +29,22 @@ own-checks:
 	    || failed=$$((failed + 1)); \
 	done; \
 	echo "own-checks: $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# CHECKS ON THE ECO DATABASE
+# The virus ECO's database is the source of the hand-off views, so the checks
+# that read a database or its netlist run on it as well, in a folder of their
+# own. The power check is left out: the ECO adds supply metal only, so the
+# cells and signal wires that it times are the frozen design's.
+ECO_CHECKS := vt-mix clock-skew shift-timing reset-sim outline-check scan-check scan-shift
+
+own-checks-eco:
+	@failed=0; for check in $(ECO_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check CHECK_DIR=$(BUILD)/checks_eco \
+	    FINAL_ODB=$(ECO_FINAL)/$(DESIGN).odb FINAL_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
+	    SCAN_CHECK_ODB=$(ECO_FINAL)/$(DESIGN).odb SCAN_LOGS=$(BUILD)/checks_eco/logs \
+	    SCAN_WORK=$(BUILD)/checks_eco/scan_shift || failed=$$((failed + 1)); \
+	done; \
+	echo "own-checks-eco: $$(( $(words $(ECO_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # Each negative target plants one fault and passes only when its check fails
 # on it for that reason.
@@ -132,13 +148,13 @@ reset-sim-negative:
 # the floorplan stage, and is run here on the final database.
 outline-check:
 	@mkdir -p $(CHECK_LOGS)
-	@openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) > $(CHECK_LOGS)/$@.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|check_floorplan:) ' $(CHECK_LOGS)/$@.log; \
+	@openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) $(SUPPLY_WAIVER) > $(CHECK_LOGS)/$@.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|WAIVED|check_floorplan:) ' $(CHECK_LOGS)/$@.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(CHECK_LOGS)/$@.log; then \
 	  echo "OUTLINE CHECK FAIL: see $(CHECK_LOGS)/$@.log"; exit 1; fi; echo "OUTLINE CHECK PASS"
 
 outline-check-negative:
-	$(call run_negative,openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) --flip-one-macro,^FAIL macros/)
+	$(call run_negative,openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) $(SUPPLY_WAIVER) --flip-one-macro,^FAIL macros/)
 
 # VIRUS POWER
 # Every bench run and the model's heavy streams against the virus. The
@@ -199,8 +215,8 @@ dictionary-reads-negative: $(READS_DIR)/sim
 # the ECO under the virus. The negative run treats the first report as
 # lacking its ir section. While signoff stops on the register file's zero
 # macro_mw, the results come from the stand-in configurations.
-IR_SIGNOFF     ?= $(BUILD)/signoff/$(DESIGN)_ir_estimate
-IR_ECO_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_eco_ir_estimate
+IR_SIGNOFF     ?= $(BUILD)/signoff/$(DESIGN)
+IR_ECO_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_eco
 
 ir-margin:
 	$(call run_check,IR MARGIN,sh -c 'status=0; for run in $(IR_SIGNOFF) $(IR_ECO_SIGNOFF); do \

@@ -42,6 +42,21 @@ if {$open_pins > 0} {
   error "finish: $open_pins supply pins are on no net"
 }
 
+# SCAN PROPERTIES
+# The reroute's DEF keeps no block properties, so the scan strip edges that
+# the chain check reads are taken from the routed database.
+set block [ord::get_db_block]
+if {[odb::dbStringProperty_find $block scan_strip_edges] eq "NULL"} {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $build/6_route.odb
+  set edges [odb::dbStringProperty_find [[$routed getChip] getBlock] scan_strip_edges]
+  if {$edges eq "NULL"} {
+    error "finish: 6_route.odb has no scan_strip_edges property"
+  }
+  odb::dbStringProperty_create $block scan_strip_edges [$edges getValue]
+  odb::dbDatabase_destroy $routed
+}
+
 # PLACEMENT CHECK
 # Decaps and fillers went in before detailed routing, so no gap is left.
 check_placement -verbose

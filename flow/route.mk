@@ -166,7 +166,7 @@ $(PNR_DIR)/reports/6_2_eco_electrical.rpt: $(PNR_DIR)/stamps/eco_report
 ROUTE_ECO ?= 1
 FINISH_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),6_2_eco.odb,6_route.odb)
 
-$(PNR_DIR)/stamps/finish: $(PNR_DIR)/$(FINISH_SOURCE) $(FLOW_SDC) flow/finish.tcl FORCE
+$(PNR_DIR)/stamps/finish: $(PNR_DIR)/$(FINISH_SOURCE) $(PNR_DIR)/6_route.odb $(FLOW_SDC) flow/finish.tcl FORCE
 	$(stamp)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(PNR_DIR)/stamps/finish
@@ -194,8 +194,9 @@ $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/stamps/gds
 # SIGN-OFF
 # Every stage is rebuilt as needed from the checkout. The frozen design's
 # sign-off runs beside the chain of the ECO level (workload and virus IR
-# runs, the virus IR ECO on the final database, its sign-off as pdec_eco and
-# its IR run), and the project's own checks follow, whatever the verdicts.
+# run, the virus IR ECO on the final database and its sign-off as pdec_eco),
+# and the project's own checks follow on both databases, whatever the
+# verdicts.
 # All must pass. The own checks are looked for first, so that a missing
 # target fails the run before hours of building.
 .PHONY: own-checks-present signoff-frozen signoff-eco-level
@@ -211,6 +212,7 @@ signoff: own-checks-present $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v 
 	status=0; \
 	$(MAKE) -k -j 2 -O signoff-frozen signoff-eco-level || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 signoff-frozen:
@@ -218,9 +220,7 @@ signoff-frozen:
 
 signoff-eco-level:
 	status=0; \
-	signoff run signoff/$(DESIGN)_ir_estimate.toml --only power,ir -j $(ECO_LEVEL_CORES) || status=1; \
 	signoff run signoff/$(DESIGN)_virus.toml --only power,ir -j $(ECO_LEVEL_CORES) || status=1; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(ECO_LEVEL_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco_ir_estimate.toml --only power,ir -j $(ECO_LEVEL_CORES) || status=1; \
 	exit $$status

@@ -74,8 +74,10 @@ scan-check-negative:
 	  > $(SCAN_LOGS)/check_scan_negative.log 2>&1
 	grep -m1 '^check_scan: FAIL' $(SCAN_LOGS)/check_scan_negative.log
 
+SCAN_WORK ?= $(BUILD)/$(DESIGN)/scan_shift
+
 scan-shift:
-	$(PYTHON) flow/scan_shift_sim.py $(FINAL_NETLIST) --top $(DESIGN) --work $(BUILD)/$(DESIGN)/scan_shift \
+	$(PYTHON) flow/scan_shift_sim.py $(FINAL_NETLIST) --top $(DESIGN) --work $(SCAN_WORK) \
 	  --model rtl/models/fakeregfile_64x64.v
 
 scan-shift-negative:
