@@ -7,7 +7,7 @@ suppress_message STA 1212
 
 # ABSTRACT
 # Each layer that the block draws on is blocked whole. Signals fill M1 to M7
-# and the supply mesh M8 and M9, so no chip wire could cross the block anyway.
+# and the supply M7 to M9, so no chip wire could cross the block anyway.
 if {$view eq "abstract"} {
   read_db $database
   write_abstract_lef -bloat_occupied_layers $output
