@@ -243,7 +243,7 @@ def check_layers(block):
                     straps.add(box.getTechLayer().getName())
     detail = f"supply straps on {', '.join(sorted(straps)) or 'nothing'}, allowed {', '.join(sorted(STRAP_LAYERS))}"
     if "M7" in straps:
-        detail += f"; supply takes {m7_supply_share(block):.1f}% of M7 in the cell area"
+        detail += f"; supply straps cover {m7_supply_share(block):.1f}% of the cell area on M7"
     item("layers/supply", bool(straps) and straps <= STRAP_LAYERS, detail)
 
 
