@@ -303,7 +303,102 @@ the packets and rounded up once at the end:
   has most runs whose first item a pair of the window consumes. Delta pages
   count no run headers, and page status words are not counted.
 
-The goal is at least 95%.
+The goal is at least 95% on the workload of ``test=workload``, with both
+outputs always ready. That stream has 13 chunks and 61 pages, two of them
+dictionary pages, in 13,229 input beats. Its columns are INT32, INT64, FLOAT
+and DOUBLE with zero, one, two or four list levels, its values PLAIN,
+RLE_DICTIONARY and DELTA_BINARY_PACKED, and its pages v1 and v2. The 59
+data pages hold 190 to 6,000 level pairs in bodies of 1.4 to 8 KB, 50 of
+them over 6 KB, and every chunk ends in a shorter page. On the RTL of commit
+3f69384 it measures 95.72% at three lanes and 91.18% at six.
+
+The ideal leaves out the costs below, so other streams can fall short of the
+goal. We measured them on the same RTL with streams made for each cost and
+the outputs always ready. The run record runs/throughput_costs.rst gives the
+commands and cycle counts of these runs and of the workload's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 12 12
+
+   * - Cost
+     - Stream
+     - LANES 3
+     - LANES 6
+   * - A page is decoded only after its last beat. A full page behind a
+       short page waits for the half of the page before the short one, which
+       frees near the end of that page's decoding, so the pipeline then
+       waits for most of the new page's input (about 240 cycles).
+     - full INT32 pages of 1,998 values, each followed by one of 6
+     - 73.1%
+     - 56.8%
+   * - the same without the short pages
+     - 32 full pages
+     - 98.4%
+     - 96.9%
+   * - Every data page takes about 17 cycles or more, and a page above
+       that about 3 cycles beyond its ideal.
+     - INT32 pages of 16 values
+     - 31.2%
+     - 17.6%
+   * -
+     - INT32 pages of 64 values
+     - 87.7%
+     - 61.7%
+   * -
+     - INT32 pages of 256 values
+     - 96.0%
+     - 92.9%
+   * - Every chunk takes about 20 cycles beyond its two configuration
+       beats.
+     - 32 chunks of one full page
+     - 95.7%
+     - 91.8%
+   * - Nesting. Every list and the leaf nullable, 30% null lists, 30% empty
+       lists, 30% null leaves, INT64.
+     - v1 pages of 1,500 pairs, four list levels
+     - 92.2%
+     - 92.5%
+   * -
+     - the same, two list levels
+     - 95.7%
+     - 87.2%
+   * -
+     - the same, one list level
+     - 96.3%
+     - 82.7%
+   * - Pages that need value words and offset words for the same pairs.
+       With one value a list, six lanes run no faster than three.
+     - lists of exactly one INT64
+     - 89.5%
+     - 68.2%
+   * -
+     - lists of exactly three INT64
+     - 90.0%
+     - 85.8%
+   * -
+     - lists of exactly eight INT64
+     - 90.9%
+     - 86.9%
+   * - Delta pages. A miniblock of 32 values takes 11 cycles at three lanes
+       and 6 at six (see Lanes), and on this RTL each block header takes
+       about 2 cycles more at three lanes and 4 at six.
+     - 16,000 INT32 values, blocks of 128
+     - 90.2%
+     - 78.1%
+   * -
+     - the same, blocks of 512
+     - 93.6%
+     - 86.7%
+   * - All of the above in mixed chunks
+     - 16 chunks of generated records, three seeds (below)
+     - 96.5 to 97.0%
+     - 88.5 to 90.1%
+
+The mixed chunks have all four physical types, zero to four list levels,
+PLAIN, RLE_DICTIONARY and DELTA_BINARY_PACKED values, 10% null lists, empty
+lists and null leaves, and v1 and v2 pages of 1,500 to 2,500 pairs where
+8 KB allows. Each chunk ends in a partial page.
 
 Memories
 --------
