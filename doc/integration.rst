@@ -231,9 +231,10 @@ undefined from power-up until the first reset has acted.
 The block can be reset alone while its neighbours run. Up to three transfers
 can still complete on each port after the reset is captured, and none then
 completes until the block is out of reset. The memory controller must then
-start again with a packet boundary and a chunk start, and the DMA engine must
-drop a chunk that ended without ``tlast``. The interface document gives the
-cycles.
+start again with a packet boundary and a chunk start. No port marks the reset
+to the DMA engine, so the system that drives ``rst_n`` must tell it, and it
+must drop the chunk that each stream had open. The interface document gives
+the cycles.
 
 Port timing
 -----------

@@ -162,6 +162,32 @@ whatever its content. It holds ``s_axis_tready`` low only while no page
 buffer half is free for the next page, while two configuration packets are
 already waiting behind the pages before them, and during reset.
 
+A page keeps its half until the block has read the page's level and value
+streams to their ends, which it does for every page, in page order, whatever
+the status. The half is free before the page status word is offered when
+the page is refused on its header (NO_CHUNK, HEADER, LENGTH, DICT_SIZE,
+UNSUPPORTED for its type or encodings, or DISCARDED in a chunk opened with an
+illegal descriptor), and when the page is OK and each of its streams ends
+with the last item that the page uses. Anything else is read after the
+status word:
+
+* the rest of a page after its failing pair, and all of a page that is
+  DISCARDED because an earlier page of its chunk failed, decoded at the
+  usual rates and dropped
+* the bytes of a stream past the last item that the page needs, at one
+  32-byte word a cycle
+* levels and dictionary indices beyond what the page's pairs use, up to
+  ``num_values`` of each, at the rates of the hybrid decoders
+
+A dictionary page loads its entries at one 64-bit word a cycle, so a
+discarded dictionary page that holds only its entries frees its half at most
+260 cycles after its status word, or after every earlier page has been
+decoded to its end, whichever is later. For other pages this time is free,
+and the rates above set it. For example, a discarded page of 1,998 INT32
+values keeps its half 670 cycles after its status word at three lanes, and
+an OK page of one value followed by 8 KB of unused value bytes keeps it 238
+cycles (runs/throughput_costs.rst).
+
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -321,7 +347,8 @@ any of these holds:
   ``PageHeader`` as the first level
 * a varint is longer than 10 bytes
 * a type code is 13 to 15, an element type is 0, or a field header of type 0
-  has a non-zero delta
+  has a non-zero delta (the element type of an empty list or set is not
+  judged)
 * a required field is missing
 * the header does not end within 128 bytes or within the packet
 
@@ -384,20 +411,23 @@ A DELTA_BINARY_PACKED stream holds ULEB128 ``block_size``,
 which is the first value. Each block then holds a zigzag ``min_delta``, one
 width byte for each miniblock, and the miniblocks, each of
 ``block_size / miniblocks_per_block`` values packed from the least
-significant bit. The counts are taken modulo 2^32 and the first value and
-minimum delta modulo 2^64. A stream ends with the code UNSUPPORTED when any
-of these holds:
+significant bit. The counts are taken modulo 2^32. The first value and
+minimum delta are zigzag decoded from the low 64 bits of their varints. A
+stream ends with the code UNSUPPORTED when any of these holds:
 
 * ``block_size`` is 0 or not a multiple of 128
 * ``miniblocks_per_block`` is 0, above 16, or does not divide ``block_size``
 * the values per miniblock are not a multiple of 32
-* a varint is longer than 10 bytes
+* a varint is longer than 10 bytes, which includes a tenth byte with its
+  continuation bit set that is the stream's last byte (UNSUPPORTED, not
+  VALUES)
 * a miniblock's width is above 64, found when that miniblock is entered
 
 The limit of 16 miniblocks a block is the block's own, and is tighter than
 the format. A block's ``min_delta`` and all of its width bytes must lie
 inside the stream before any value of the block is given, or else the stream
-has run out. Exactly
+has run out. A value is given when its own bits lie inside the stream, even
+if the stream ends before the rest of its miniblock. Exactly
 ``total_count`` values are produced, and the padding of the last miniblock is
 dropped. INT32 sums wrap at 32 bits.
 
@@ -529,8 +559,9 @@ Identifiers 10 to 14 are not used. Offset j of a buffer lies at bits
 ``j mod 128`` of word ``floor(j / 128)``. Offset and bitmap words are full
 (``tkeep`` all ones) except the last word of each buffer in a chunk. That word
 is sent at the chunk end and keeps 4 bytes an offset, or ``ceil(bits / 8)``
-bytes of a bitmap, and its unused bits are zero. Status words keep all 16
-bytes. Only the chunk status word has ``m_axis_meta_tlast`` set.
+bytes of a bitmap, and its unused bits are zero. A bitmap buffer without
+bits in a chunk sends no word. Status words keep all 16 bytes. Only the chunk
+status word has ``m_axis_meta_tlast`` set.
 
 Page status word
 ~~~~~~~~~~~~~~~~
@@ -555,7 +586,7 @@ Every page, good or bad, inside a chunk or not, gives one page status word.
        start, modulo 2^16, and 0 for a page outside a chunk
    * - 63:32
      - level pairs delivered, or for a dictionary page the entries loaded (0
-       when the page is not OK)
+       when that page is not OK)
    * - 95:64
      - values delivered (leaf slots with ``d == max_def``), 0 for a
        dictionary page
@@ -647,6 +678,11 @@ chunk without a valid dictionary. A dictionary page of 0 entries is OK and
 loads an empty dictionary, against which every index fails with DICT_INDEX.
 A data page of 0 level pairs is OK and delivers nothing.
 
+A page with bad ``tkeep`` gets LENGTH, but its header is read from the bytes
+of its beats as they stand, kept or not. Where a byte that is not kept lies
+inside the header, it can make the header malformed, and the page then gets
+HEADER with page kind 3.
+
 Page kind is taken from the header whenever the header parses and its type
 is supported, whatever the status. The page index counts every page of the
 chunk, discarded ones included.
@@ -720,8 +756,10 @@ chunk is open, there is no valid dictionary, and the next beat accepted is
 taken as the first beat of a packet. The sender must therefore start again on
 a packet boundary, and with a chunk start, since pages without one get
 NO_CHUNK. A chunk whose outputs were cut by the reset ends without ``tlast``,
-and the receiver must drop it. The neighbours need not be reset with the
-block.
+and the receiver must drop it. No port marks the cut, and after the reset
+each output goes on with the next chunk, so the DMA engine must learn of the
+reset from the system that drives ``rst_n``, and drop the open chunk of each
+stream. The neighbours need not be reset with the block.
 
 Before the first reset the outputs are undefined.
 
