@@ -120,7 +120,8 @@ of the others are in the run records.
      - Offsets could wrap past 2^31 - 1 within a chunk without an error.
      - minor
      - OFFSET error status. No bench run can reach 2^31 levels, so the RTL
-       branch has a coverage exclusion that says so.
+       branches stay uncovered, with no exclusion, inside the 10% that
+       coverage leaves.
      - model tests
    * - R14
      - The fakeram model drives read data unknown after an edge with

@@ -1333,8 +1333,10 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
        followed by a transfer in the first cycle allowed, then a full replay
 
 No bench run can reach 2^31 list entries, so OFFSET is covered by the model's
-tests and the RTL branch by a coverage exclusion that gives this reason. The
-power virus must draw more than any legal workload that we can find, and a
+tests alone. Its RTL branches are counted by coverage as not reached, with no
+exclusion, and coverage passes with them (97.45% of lines and 97.00% of
+branches, ``signoff run signoff/pdec.toml --only coverage`` at commit
+3f69384). The power virus must draw more than any legal workload that we can find, and a
 project script checks that it does. The project's other scripts cover a
 scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, the floorplan and scan targets of

@@ -41,17 +41,18 @@ checks ran in the same command on the same database. Power and IR come from
 signoff/pdec_ir_estimate.toml and signoff/pdec_virus.toml, which have every
 value of the specification's limits but the register file's `macro_mw`
 (0.001 mW for 0.0). The SRAM and register-file models are the platform's
-typical-only abstracts, so the power and drop figures are estimates.
+typical-only abstracts, which timing reads at every corner, so the power and
+drop figures and the timing figures marked (estimate) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off | -54.8 ps, 221 of 41,398 endpoints, TNS -4.19 ns (TT +105.9 ps, FF +171.9 ps); -63.6 ps without the post-route ECO | signoff `slack` (fails) |
-| hold at SS, TT and FF, both modes | no violation | +19.4, +13.4 and +3.2 ps | signoff `slack` |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off | (estimate) -54.8 ps, 221 of 41,398 endpoints, TNS -4.19 ns (TT +105.9 ps, FF +171.9 ps); -63.6 ps without the post-route ECO | signoff `slack` (fails) |
+| hold at SS, TT and FF, both modes | no violation | (estimate) +19.4, +13.4 and +3.2 ps | signoff `slack` |
 | register skew of the balanced tree | at most 50 ps at SS | 66.3 ps at SS, 54.6 ps at TT, 47.1 ps at FF; 520 registers clocked 18.5 to 22.4 ps late by the useful-skew step at SS, reported apart | own clock-skew check (fails at SS) |
 | port registers | within 30 ps of the mean | 28.2 ps at most at SS, 19.9 at TT, 15.0 at FF | signoff `clocks` |
 | clock slew | at most 60 ps at TT | 64.7 ps, 9 of 20,180 clock pins over | signoff `clocks` (fails) |
 | clock insertion | | 424.1 ps mean at the port registers at SS | signoff `clocks` |
-| SRAM clock | about 40 ps early at FF | 30.9 to 52.6 ps ahead of the registers' mean (11 pins) | own clock-skew check |
+| SRAM clock | about 40 ps early at FF | (estimate) 30.9 to 52.6 ps ahead of the registers' mean (11 pins) | own clock-skew check |
 | slew, capacitance, fanout | Liberty's limits | 74 pins over 320 ps at SS, 96 at TT, 112 at FF, worst 375.8 ps, on placement buffers of 100 to 132 loads | signoff `electrical` (open) |
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% (36,317 cycles) | signoff `bench` |
 | bench runs | all pass | 15 of 15 bench items on the RTL, 24 of 24 runs on the two netlists | signoff `bench`, `gatesim` |
