@@ -13,11 +13,12 @@ MASK64 = 2**64 - 1
 # THRIFT COMPACT WRITER
 # A value is a tagged tuple: ("i32", 5), ("binary", b"..."), ("list", "i32", [...]),
 # ("map", "i32", "binary", [(k, v)]), ("struct", [(field_id, value), ...]).
+# ("i32_raw", n) is an i32 field whose varint is n itself, with no zigzag.
 
 TYPE_CODES = {
     "bool": BOOL_TRUE, "byte": BYTE, "i16": I16, "i32": I32, "i64": I64,
     "double": T_DOUBLE, "binary": BINARY, "list": LIST, "set": SET, "map": MAP,
-    "struct": STRUCT,
+    "struct": STRUCT, "i32_raw": I32,
 }
 
 
@@ -47,6 +48,8 @@ def write_value(value, in_container=False):
         return bytes([value[1] & 0xFF])
     if kind in ("i16", "i32"):
         return varint(zigzag(value[1], 32))
+    if kind == "i32_raw":
+        return varint(value[1])
     if kind == "i64":
         return varint(zigzag(value[1], 64))
     if kind == "double":

@@ -6,7 +6,7 @@ from pathlib import Path
 from . import encoder
 from .decoder import (
     Descriptor, run_model, INT32, INT64, FLOAT, DOUBLE, PLAIN, PLAIN_DICTIONARY,
-    RLE_DICTIONARY, DELTA_BINARY_PACKED, BIT_PACKED, DATA_PAGE,
+    RLE_DICTIONARY, DELTA_BINARY_PACKED, BIT_PACKED, DATA_PAGE, DATA_PAGE_V2, DICTIONARY_PAGE, RLE,
 )
 from .encoder import Shape
 from .ideal import LANES, stream_ideal
@@ -902,6 +902,64 @@ def case_errors():
     return stream
 
 
+# HEADER FIELDS
+
+def raw_page(body, sub_id, sub, page_type=("i32", DATA_PAGE), size=None):
+    """A page whose header fields are typed values, so that any i32 among
+    them can be an ("i32_raw", varint)."""
+    size = size or ("i32", len(body))
+    return encoder.write_struct([(1, page_type), (2, size), (sub_id, ("struct", sub))]) + body
+
+
+def v1_fields(num_values, encoding=("i32", PLAIN), definition=("i32", RLE), repetition=("i32", RLE)):
+    return [(1, num_values), (2, encoding), (3, definition), (4, repetition)]
+
+
+def v1_body(rep_bytes, def_bytes, values):
+    return (len(rep_bytes).to_bytes(4, "little") + rep_bytes if rep_bytes else b"") + \
+        (len(def_bytes).to_bytes(4, "little") + def_bytes if def_bytes else b"") + values
+
+
+def case_header_fields():
+    stream = Stream()
+    values = encoder.plain(list(range(6)), 4)
+    six = ("i32", 6)
+
+    # Flat required INT32. The first page's size is 2^32 + 48 as a varint,
+    # which is 2^31 + 24 and not the body length. The next two sizes come to
+    # 24 only when bit 32 and the bits above it are taken into the zigzag.
+    flat = Shape(INT32).descriptor()
+    for size in (2**32 + 48, 2**33 - 49, 2**50 + 48):
+        stream.chunk(flat, [raw_page(values, 5, v1_fields(six), size=("i32_raw", size))])
+    stream.chunk(flat, [raw_page(values, 5, v1_fields(six), page_type=("i32_raw", 2**32))])
+    stream.chunk(flat, [raw_page(values, 5, v1_fields(("i32_raw", 2**32 + 12)))])
+    stream.chunk(flat, [raw_page(values, 5, v1_fields(six, encoding=("i32_raw", 2**32)))])
+
+    # Level encodings of RLE with bit 32 set
+    optional = Shape(INT32, (), True).descriptor()
+    def_bytes = encoder.hybrid([1] * 6, 1)
+    stream.chunk(optional, [raw_page(v1_body(b"", def_bytes, values), 5,
+                                     v1_fields(six, definition=("i32_raw", 2**32 + 2 * RLE)))])
+    listed = Shape(INT32, (False,), False).descriptor()
+    rep_bytes = encoder.hybrid([0, 1, 1, 0, 1, 1], 1)
+    list_defs = encoder.hybrid([1] * 6, 1)
+    stream.chunk(listed, [raw_page(v1_body(rep_bytes, list_defs, values), 5,
+                                   v1_fields(six, repetition=("i32_raw", 2**32 + 2 * RLE)))])
+
+    # v2 level lengths
+    v2_fields = [(1, six), (2, ("i32", 0)), (3, ("i32", 2)), (4, ("i32", PLAIN))]
+    stream.chunk(optional, [raw_page(def_bytes + values, 8, v2_fields + [
+        (5, ("i32_raw", 2**32 + 2 * len(def_bytes))), (6, ("i32", 0))], page_type=("i32", DATA_PAGE_V2))])
+    stream.chunk(listed, [raw_page(rep_bytes + list_defs + values, 8, v2_fields + [
+        (5, ("i32", len(list_defs))), (6, ("i32_raw", 2**32 + 2 * len(rep_bytes)))],
+        page_type=("i32", DATA_PAGE_V2))])
+
+    # Dictionary page of 2^31 + 4 entries
+    entries = [(1, ("i32_raw", 2**32 + 8)), (2, ("i32", PLAIN))]
+    stream.chunk(flat, [raw_page(encoder.plain([5, 6, 7, 8], 4), 7, entries, page_type=("i32", DICTIONARY_PAGE))])
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "virus": case_virus,
@@ -912,6 +970,7 @@ CASES = {
     "v2": case_v2,
     "errors": case_errors,
     "config": case_config,
+    "header_fields": case_header_fields,
 }
 
 

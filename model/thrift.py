@@ -109,8 +109,9 @@ class CompactReader:
         raise ThriftError("varint longer than 10 bytes")
 
     def i32(self):
-        # The low 32 bits are zigzag decoded and kept as an unsigned field.
-        raw = self.varint() & 0xFFFFFFFF
+        # The whole varint is zigzag decoded before the cut to 32 bits, so its
+        # bit 32 becomes bit 31 of the field.
+        raw = self.varint()
         return ((raw >> 1) ^ -(raw & 1)) & 0xFFFFFFFF
 
     def skip_bytes(self, count):

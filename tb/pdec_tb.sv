@@ -445,8 +445,10 @@ module pdec_tb;
         cases = '{stream};
         late_offer = 1'b1;
       end
-      "nesting", "delta", "v2", "errors":
+      "nesting", "delta", "v2":
         cases = '{test};
+      "errors":
+        cases = '{"errors", "header_fields"};
       "reset":
         cases = '{"nesting"};
       "dictionary": begin

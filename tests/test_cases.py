@@ -9,6 +9,7 @@ from model.vectors import HEADER_LINE, read_input, read_lines
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
+SMALL = ("header_fields",)
 
 
 def check_case(folder):
@@ -41,7 +42,14 @@ def test_case_files_match_model(name):
 def test_case_sizes():
     lengths = {name: len(read_input(CASES_FOLDER / name / "input.hex")) for name in CASES}
     assert 10_000 <= lengths["workload"] <= 20_000
-    assert all(100 <= lengths[name] <= 8_000 for name in CASES if name != "workload")
+    assert all(100 <= lengths[name] <= 8_000 for name in CASES if name not in SMALL + ("workload",))
+    assert all(lengths[name] <= 100 for name in SMALL)
+
+
+def test_header_fields_case_outcomes():
+    output = run_model(read_input(CASES_FOLDER / "header_fields" / "input.hex"))
+    assert [page.status for page in output.pages] == [2, 0, 0, 3, 5, 3, 3, 3, 2, 2, 9]
+    assert [page.kind for page in output.pages] == [0, 0, 0, 3, 0, 0, 0, 0, 1, 1, 2]
 
 
 def test_errors_case_has_every_page_code():

@@ -13,7 +13,9 @@ from model.levels import (
     OK, HEADER, LENGTH, UNSUPPORTED, LEVELS, VALUES, DICT_INDEX, NO_DICT, OFFSET, DICT_SIZE,
     NO_CHUNK, DISCARDED, LEVEL_RANGE,
 )
-from model.make_cases import arrow_type, padded_header_page, random_records, int_values, float_values
+from model.make_cases import (
+    arrow_type, padded_header_page, random_records, int_values, float_values, raw_page, v1_fields,
+)
 from model.parquet_io import rebuild, split_chunks
 from model.thrift import ThriftError, parse_page_header
 
@@ -153,6 +155,36 @@ def test_header_size_limit():
     assert page_status(output)[0]["code"] == HEADER
     assert page_status(output)[0]["kind"] == 3
     assert codes(run_model(chunk(FLAT_DESCRIPTOR, encoder.page([1, 2], FLAT)[:8]))) == [HEADER]
+
+
+def test_i32_fields_take_bit_32():
+    # 2^32 + 48 is 2^31 + 24 after the zigzag, which is not the body length
+    values = encoder.plain(list(range(6)), 4)
+    six = ("i32", 6)
+    data = raw_page(values, 5, v1_fields(six), size=("i32_raw", 2**32 + 48))
+    assert data[:9] == bytes.fromhex("1500 15b0808080 10 3c")
+    assert len(data) == 43
+    assert parse_page_header(data).uncompressed_page_size == 0x80000018
+    output = run_model(chunk(Shape(INT32).descriptor(), data))
+    assert page_status(output) == [dict(code=LENGTH, kind=0, index=0, pairs=0, values=0, bytes=43)]
+    assert chunk_status(output) == [dict(code=LENGTH, pages=1, slots=0, records=0, zero=0)]
+    assert output.value_words == [(0, 0, 1)]
+
+    # Sizes that come to 24 only with bit 32 and the bits above it in the zigzag
+    for size in (2**33 - 49, 2**50 + 48):
+        data = raw_page(values, 5, v1_fields(six), size=("i32_raw", size))
+        assert parse_page_header(data).uncompressed_page_size == 24
+        assert codes(run_model(chunk(Shape(INT32).descriptor(), data))) == [OK]
+
+    # Type, count and encoding with bit 32 set
+    data = raw_page(values, 5, v1_fields(six), page_type=("i32_raw", 2**32))
+    assert parse_page_header(data).type == 0x80000000
+    assert page_status(run_model(chunk(Shape(INT32).descriptor(), data)))[0]["kind"] == 3
+    data = raw_page(values, 5, v1_fields(("i32_raw", 2**32 + 12)))
+    assert parse_page_header(data).sub()["num_values"] == 0x80000006
+    data = raw_page(values, 5, v1_fields(six, definition=("i32_raw", 2**32 + 6)))
+    assert parse_page_header(data).sub()["definition_level_encoding"] == 0x80000003
+    assert codes(run_model(chunk(FLAT_DESCRIPTOR, data))) == [UNSUPPORTED]
 
 
 # PAGE CHECKS
