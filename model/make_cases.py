@@ -18,10 +18,11 @@ MAX_BODY = 8192
 
 
 class Stream:
-    """Input beats of a case, built packet by packet."""
+    """Input beats of a case, built packet by packet, and the case's cycle limit if it has one."""
 
     def __init__(self):
         self.beats = []
+        self.limit = None
 
     def start(self, descriptor, **options):
         self.beats += encoder.chunk_start(descriptor, **options)
@@ -960,6 +961,52 @@ def case_header_fields():
     return stream
 
 
+# PACE
+# The bench fails a paced case when its last output transfer comes more than
+# limit.hex cycles after its first input beat. PIPELINE_CYCLES covers the
+# pipeline behind the last input beat or lane group, which the ideal count
+# leaves out. It is about twice the 49 cycles that a chunk of one pair was
+# measured to take from its page beat to its chunk status word.
+PIPELINE_CYCLES = 128
+
+
+def input_paced(stream):
+    """A failed or discarded page costs its input beats, so the whole case is bound by its input."""
+    output = run_model(stream.beats)
+    stream.limit = stream_ideal(output.traces) + PIPELINE_CYCLES
+    return stream
+
+
+def case_failed_pace():
+    """A page that fails at its first pair costs only its input beat, so the
+    second chunk is answered within PIPELINE_CYCLES of the last input beat."""
+    stream = Stream()
+    shape = Shape(INT32, (), True)
+    descriptor = shape.descriptor()
+
+    # One RLE run of 240,000 definition levels of 1 and no value bytes, so
+    # the page fails at pair 0 with VALUES.
+    failing = encoder.data_page_v1(240000, b"", encoder.rle_run(1, 240000, 1), b"", descriptor, PLAIN)
+    assert len(failing) <= 32
+    stream.chunk(descriptor, [failing])
+    stream.chunk(descriptor, [encoder.page([7], shape)])
+    return input_paced(stream)
+
+
+def case_discarded_pace():
+    """Discarded pages cost their input beats, so they pass at the input's pace."""
+    stream = Stream()
+    shape = Shape(INT32, (), True)
+    stream.start(shape.descriptor())
+
+    # Type code 13 in the second field header gives HEADER, and the chunk is in error
+    stream.page(bytes([0x15, 0x00, 0x1D]))
+    for number in range(6):
+        stream.page(encoder.page([number * 1800 + i for i in range(1800)], shape))
+    stream.end()
+    return input_paced(stream)
+
+
 CASES = {
     "workload": case_workload,
     "virus": case_virus,
@@ -971,13 +1018,15 @@ CASES = {
     "errors": case_errors,
     "config": case_config,
     "header_fields": case_header_fields,
+    "failed_pace": case_failed_pace,
+    "discarded_pace": case_discarded_pace,
 }
 
 
 def build(name, lanes=LANES):
     stream = CASES[name]()
     output = run_model(stream.beats)
-    return stream.beats, output, stream_ideal(output.traces, lanes)
+    return stream.beats, output, stream_ideal(output.traces, lanes), stream.limit
 
 
 def main():
@@ -986,13 +1035,14 @@ def main():
     parser.add_argument("--folder", type=Path, default=CASES_FOLDER)
     arguments = parser.parse_args()
     for name in arguments.cases:
-        beats, output, ideal = build(name)
-        write_case(arguments.folder / name, beats, output, ideal)
+        beats, output, ideal, limit = build(name)
+        write_case(arguments.folder / name, beats, output, ideal, limit)
         codes = {}
         for page in output.pages:
             codes[page.status] = codes.get(page.status, 0) + 1
+        bound = "" if limit is None else f", limit {limit} cycles"
         print(f"{name}: {len(beats)} beats, {len(output.value_words)} value words, "
-              f"{len(output.meta_words)} meta words, ideal {ideal} cycles, page codes {codes}")
+              f"{len(output.meta_words)} meta words, ideal {ideal} cycles{bound}, page codes {codes}")
 
 
 if __name__ == "__main__":

@@ -26,14 +26,22 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(folder, beats, output, ideal):
+def write_count(path, count):
+    with open(path, "w") as handle:
+        handle.write(HEADER_LINE + "\n")
+        handle.write(f"{count:08x}\n")
+
+
+def write_case(folder, beats, output, ideal, limit=None):
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "input.hex", [input_line(beat) for beat in beats])
     write_lines(folder / "value.hex", [value_line(word) for word in output.value_words])
     write_lines(folder / "meta.hex", [meta_line(word) for word in output.meta_words])
-    with open(folder / "ideal.hex", "w") as handle:
-        handle.write(HEADER_LINE + "\n")
-        handle.write(f"{ideal:08x}\n")
+    write_count(folder / "ideal.hex", ideal)
+    if limit is None:
+        (folder / "limit.hex").unlink(missing_ok=True)
+    else:
+        write_count(folder / "limit.hex", limit)
 
 
 def read_lines(path):

@@ -293,21 +293,26 @@ module pdec_tb;
       fail({"case ", name, ": ", problem});
   endtask
 
-  task automatic read_ideal(input string name, output longint ideal);
+  // A count file holds one non-zero count. With optional set, a missing file gives 0.
+  task automatic read_count(input string name, input string file_name, input bit optional, output longint count);
     logic [63:0] lines [2];
     string       path;
     int          file;
-    path = {case_root, name, "/ideal.hex"};
+    path = {case_root, name, "/", file_name};
     file = $fopen(path, "r");
-    if (file == 0)
-      fail({"cannot open ", path});
+    count = 0;
+    if (file == 0) begin
+      if (!optional)
+        fail({"cannot open ", path});
+      return;
+    end
     $fclose(file);
     lines[0] = '1;
     lines[1] = '1;
     $readmemh(path, lines);
     if (lines[0] == '1 || lines[0] == 0 || lines[1] != '1)
       fail({path, " must hold exactly one non-zero count"});
-    ideal = longint'(lines[0]);
+    count = longint'(lines[0]);
   endtask
 
   // rst_n is sampled low on the next RESET_EDGES edges. The source and sinks
@@ -338,26 +343,47 @@ module pdec_tb;
   endtask
 
   // Waits for every expected word, then drains: any further word fails in its sink.
-  task automatic finish_case(input string name, output longint measured);
-    while (!(source_done && value_complete && meta_complete))
+  // A case with a cycle limit fails as soon as its last output transfer can
+  // no longer come within the limit, counted as the measured cycles are.
+  task automatic finish_case(input string name, input longint limit, output longint measured);
+    longint ideal;
+    string  pace;
+
+    while (!(source_done && value_complete && meta_complete)) begin
       wait_edge();
+      if (limit != 0 && beats_taken != 0 && !(source_done && value_complete && meta_complete)
+          && longint'(cycle - first_offer_cycle) + 1 > limit)
+        fail({$sformatf("case %s: not done within its limit of %0d cycles from the first input beat; ", name, limit),
+              $sformatf("input beats %0d of %0d, value words %0d of %0d, meta words %0d of %0d",
+                        beats_taken, beat_count, value_taken, value_count, meta_taken, meta_count)});
+    end
     measured = longint'(value_last_cycle > meta_last_cycle ? value_last_cycle : meta_last_cycle)
                - longint'(first_offer_cycle) + 1;
+    pace = "";
+    if (limit != 0) begin
+      read_count(name, "ideal.hex", 1'b0, ideal);
+      pace = $sformatf(", limit %0d, ideal %0d (%0.2f%%)", limit, ideal, 100.0 * real'(ideal) / real'(measured));
+    end
     drain = 1'b1;
     repeat (DRAIN_CYCLES) wait_edge();
     drain = 1'b0;
-    summary.push_back($sformatf("case %s%s: %0d beats, %0d value words, %0d meta words in %0d cycles",
+    summary.push_back($sformatf("case %s%s: %0d beats, %0d value words, %0d meta words in %0d cycles%s",
                                 name, sparse ? " (sparse stalls)" : "", beat_count, value_count, meta_count,
-                                measured));
+                                measured, pace));
   endtask
 
+  // Stalls and gaps would void a cycle limit, so only a run without them reads one.
   task automatic play_case(input string name, input bit late_offer, output longint measured);
+    longint limit;
+    limit = 0;
+    if (!(value_random || meta_random || source_gaps || boundary_stalls || ready_blink))
+      read_count(name, "limit.hex", 1'b1, limit);
     reset_design(name, late_offer);
     if (boundary_stalls && boundary_count == 0)
       fail({"case ", name, " has no chunk start after a page, so no boundary stall can be applied"});
     if (boundary_stalls)
       summary.push_back($sformatf("case %s: outputs stalled at %0d chunk boundaries", name, boundary_count));
-    finish_case(name, measured);
+    finish_case(name, limit, measured);
   endtask
 
   // Mid-traffic resets: while input beats stream at full rate, while value
@@ -394,7 +420,7 @@ module pdec_tb;
     $display("reset while meta words leave, after %0d of %0d words", meta_taken, meta_count);
     reset_design("", 1'b0);
 
-    finish_case(name, measured);
+    finish_case(name, 0, measured);
   endtask
 
   initial begin
@@ -448,7 +474,7 @@ module pdec_tb;
       "nesting", "delta", "v2":
         cases = '{test};
       "errors":
-        cases = '{"errors", "header_fields"};
+        cases = '{"errors", "header_fields", "failed_pace", "discarded_pace"};
       "reset":
         cases = '{"nesting"};
       "dictionary": begin
@@ -477,7 +503,7 @@ module pdec_tb;
         fail({"unknown test ", test});
     endcase
     if (test == "workload")
-      read_ideal("workload", ideal);
+      read_count("workload", "ideal.hex", 1'b0, ideal);
 
     // The virus drops each tready for one cycle in 1024, so that these
     // inputs toggle too without slowing the outputs.

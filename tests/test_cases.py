@@ -4,12 +4,13 @@ from pathlib import Path
 import pytest
 
 from model import run_model, stream_ideal
-from model.make_cases import CASES
+from model.make_cases import CASES, build
 from model.vectors import HEADER_LINE, read_input, read_lines
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
-SMALL = ("header_fields",)
+PACED = ("failed_pace", "discarded_pace")
+SMALL = ("header_fields", "failed_pace")
 
 
 def check_case(folder):
@@ -44,6 +45,19 @@ def test_case_sizes():
     assert 10_000 <= lengths["workload"] <= 20_000
     assert all(100 <= lengths[name] <= 8_000 for name in CASES if name not in SMALL + ("workload",))
     assert all(lengths[name] <= 100 for name in SMALL)
+
+
+@pytest.mark.parametrize("name", PACED)
+def test_limits_match_generator(name):
+    beats, _, ideal, limit = build(name)
+    assert read_input(CASES_FOLDER / name / "input.hex") == beats
+    lines = [line.strip() for line in open(CASES_FOLDER / name / "limit.hex") if not line.startswith("//")]
+    assert lines == [f"{limit:08x}"]
+    assert ideal < limit
+
+
+def test_only_paced_cases_have_limits():
+    assert sorted(folder.parent.name for folder in CASES_FOLDER.glob("*/limit.hex")) == sorted(PACED)
 
 
 def test_header_fields_case_outcomes():
