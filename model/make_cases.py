@@ -977,6 +977,13 @@ def input_paced(stream):
     return stream
 
 
+def delta_lane_cycles(count, per_miniblock, lanes=LANES):
+    """Lane cycles of a delta page: the first value alone, then each
+    miniblock in groups of lanes, the last group partial."""
+    full, rest = divmod(count - 1, per_miniblock)
+    return 1 + full * -(-per_miniblock // lanes) + -(-rest // lanes)
+
+
 def case_failed_pace():
     """A page that fails at its first pair costs only its input beat, so the
     second chunk is answered within PIPELINE_CYCLES of the last input beat."""
@@ -1007,6 +1014,31 @@ def case_discarded_pace():
     return input_paced(stream)
 
 
+def case_delta_pace():
+    """Delta pages at the lane rate less the partial group of each miniblock,
+    which at three lanes is 11 cycles for 32 values (97%).
+
+    A page is decoded only once it has arrived, so the limit adds the chunk
+    start and the first page's beats ahead of the lane cycles of all pages.
+    """
+    rng = random.Random(1010)
+    stream = Stream()
+    shape = Shape(INT32)
+    count = 8000
+    value = 0
+    pages = []
+    for _ in range(8):
+        records = []
+        for _ in range(count):
+            value += rng.randint(-3, 3)
+            records.append(value)
+        pages.append(encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=128, miniblocks=4))
+    stream.chunk(shape.descriptor(), pages)
+    arrival = 1 + len(encoder.packet(pages[0]))
+    stream.limit = arrival + len(pages) * delta_lane_cycles(count, 128 // 4) + PIPELINE_CYCLES
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "virus": case_virus,
@@ -1020,6 +1052,7 @@ CASES = {
     "header_fields": case_header_fields,
     "failed_pace": case_failed_pace,
     "discarded_pace": case_discarded_pace,
+    "delta_pace": case_delta_pace,
 }
 
 

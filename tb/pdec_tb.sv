@@ -471,8 +471,10 @@ module pdec_tb;
         cases = '{stream};
         late_offer = 1'b1;
       end
-      "nesting", "delta", "v2":
+      "nesting", "v2":
         cases = '{test};
+      "delta":
+        cases = '{"delta", "delta_pace"};
       "errors":
         cases = '{"errors", "header_fields", "failed_pace", "discarded_pace"};
       "reset":

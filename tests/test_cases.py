@@ -4,12 +4,12 @@ from pathlib import Path
 import pytest
 
 from model import run_model, stream_ideal
-from model.make_cases import CASES, build
+from model.make_cases import CASES, build, delta_lane_cycles
 from model.vectors import HEADER_LINE, read_input, read_lines
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
-PACED = ("failed_pace", "discarded_pace")
+PACED = ("failed_pace", "discarded_pace", "delta_pace")
 SMALL = ("header_fields", "failed_pace")
 
 
@@ -54,6 +54,13 @@ def test_limits_match_generator(name):
     lines = [line.strip() for line in open(CASES_FOLDER / name / "limit.hex") if not line.startswith("//")]
     assert lines == [f"{limit:08x}"]
     assert ideal < limit
+
+
+def test_delta_lane_cycles():
+    # 11 cycles for each miniblock of 32 at three lanes, 8 at four
+    assert delta_lane_cycles(33, 32, lanes=3) == 12
+    assert delta_lane_cycles(8000, 32, lanes=3) == 1 + 249 * 11 + 11
+    assert delta_lane_cycles(8000, 32, lanes=4) == 1 + 249 * 8 + 8
 
 
 def test_only_paced_cases_have_limits():
