@@ -6,7 +6,7 @@ from pathlib import Path
 from . import encoder
 from .decoder import (
     Descriptor, run_model, INT32, INT64, FLOAT, DOUBLE, PLAIN, PLAIN_DICTIONARY,
-    RLE_DICTIONARY, DELTA_BINARY_PACKED, BIT_PACKED, DATA_PAGE,
+    RLE_DICTIONARY, DELTA_BINARY_PACKED, BIT_PACKED, DATA_PAGE, DATA_PAGE_V2, DICTIONARY_PAGE, RLE,
 )
 from .encoder import Shape
 from .ideal import LANES, stream_ideal
@@ -18,10 +18,11 @@ MAX_BODY = 8192
 
 
 class Stream:
-    """Input beats of a case, built packet by packet."""
+    """Input beats of a case, built packet by packet, and the case's cycle limit if it has one."""
 
     def __init__(self):
         self.beats = []
+        self.limit = None
 
     def start(self, descriptor, **options):
         self.beats += encoder.chunk_start(descriptor, **options)
@@ -902,6 +903,142 @@ def case_errors():
     return stream
 
 
+# HEADER FIELDS
+
+def raw_page(body, sub_id, sub, page_type=("i32", DATA_PAGE), size=None):
+    """A page whose header fields are typed values, so that any i32 among
+    them can be an ("i32_raw", varint)."""
+    size = size or ("i32", len(body))
+    return encoder.write_struct([(1, page_type), (2, size), (sub_id, ("struct", sub))]) + body
+
+
+def v1_fields(num_values, encoding=("i32", PLAIN), definition=("i32", RLE), repetition=("i32", RLE)):
+    return [(1, num_values), (2, encoding), (3, definition), (4, repetition)]
+
+
+def v1_body(rep_bytes, def_bytes, values):
+    return (len(rep_bytes).to_bytes(4, "little") + rep_bytes if rep_bytes else b"") + \
+        (len(def_bytes).to_bytes(4, "little") + def_bytes if def_bytes else b"") + values
+
+
+def case_header_fields():
+    stream = Stream()
+    values = encoder.plain(list(range(6)), 4)
+    six = ("i32", 6)
+
+    # Flat required INT32. The first page's size is 2^32 + 48 as a varint,
+    # which is 2^31 + 24 and not the body length. The next two sizes come to
+    # 24 only when bit 32 and the bits above it are taken into the zigzag.
+    flat = Shape(INT32).descriptor()
+    for size in (2**32 + 48, 2**33 - 49, 2**50 + 48):
+        stream.chunk(flat, [raw_page(values, 5, v1_fields(six), size=("i32_raw", size))])
+    stream.chunk(flat, [raw_page(values, 5, v1_fields(six), page_type=("i32_raw", 2**32))])
+    stream.chunk(flat, [raw_page(values, 5, v1_fields(("i32_raw", 2**32 + 12)))])
+    stream.chunk(flat, [raw_page(values, 5, v1_fields(six, encoding=("i32_raw", 2**32)))])
+
+    # Level encodings of RLE with bit 32 set
+    optional = Shape(INT32, (), True).descriptor()
+    def_bytes = encoder.hybrid([1] * 6, 1)
+    stream.chunk(optional, [raw_page(v1_body(b"", def_bytes, values), 5,
+                                     v1_fields(six, definition=("i32_raw", 2**32 + 2 * RLE)))])
+    listed = Shape(INT32, (False,), False).descriptor()
+    rep_bytes = encoder.hybrid([0, 1, 1, 0, 1, 1], 1)
+    list_defs = encoder.hybrid([1] * 6, 1)
+    stream.chunk(listed, [raw_page(v1_body(rep_bytes, list_defs, values), 5,
+                                   v1_fields(six, repetition=("i32_raw", 2**32 + 2 * RLE)))])
+
+    # v2 level lengths
+    v2_fields = [(1, six), (2, ("i32", 0)), (3, ("i32", 2)), (4, ("i32", PLAIN))]
+    stream.chunk(optional, [raw_page(def_bytes + values, 8, v2_fields + [
+        (5, ("i32_raw", 2**32 + 2 * len(def_bytes))), (6, ("i32", 0))], page_type=("i32", DATA_PAGE_V2))])
+    stream.chunk(listed, [raw_page(rep_bytes + list_defs + values, 8, v2_fields + [
+        (5, ("i32", len(list_defs))), (6, ("i32_raw", 2**32 + 2 * len(rep_bytes)))],
+        page_type=("i32", DATA_PAGE_V2))])
+
+    # Dictionary page of 2^31 + 4 entries
+    entries = [(1, ("i32_raw", 2**32 + 8)), (2, ("i32", PLAIN))]
+    stream.chunk(flat, [raw_page(encoder.plain([5, 6, 7, 8], 4), 7, entries, page_type=("i32", DICTIONARY_PAGE))])
+    return stream
+
+
+# PACE
+# The bench fails a paced case when its last output transfer comes more than
+# limit.hex cycles after its first input beat. PIPELINE_CYCLES covers the
+# pipeline behind the last input beat or lane group, which the ideal count
+# leaves out. It is about twice the 49 cycles that a chunk of one pair was
+# measured to take from its page beat to its chunk status word.
+PIPELINE_CYCLES = 128
+
+
+def input_paced(stream):
+    """A failed or discarded page costs its input beats, so the whole case is bound by its input."""
+    output = run_model(stream.beats)
+    stream.limit = stream_ideal(output.traces) + PIPELINE_CYCLES
+    return stream
+
+
+def delta_lane_cycles(count, per_miniblock, lanes=LANES):
+    """Lane cycles of a delta page: the first value alone, then each
+    miniblock in groups of lanes, the last group partial."""
+    full, rest = divmod(count - 1, per_miniblock)
+    return 1 + full * -(-per_miniblock // lanes) + -(-rest // lanes)
+
+
+def case_failed_pace():
+    """A page that fails at its first pair costs only its input beat, so the
+    second chunk is answered within PIPELINE_CYCLES of the last input beat."""
+    stream = Stream()
+    shape = Shape(INT32, (), True)
+    descriptor = shape.descriptor()
+
+    # One RLE run of 240,000 definition levels of 1 and no value bytes, so
+    # the page fails at pair 0 with VALUES.
+    failing = encoder.data_page_v1(240000, b"", encoder.rle_run(1, 240000, 1), b"", descriptor, PLAIN)
+    assert len(failing) <= 32
+    stream.chunk(descriptor, [failing])
+    stream.chunk(descriptor, [encoder.page([7], shape)])
+    return input_paced(stream)
+
+
+def case_discarded_pace():
+    """Discarded pages cost their input beats, so they pass at the input's pace."""
+    stream = Stream()
+    shape = Shape(INT32, (), True)
+    stream.start(shape.descriptor())
+
+    # Type code 13 in the second field header gives HEADER, and the chunk is in error
+    stream.page(bytes([0x15, 0x00, 0x1D]))
+    for number in range(6):
+        stream.page(encoder.page([number * 1800 + i for i in range(1800)], shape))
+    stream.end()
+    return input_paced(stream)
+
+
+def case_delta_pace():
+    """Delta pages at the lane rate less the partial group of each miniblock,
+    which at three lanes is 11 cycles for 32 values (97%).
+
+    A page is decoded only once it has arrived, so the limit adds the chunk
+    start and the first page's beats ahead of the lane cycles of all pages.
+    """
+    rng = random.Random(1010)
+    stream = Stream()
+    shape = Shape(INT32)
+    count = 8000
+    value = 0
+    pages = []
+    for _ in range(8):
+        records = []
+        for _ in range(count):
+            value += rng.randint(-3, 3)
+            records.append(value)
+        pages.append(encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=128, miniblocks=4))
+    stream.chunk(shape.descriptor(), pages)
+    arrival = 1 + len(encoder.packet(pages[0]))
+    stream.limit = arrival + len(pages) * delta_lane_cycles(count, 128 // 4) + PIPELINE_CYCLES
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "virus": case_virus,
@@ -912,13 +1049,17 @@ CASES = {
     "v2": case_v2,
     "errors": case_errors,
     "config": case_config,
+    "header_fields": case_header_fields,
+    "failed_pace": case_failed_pace,
+    "discarded_pace": case_discarded_pace,
+    "delta_pace": case_delta_pace,
 }
 
 
 def build(name, lanes=LANES):
     stream = CASES[name]()
     output = run_model(stream.beats)
-    return stream.beats, output, stream_ideal(output.traces, lanes)
+    return stream.beats, output, stream_ideal(output.traces, lanes), stream.limit
 
 
 def main():
@@ -927,13 +1068,14 @@ def main():
     parser.add_argument("--folder", type=Path, default=CASES_FOLDER)
     arguments = parser.parse_args()
     for name in arguments.cases:
-        beats, output, ideal = build(name)
-        write_case(arguments.folder / name, beats, output, ideal)
+        beats, output, ideal, limit = build(name)
+        write_case(arguments.folder / name, beats, output, ideal, limit)
         codes = {}
         for page in output.pages:
             codes[page.status] = codes.get(page.status, 0) + 1
+        bound = "" if limit is None else f", limit {limit} cycles"
         print(f"{name}: {len(beats)} beats, {len(output.value_words)} value words, "
-              f"{len(output.meta_words)} meta words, ideal {ideal} cycles, page codes {codes}")
+              f"{len(output.meta_words)} meta words, ideal {ideal} cycles{bound}, page codes {codes}")
 
 
 if __name__ == "__main__":

@@ -4,11 +4,13 @@ from pathlib import Path
 import pytest
 
 from model import run_model, stream_ideal
-from model.make_cases import CASES
+from model.make_cases import CASES, build, delta_lane_cycles
 from model.vectors import HEADER_LINE, read_input, read_lines
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
+PACED = ("failed_pace", "discarded_pace", "delta_pace")
+SMALL = ("header_fields", "failed_pace")
 
 
 def check_case(folder):
@@ -41,7 +43,34 @@ def test_case_files_match_model(name):
 def test_case_sizes():
     lengths = {name: len(read_input(CASES_FOLDER / name / "input.hex")) for name in CASES}
     assert 10_000 <= lengths["workload"] <= 20_000
-    assert all(100 <= lengths[name] <= 8_000 for name in CASES if name != "workload")
+    assert all(100 <= lengths[name] <= 8_000 for name in CASES if name not in SMALL + ("workload",))
+    assert all(lengths[name] <= 100 for name in SMALL)
+
+
+@pytest.mark.parametrize("name", PACED)
+def test_limits_match_generator(name):
+    beats, _, ideal, limit = build(name)
+    assert read_input(CASES_FOLDER / name / "input.hex") == beats
+    lines = [line.strip() for line in open(CASES_FOLDER / name / "limit.hex") if not line.startswith("//")]
+    assert lines == [f"{limit:08x}"]
+    assert ideal < limit
+
+
+def test_delta_lane_cycles():
+    # 11 cycles for each miniblock of 32 at three lanes, 8 at four
+    assert delta_lane_cycles(33, 32, lanes=3) == 12
+    assert delta_lane_cycles(8000, 32, lanes=3) == 1 + 249 * 11 + 11
+    assert delta_lane_cycles(8000, 32, lanes=4) == 1 + 249 * 8 + 8
+
+
+def test_only_paced_cases_have_limits():
+    assert sorted(folder.parent.name for folder in CASES_FOLDER.glob("*/limit.hex")) == sorted(PACED)
+
+
+def test_header_fields_case_outcomes():
+    output = run_model(read_input(CASES_FOLDER / "header_fields" / "input.hex"))
+    assert [page.status for page in output.pages] == [2, 0, 0, 3, 5, 3, 3, 3, 2, 2, 9]
+    assert [page.kind for page in output.pages] == [0, 0, 0, 3, 0, 0, 0, 0, 1, 1, 2]
 
 
 def test_errors_case_has_every_page_code():
