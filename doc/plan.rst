@@ -1317,11 +1317,16 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
        the value decoder, with the outputs held and then slowed at every
        chunk boundary
    * - ``test=delta``
-     - delta pages of INT32 and INT64, miniblock and block boundaries
+     - delta pages of INT32 and INT64, miniblock and block boundaries, and
+       eight pages of 8,000 INT32 values in blocks of 128 with four
+       miniblocks, held to a cycle limit from the lane rate
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``
-     - every status code but OFFSET, and their precedence
+     - every status code but OFFSET, and their precedence, i32 header fields
+       with bit 32 of their varint set, and a page that fails at its first
+       pair and the pages discarded after an error, each held to a cycle
+       limit from its input beats
    * - ``test=config``
      - configuration packets in flight, empty and back-to-back chunks,
        chunks that end on a full word, chunk starts that change the value
@@ -1341,8 +1346,8 @@ No bench run can reach 2^31 list entries, so OFFSET is covered by the model's
 tests alone. Its RTL branches are counted by coverage as not reached, with no
 exclusion, and coverage passes with them (97.45% of lines and 97.00% of
 branches, ``signoff run signoff/pdec.toml --only coverage`` at commit
-3f69384). The power virus must draw more than any legal workload that we can find, and a
-project script checks that it does. The project's other scripts cover a
+3f69384). The power virus must draw more than any legal workload that we
+can find, and a project script checks that it does. The project's other scripts cover a
 scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, the floorplan and scan targets of
 the placed design, and the shift-mode timing described under test.
