@@ -61,6 +61,7 @@ drop figures and the timing figures marked (estimate) are estimates.
 | netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a configuration naming it, 6 of 6 items, sixth routing without its ECO); on the final one 179 registers without a partner and one next state reported different | signoff `equiv`, `rtl` (`tool:` row) |
 | cells | 240,000 at most | 126,411 after synthesis, 114,260 in the final netlist without buffers and ties | signoff `design`, `size` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2 | signoff `goals`, own outline check |
+| routing layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7; supply straps also on M7, covering 38.6% of the cell area there (49.6% of its track length), and 33 more M7 straps from the virus IR ECO on the sixth routing | own floorplan check (waived, listed miss `own:routing-layers`) |
 | Vt mix | SLVT at most 35% of cells | 13.8% of 136,727 cells | own vt-mix check |
 | shift-mode hold | no violation | +19.9 ps at SS, +6.9 ps at FF on all 20,178 scan inputs | own shift-timing check |
 | detailed route | no violation | 0 after 8 iterations, 816,454 um of wire, 1,484,592 vias | signoff `routing` |
@@ -118,7 +119,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make grt`, `make route` | global routing with setup and slew repair on the routed wires, port hold chains, decaps and fillers (`6_1_grt.odb`), then detailed routing in the router's distributed mode, one local worker at `ROUTE_THREADS` (12) threads (`6_route.odb`), under 12 GB in all (`ROUTE_DISTRIBUTED=0` runs the plain router, which needs 38 to 47 GB) |
 | `make finish`, `make gds` | the post-route ECO (below), then the final database, DEF, netlist, SPEF and a layout picture under `build/pdec/final/`, and the GDS (`ROUTE_ECO=0` finishes the routed database without the ECO) |
 | `make views` | from the ECO's final database (or `VIEWS_SOURCE=build/pdec/final`): the GDS, the abstract LEF, the netlist, SPEF and a Liberty model for SS, TT and FF, and the SDC of each mode, under `build/pdec_eco/views/` (doc/integration.rst) |
-| `make signoff` | everything above as needed, then `signoff run signoff/pdec.toml`, power and static drop under `signoff/pdec_ir_estimate.toml` (workload) and `signoff/pdec_virus.toml` (virus), the virus IR ECO (`make eco`) and its sign-off under `signoff/pdec_eco.toml` and `signoff/pdec_eco_ir_estimate.toml`, and the project's own checks (`make own-checks`), whatever each verdict |
+| `make signoff` | everything above as needed, then `signoff run signoff/pdec.toml`, power and static drop under the virus (`signoff/pdec_virus.toml`), the virus IR ECO (`make eco`) and its sign-off under `signoff/pdec_eco.toml`, and the project's own checks on the frozen database (`make own-checks`) and on the ECO's (`make own-checks-eco`: Vt mix, clock skew, shift-mode timing, reset simulation, outline, scan chains and scan shift), whatever each verdict |
 | `make eco` | the power-virus IR ECO on the frozen final database: M7 straps and V7 arrays at the virus's hot spots, connection, fill and the GDS under `build/pdec_eco/final/` (runs/virus_eco.rst) |
 | `make route-eco` | the post-route ECO on the extracted routed database: clock drivers upsized where a clock pin is over 55 ps at TT, slew repair where the extraction shows a miss, setup by threshold swaps, the scan registers of near-critical paths moved to SLVT, hold by threshold swaps and then buffers; when a cell was added or resized, the design is read again from DEF and routed globally and in full (`ECO_REROUTE=0` allows threshold swaps only) |
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
