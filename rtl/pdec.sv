@@ -213,6 +213,7 @@ module pdec #(
   logic [31:0]           command_num_values;
   logic [13:0]           command_packet_bytes;
   logic [63:0]           command_descriptor;
+  logic                  command_indexed;
   logic                  command_done;
   logic                  dictionary_clear;
   logic                  dictionary_load_start;   // not used, the unpacker keeps the dictionary state
@@ -282,12 +283,15 @@ module pdec #(
     .command_num_values    (command_num_values),
     .command_packet_bytes  (command_packet_bytes),
     .command_descriptor    (command_descriptor),
+    .command_indexed       (command_indexed),
     .command_done          (command_done),
     .dictionary_clear      (dictionary_clear),
     .dictionary_load_start (dictionary_load_start)
   );
 
   // LEVEL DECODERS
+  logic                  rep_page_done;
+  logic                  def_page_done;
   logic                  rep_group_valid;
   logic                  rep_group_ready;
   logic [2:0]            rep_group_count;
@@ -316,6 +320,7 @@ module pdec #(
     .in_last      (rep_last),
     .in_count     (rep_stream_count),
     .in_width     (rep_width),
+    .page_dropped (rep_page_done),
     .out_valid    (rep_group_valid),
     .out_ready    (rep_group_ready),
     .out_count    (rep_group_count),
@@ -339,6 +344,7 @@ module pdec #(
     .in_last      (def_last),
     .in_count     (def_stream_count),
     .in_width     (def_width),
+    .page_dropped (def_page_done),
     .out_valid    (def_group_valid),
     .out_ready    (def_group_ready),
     .out_count    (def_group_count),
@@ -353,13 +359,11 @@ module pdec #(
   logic                  rep_end;
   logic [7:0]            rep_end_code;            // not used, a short level stream is always LEVELS
   logic [2:0]            rep_pop;
-  logic                  rep_page_done;
   logic [LANES*4-1:0]    def_levels;
   logic [2:0]            def_count;
   logic                  def_end;
   logic [7:0]            def_end_code;            // not used, as above
   logic [2:0]            def_pop;
-  logic                  def_page_done;
 
   pdec_level_queue #(
     .LANES (LANES)
@@ -393,6 +397,8 @@ module pdec #(
   );
 
   // VALUE DECODERS
+  logic                  value_page_done;
+  logic                  value_page_indexed;
   logic                  dictionary_valid;
   logic [9:0]            dictionary_entries;
   logic                  dictionary_load_done;    // not used, the load ends with its own value group
@@ -424,6 +430,8 @@ module pdec #(
     .value_count              (value_stream_count),
     .value_width              (value_width),
     .value_mode               (value_mode),
+    .value_page_done          (value_page_done),
+    .value_page_indexed       (value_page_indexed),
     .dictionary_clear         (dictionary_clear),
     .dictionary_valid         (dictionary_valid),
     .dictionary_entries       (dictionary_entries),
@@ -501,6 +509,7 @@ module pdec #(
     .command_num_values   (command_num_values),
     .command_packet_bytes (command_packet_bytes),
     .command_descriptor   (command_descriptor),
+    .command_indexed      (command_indexed),
     .command_done         (command_done),
     .rep_levels           (rep_levels),
     .rep_count            (rep_count),
@@ -519,6 +528,8 @@ module pdec #(
     .value_last           (value_group_last),
     .value_end_code       (value_group_end_code),
     .value_space_ok       (value_space_ok),
+    .value_page_done      (value_page_done),
+    .value_page_indexed   (value_page_indexed),
     .slot_pending         (slot_pending),
     .slot_valid           (slot_valid),
     .slot_ready           (slot_ready),

@@ -80,6 +80,7 @@ module pdec_page_reader (
   output logic [31:0]      command_num_values,
   output logic [13:0]      command_packet_bytes,
   output logic [63:0]      command_descriptor,
+  output logic             command_indexed,
   input  logic             command_done,
 
   // DICTIONARY CONTROL
@@ -107,6 +108,9 @@ module pdec_page_reader (
   localparam logic [1:0] PAGE_V1         = 2'd0;
   localparam logic [1:0] PAGE_V2         = 2'd1;
   localparam logic [1:0] PAGE_DICTIONARY = 2'd2;
+
+  // VALUE MODES
+  localparam logic [1:0] MODE_INDEX = 2'd2;
 
   // STREAMS
   localparam int STREAM_REP   = 0;
@@ -1085,21 +1089,24 @@ module pdec_page_reader (
 
   // COMMANDS
 
-  logic [60:0] command_entry;
-  logic [60:0] command_head;
+  logic [61:0] command_entry;
+  logic [61:0] command_head;
+  logic        indexed;
+
+  assign indexed = (command_push_kind == COMMAND_DATA) && (header_value_mode == MODE_INDEX);
 
   always_comb begin
     if (setup_state == SETUP_CONFIG) begin
-      command_entry = {14'd0, 32'd0, 4'd0, STATUS_OK, command_push_kind};
+      command_entry = {1'b0, 14'd0, 32'd0, 4'd0, STATUS_OK, command_push_kind};
     end else begin
-      command_entry = {page_end, (page_status == STATUS_OK) ? header_num_values : 32'd0, page_kind,
+      command_entry = {indexed, page_end, (page_status == STATUS_OK) ? header_num_values : 32'd0, page_kind,
                        page_status, command_push_kind};
     end
   end
 
   pdec_stream_fifo #(
     .DEPTH      (2),
-    .WIDTH      (61),
+    .WIDTH      (62),
     .LATE_READY (1'b1)
   ) command_fifo (
     .clk         (clk),
@@ -1120,6 +1127,7 @@ module pdec_page_reader (
   assign command_page_kind    = command_head[14:11];
   assign command_num_values   = command_head[46:15];
   assign command_packet_bytes = command_head[60:47];
+  assign command_indexed      = command_head[61];
 
   // The descriptor is held from the latest chunk start. A start waits for
   // every earlier command to finish, so the register still belongs to each

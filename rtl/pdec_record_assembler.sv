@@ -16,6 +16,7 @@ module pdec_record_assembler #(
   input  logic [31:0]             command_num_values,
   input  logic [13:0]             command_packet_bytes,
   input  logic [63:0]             command_descriptor,
+  input  logic                    command_indexed,    // the page's values are dictionary indices
   output logic                    command_done,
 
   // REPETITION LEVELS
@@ -40,6 +41,8 @@ module pdec_record_assembler #(
   input  logic                    value_last,
   input  logic [7:0]              value_end_code,
   output logic                    value_space_ok,
+  output logic                    value_page_done,    // a value page is finished, oldest first
+  output logic                    value_page_indexed,
 
   // VALUE SLOTS
   output logic                    slot_pending,     // a slot group waits, from a register
@@ -232,6 +235,7 @@ module pdec_record_assembler #(
   logic [3:0]           command_page_kind_held;
   logic [13:0]          command_bytes_held;
   logic [63:0]          command_descriptor_held;
+  logic                 command_indexed_held;
 
   // Pairs of the page not yet fetched, with "at least k left" flags kept as
   // registers so the fetch limit is a few gates deep.
@@ -602,6 +606,7 @@ module pdec_record_assembler #(
       command_page_kind_held  <= command_page_kind;
       command_bytes_held      <= command_packet_bytes;
       command_descriptor_held <= command_descriptor;
+      command_indexed_held    <= command_indexed;
     end
 
     quiet_before <= quiet;
@@ -698,6 +703,11 @@ module pdec_record_assembler #(
   assign def_page_done = (state == FINISH) && (command_kind_held == KIND_DATA);
   assign value_drop    = (state == FINISH)
                          && ((command_kind_held == KIND_DATA) || (command_kind_held == KIND_DICTIONARY));
+
+  // The decoders count finished pages, so that they stop on a page that has
+  // failed or been discarded before they reached its end.
+  assign value_page_done    = value_drop;
+  assign value_page_indexed = command_indexed_held;
 
   // ==========================================================================
   // STAGE 1: SLOTS, VALIDITY BITS AND VALUE PLACEMENT

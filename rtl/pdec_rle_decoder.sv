@@ -15,6 +15,7 @@ module pdec_rle_decoder #(
   input  logic                  in_last,
   input  logic [31:0]           in_count,
   input  logic [4:0]            in_width,
+  input  logic                  page_dropped,   // a page of this stream is finished downstream, oldest first
 
   output logic                  out_valid,
   input  logic                  out_ready,
@@ -371,6 +372,34 @@ module pdec_rle_decoder #(
     end
   end
 
+  // PAGES FINISHED DOWNSTREAM
+  // A page that fails at a pair, or is discarded, is finished downstream
+  // while this decoder may still be short of its end. Pages finished there
+  // are counted against pages ended here, and while they are ahead the page
+  // in hand ends with the next group. Both events are counted a cycle late,
+  // which is safe because a page end leaves the phase idle for a cycle.
+  logic       dropped_seen;
+  logic       ended;
+  logic [4:0] behind;        // two's complement, negative while this decoder is ahead
+  logic [4:0] behind_next;
+  logic       abort;
+
+  assign behind_next = behind + 5'(dropped_seen) - 5'(ended);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_seen <= 1'b0;
+      ended        <= 1'b0;
+      behind       <= 5'd0;
+      abort        <= 1'b0;
+    end else begin
+      dropped_seen <= page_dropped;
+      ended        <= finish;
+      behind       <= behind_next;
+      abort        <= !behind_next[4] && (behind_next != 5'd0);
+    end
+  end
+
   // PAGE END
   // The page ends when a group takes the last items.
   logic [ITEMS:1] items_exact;
@@ -385,7 +414,7 @@ module pdec_rle_decoder #(
 
   assign page_done = |(chosen[ITEMS:1] & items_exact);
 
-  assign other_end = ran_out | (phase != IDLE & output_free & items_left == 32'd0)
+  assign other_end = ran_out | (phase != IDLE & output_free & (items_left == 32'd0 | abort))
                      | (working & phase == WIDTH & fill != 7'd0 & front[7:0] > 8'd16);
   assign emit = (step != 3'd0) | other_end;
   assign emit_repeat = case_repeat | (phase == REPEAT);

@@ -17,6 +17,10 @@ module pdec_value_unpacker #(
   input  logic [4:0]          value_width,
   input  logic [1:0]          value_mode,
 
+  // PAGES FINISHED DOWNSTREAM
+  input  logic                value_page_done,      // the assembler has finished a value page, oldest first
+  input  logic                value_page_indexed,   // that page holds dictionary indices
+
   // DICTIONARY STATE
   input  logic                dictionary_clear,
   output logic                dictionary_valid,
@@ -350,6 +354,32 @@ module pdec_value_unpacker #(
 
   assign aligned_front = front >> bit_offset;
 
+  // PAGES FINISHED DOWNSTREAM
+  // As in the hybrid decoders, the assembler may finish a page that the
+  // window has not reached the end of, and the window then ends that page
+  // with its next group. Index pages are counted in the index decoder.
+  logic       window_dropped;
+  logic       window_ended;
+  logic [4:0] window_behind;        // two's complement, negative while the window is ahead
+  logic [4:0] window_behind_next;
+  logic       abort;
+
+  assign window_behind_next = window_behind + 5'(window_dropped) - 5'(window_ended);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_dropped <= 1'b0;
+      window_ended   <= 1'b0;
+      window_behind  <= 5'd0;
+      abort          <= 1'b0;
+    end else begin
+      window_dropped <= value_page_done && !value_page_indexed;
+      window_ended   <= finish;
+      window_behind  <= window_behind_next;
+      abort          <= !window_behind_next[4] && (window_behind_next != 5'd0);
+    end
+  end
+
   // STEP
   logic       unpack_take;
   logic       emit;
@@ -506,11 +536,13 @@ module pdec_value_unpacker #(
 
       if (phase != IDLE && unpack_take) begin
         // A page that needs no value ends at once. Delta pages are judged here
-        // only before their header, whose faults take precedence after it.
-        if (items_left == 32'd0 && (phase == PLAIN || phase == DICTIONARY || phase == BLOCK_SIZE)) begin
+        // only before their header, whose faults take precedence after it. A
+        // page already finished downstream ends at once too, and a dictionary
+        // load cut short that way leaves the dictionary state as it was.
+        if ((items_left == 32'd0 && (phase == PLAIN || phase == DICTIONARY || phase == BLOCK_SIZE)) || abort) begin
           result.emit = 1'b1;
           result.emit_last = 1'b1;
-          result.emit_dictionary_end = phase == DICTIONARY;
+          result.emit_dictionary_end = (phase == DICTIONARY) && !abort;
           result.finish = 1'b1;
         end else begin
           case (phase)
@@ -1007,6 +1039,7 @@ module pdec_value_unpacker #(
     .in_last      (value_last),
     .in_count     (value_count),
     .in_width     (5'd0),
+    .page_dropped (value_page_done && value_page_indexed),
     .out_valid    (i_valid),
     .out_ready    (i_ready),
     .out_count    (i_count),
