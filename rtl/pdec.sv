@@ -215,6 +215,7 @@ module pdec #(
   logic [63:0]           command_descriptor;
   logic                  command_indexed;
   logic                  command_done;
+  logic                  chunk_failed;
   logic                  dictionary_clear;
   logic                  dictionary_load_start;   // not used, the unpacker keeps the dictionary state
 
@@ -285,6 +286,7 @@ module pdec #(
     .command_descriptor    (command_descriptor),
     .command_indexed       (command_indexed),
     .command_done          (command_done),
+    .chunk_failed          (chunk_failed),
     .dictionary_clear      (dictionary_clear),
     .dictionary_load_start (dictionary_load_start)
   );
@@ -511,6 +513,7 @@ module pdec #(
     .command_descriptor   (command_descriptor),
     .command_indexed      (command_indexed),
     .command_done         (command_done),
+    .chunk_failed         (chunk_failed),
     .rep_levels           (rep_levels),
     .rep_count            (rep_count),
     .rep_end              (rep_end),

@@ -82,6 +82,7 @@ module pdec_page_reader (
   output logic [63:0]      command_descriptor,
   output logic             command_indexed,
   input  logic             command_done,
+  input  logic             chunk_failed,
 
   // DICTIONARY CONTROL
   output logic             dictionary_clear,
@@ -165,6 +166,21 @@ module pdec_page_reader (
 
   assign packet_bytes = half_packet_bytes[setup_half];
 
+  // CHUNK IN ERROR
+  // Once a page of the chunk has failed, every later page of it is discarded.
+  // Pages checked after the assembler reports the failure are discarded here,
+  // so they never reach the decoders. The report comes no later than the
+  // failed page's command_done, and so ahead of the next configuration packet.
+  logic chunk_in_error;
+
+  always_ff @(posedge clk) begin
+    if (reset || config_ready) begin
+      chunk_in_error <= 1'b0;
+    end else if (chunk_failed) begin
+      chunk_in_error <= 1'b1;
+    end
+  end
+
   // PAGE CHECKS
   // The checks run in the cycle that finds the page parsed and complete.
   logic        page_start;
@@ -208,7 +224,7 @@ module pdec_page_reader (
 
     if (!chunk_open) begin
       check_status = STATUS_NO_CHUNK;
-    end else if (descriptor_error) begin
+    end else if (descriptor_error || chunk_in_error) begin
       check_status = STATUS_DISCARDED;
     end else if (header_bad) begin
       check_status = STATUS_HEADER;

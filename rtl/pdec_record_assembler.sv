@@ -18,6 +18,7 @@ module pdec_record_assembler #(
   input  logic [63:0]             command_descriptor,
   input  logic                    command_indexed,    // the page's values are dictionary indices
   output logic                    command_done,
+  output logic                    chunk_failed,       // the open chunk went into error at the last edge, from registers
 
   // REPETITION LEVELS
   input  logic [LANES*4-1:0]      rep_levels,
@@ -698,6 +699,20 @@ module pdec_record_assembler #(
       end
     end
   end
+
+  // The page reader takes the rise of the error flag, which comes no later
+  // than the failed page's command_done.
+  logic chunk_error_before;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chunk_error_before <= 1'b0;
+    end else begin
+      chunk_error_before <= chunk_error;
+    end
+  end
+
+  assign chunk_failed = chunk_error && !chunk_error_before;
 
   assign rep_page_done = (state == FINISH) && (command_kind_held == KIND_DATA);
   assign def_page_done = (state == FINISH) && (command_kind_held == KIND_DATA);
