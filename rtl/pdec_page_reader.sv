@@ -80,7 +80,9 @@ module pdec_page_reader (
   output logic [31:0]      command_num_values,
   output logic [13:0]      command_packet_bytes,
   output logic [63:0]      command_descriptor,
+  output logic             command_indexed,
   input  logic             command_done,
+  input  logic             chunk_failed,
 
   // DICTIONARY CONTROL
   output logic             dictionary_clear,
@@ -107,6 +109,9 @@ module pdec_page_reader (
   localparam logic [1:0] PAGE_V1         = 2'd0;
   localparam logic [1:0] PAGE_V2         = 2'd1;
   localparam logic [1:0] PAGE_DICTIONARY = 2'd2;
+
+  // VALUE MODES
+  localparam logic [1:0] MODE_INDEX = 2'd2;
 
   // STREAMS
   localparam int STREAM_REP   = 0;
@@ -161,6 +166,21 @@ module pdec_page_reader (
 
   assign packet_bytes = half_packet_bytes[setup_half];
 
+  // CHUNK IN ERROR
+  // Once a page of the chunk has failed, every later page of it is discarded.
+  // Pages checked after the assembler reports the failure are discarded here,
+  // so they never reach the decoders. The report comes no later than the
+  // failed page's command_done, and so ahead of the next configuration packet.
+  logic chunk_in_error;
+
+  always_ff @(posedge clk) begin
+    if (reset || config_ready) begin
+      chunk_in_error <= 1'b0;
+    end else if (chunk_failed) begin
+      chunk_in_error <= 1'b1;
+    end
+  end
+
   // PAGE CHECKS
   // The checks run in the cycle that finds the page parsed and complete.
   logic        page_start;
@@ -204,7 +224,7 @@ module pdec_page_reader (
 
     if (!chunk_open) begin
       check_status = STATUS_NO_CHUNK;
-    end else if (descriptor_error) begin
+    end else if (descriptor_error || chunk_in_error) begin
       check_status = STATUS_DISCARDED;
     end else if (header_bad) begin
       check_status = STATUS_HEADER;
@@ -1085,21 +1105,24 @@ module pdec_page_reader (
 
   // COMMANDS
 
-  logic [60:0] command_entry;
-  logic [60:0] command_head;
+  logic [61:0] command_entry;
+  logic [61:0] command_head;
+  logic        indexed;
+
+  assign indexed = (command_push_kind == COMMAND_DATA) && (header_value_mode == MODE_INDEX);
 
   always_comb begin
     if (setup_state == SETUP_CONFIG) begin
-      command_entry = {14'd0, 32'd0, 4'd0, STATUS_OK, command_push_kind};
+      command_entry = {1'b0, 14'd0, 32'd0, 4'd0, STATUS_OK, command_push_kind};
     end else begin
-      command_entry = {page_end, (page_status == STATUS_OK) ? header_num_values : 32'd0, page_kind,
+      command_entry = {indexed, page_end, (page_status == STATUS_OK) ? header_num_values : 32'd0, page_kind,
                        page_status, command_push_kind};
     end
   end
 
   pdec_stream_fifo #(
     .DEPTH      (2),
-    .WIDTH      (61),
+    .WIDTH      (62),
     .LATE_READY (1'b1)
   ) command_fifo (
     .clk         (clk),
@@ -1120,6 +1143,7 @@ module pdec_page_reader (
   assign command_page_kind    = command_head[14:11];
   assign command_num_values   = command_head[46:15];
   assign command_packet_bytes = command_head[60:47];
+  assign command_indexed      = command_head[61];
 
   // The descriptor is held from the latest chunk start. A start waits for
   // every earlier command to finish, so the register still belongs to each
