@@ -109,9 +109,9 @@ set ::hold_vt::refresh {estimate_parasitics -placement}
 setup_register_vt 10.0 5.0 3 "tree register swaps:"
 
 # HOLD
-estimate_parasitics -placement
 source [file dirname [info script]]/port_hold.tcl
 port_hold porthold_cts 15e-12
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -verbose
 
 # LEGALISATION
