@@ -1309,13 +1309,14 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
    * - ``test=nesting``
      - lists up to four levels deep, empty and null lists, null leaves
    * - ``test=dictionary``
-     - dictionary pages of both widths up to their limits, then dictionary
-       pages that wait behind a page of surplus indices, single-value
+     - dictionary pages of both widths up to their limits, single-value
        runs, empty bit-packed and empty repeat runs (one-byte and
        two-byte headers, repeat values of one and two bytes) among the runs
-       of every level and index stream, padding indices, pages queued in
-       the value decoder, with the outputs held and then slowed at every
-       chunk boundary
+       of every level and index stream, padding indices, up to three pages
+       in flight in the value decoder, pages of surplus indices and of
+       unread plain values that the decoders end early, with dictionary
+       pages of one to eight write groups right behind them, and the
+       outputs held and then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
        eight pages of 8,000 INT32 values in blocks of 128 with four

@@ -507,9 +507,10 @@ def case_dictionary():
             stream.page(encoder.page([rng.randint(0, 99) for _ in range(size)], shape))
     stream.end()
 
-    # Surplus indices of width 0, one run each, keep the index decoder busy
-    # long after the assembler has finished the page, while a plain page and
-    # then a dictionary page queue up behind it.
+    # Surplus indices of width 0, one run each, on a page whose levels are
+    # all null. The assembler finishes the page after its null pairs, and the
+    # index decoder ends it there, well short of its runs. A plain page of
+    # nulls and a dictionary page follow.
     stream.start(descriptor)
     count = 1500
     stream.page(encoder.data_page_v1(count, b"", encoder.rle_run(0, count, 1), bytes([0]) + b"\x02" * count,
@@ -542,10 +543,9 @@ def case_dictionary():
                                           data_page_size=2000)
         stream.chunk(descriptor, pages)
 
-    # The page of surplus indices again, then pages of nulls. These need no
-    # value, so the assembler passes them and their first words queue up
-    # behind the index page. That fills the value decoder's page-order queue,
-    # and the plain page after them waits at its first word.
+    # The page of surplus indices again, then pages of nulls and a plain
+    # page. The first four pages need no value, and the index decoder again
+    # stops on the surplus indices once the assembler has finished that page.
     shape = Shape(INT64, (), True)
     descriptor = shape.descriptor()
     stream.start(descriptor)
@@ -563,17 +563,17 @@ def case_dictionary_queue():
     rng = random.Random(909)
     stream = Stream()
 
-    # Pages behind a page of surplus indices wait until it drains, with their
-    # lane groups standing still in the delta decoder's stages. Pages of one
-    # to four groups put the step between a group that writes the dictionary
-    # and one that does not at every stage.
     def surplus_page(descriptor, count=300):
         return encoder.data_page_v1(count, b"", encoder.rle_run(0, count, 1), bytes([0]) + b"\x02" * count,
                                     descriptor, RLE_DICTIONARY)
 
-    # Plain pages, then a dictionary page. The plain levels are all null, as
-    # in the dictionary case, which brings the first write group in before
-    # the index page has drained.
+    # A page of surplus indices and a plain page of one to four groups, both
+    # with all levels null, then a dictionary page and an index page that
+    # reads it. No pair of the first two pages reads a value. The index
+    # decoder stops on the surplus indices once the assembler has finished
+    # that page, the window ends the plain page early when the assembler is
+    # ahead of it, and the dictionary page loads when both have left the
+    # value decoder.
     shape = Shape(INT64, (), True)
     descriptor = shape.descriptor()
     for groups in range(1, 5):
