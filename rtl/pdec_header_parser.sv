@@ -502,7 +502,7 @@ module pdec_header_parser (
   assign capture_level_2 = (depth == 3'd2) && (sub != SUB_NONE);
   assign capture_i32     = (state == STATE_PARSE) && decode_value && struct_value &&
                            (value_type == TYPE_I32);
-  assign field_value     = (varint_low[31:0] >> 1) ^ (32'd0 - 32'(varint_low[0]));
+  assign field_value     = varint_low[32:1] ^ {32{varint_low[0]}};
   assign enter_sub       = (state == STATE_PARSE) && decode_value && struct_value &&
                            (value_type == TYPE_STRUCT) && capture_level_1 && (depth != 3'd4);
 
@@ -545,22 +545,18 @@ module pdec_header_parser (
   assign capture_v2_rep        = capture_i32 && capture_level_2 && (sub == SUB_V2) && field_is[6];
 
   // Value encodings: PLAIN 0, PLAIN_DICTIONARY 2, DELTA_BINARY_PACKED 5,
-  // RLE_DICTIONARY 8. Level encoding RLE is 3. Small values are compared in
-  // their zigzag form (2c), which skips the decode.
-  logic [31:0] field_raw;
-
-  assign field_raw = varint_low[31:0];
+  // RLE_DICTIONARY 8. Level encoding RLE is 3.
   logic [1:0] data_mode;
   logic       data_mode_ok;
 
   always_comb begin
     data_mode    = 2'd0;
     data_mode_ok = 1'b1;
-    case (field_raw)
+    case (field_value)
       32'd0:   data_mode = 2'd0;
-      32'd4:   data_mode = 2'd2;
-      32'd16:  data_mode = 2'd2;
-      32'd10:  data_mode = 2'd3;
+      32'd2:   data_mode = 2'd2;
+      32'd8:   data_mode = 2'd2;
+      32'd5:   data_mode = 2'd3;
       default: data_mode_ok = 1'b0;
     endcase
   end
@@ -668,10 +664,10 @@ module pdec_header_parser (
 
   always_ff @(posedge clk) begin
     if (capture_type) begin
-      case (field_raw)
+      case (field_value)
         32'd0:   type_kind <= 2'd0;
-        32'd6:   type_kind <= 2'd1;
-        32'd4:   type_kind <= 2'd2;
+        32'd3:   type_kind <= 2'd1;
+        32'd2:   type_kind <= 2'd2;
         default: type_kind <= 2'd3;
       endcase
     end
@@ -684,13 +680,13 @@ module pdec_header_parser (
       data_rep_rle <= 1'b0;
     end
     if (capture_data_def) begin
-      data_def_rle <= (field_raw == 32'd6);
+      data_def_rle <= (field_value == 32'd3);
     end
     if (capture_data_rep) begin
-      data_rep_rle <= (field_raw == 32'd6);
+      data_rep_rle <= (field_value == 32'd3);
     end
     if (capture_dict_encoding) begin
-      dict_encoding_ok <= (field_raw == 32'd0) || (field_raw == 32'd4);
+      dict_encoding_ok <= (field_value == 32'd0) || (field_value == 32'd2);
     end
     if (capture_v2_encoding) begin
       v2_encoding_mode <= data_mode;
