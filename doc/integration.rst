@@ -546,4 +546,8 @@ Known limits
 * Runs of single values decode at one run a cycle, which is a third of the
   lane rate.
 * A delta block may have at most 16 miniblocks.
+* A delta block takes one cycle more than its values need when its header is
+  longer than 16 bytes, its ``min_delta`` is longer than three bytes, or the
+  last group of the block before it ends eight bytes or more after that
+  group's start.
 * Holding one output can stop the other output and the input.

@@ -59,7 +59,10 @@ once, after the first full synthesis had reported area.
 The delta rate drops when ``LANES`` does not divide 32, because a group of
 lanes never straddles a 32-value miniblock, so the last group of each
 miniblock is partial (11 cycles for 32 values at 3 lanes, seven at 5 and
-six at 6).
+six at 6). A block's header costs no cycle of its own when the last group
+of the block before it ends within eight bytes of its own start and the
+header is at most 16 bytes long with a ``min_delta`` of at most three bytes.
+Any other header costs one cycle.
 
 We chose ``LANES = 3``. The first full synthesis gave more than twice the
 estimated cell count at both three and four lanes (the lane record gives the
@@ -259,7 +262,10 @@ The delta decoder closes its running sum in one cycle. It adds the carried
 the block's minimum delta in the stage before, and restarts at a page's first
 value. INT32 sums wrap at 32 bits, which is the low half of the 64-bit sum.
 The width bytes of a block are held in 16 registers, so a block may have at
-most 16 miniblocks. Writers commonly use four.
+most 16 miniblocks. Writers commonly use four. The group that closes a block
+also takes the next block's first width, and that block's first group then
+reads past the header while the unpacker takes ``min_delta`` and the other
+widths, so the header needs no cycle of its own within the limits above.
 
 Record assembly and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -173,6 +173,9 @@ module pdec_value_unpacker #(
   logic [2:0]             bit_offset;
   logic [OFFSET_BITS-1:0] lane_offset [LANES+1];
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
+  logic                   header_skip;        // a block's first group reads past its header
+  logic [3:0]             skip_bytes;         // the header's bytes, less 2
+  logic [LANES:1]         skip_room;          // a first group of k values fits the raw group register
 
   // COUNT UPDATES
   // A count drops by at most 15 a cycle, which borrows out of its low four
@@ -285,6 +288,78 @@ module pdec_value_unpacker #(
     end
   end
 
+  // NEXT BLOCK HEADER
+  // The group that closes a block, or the first value in CHECK, also takes
+  // the next block's first width when the whole header is held, starts in
+  // the first HEADER_REACH bytes of the front and is at most 16 bytes long,
+  // with min_delta in at most DELTA_BYTES of them. The block's first group
+  // then reads past the header in the next cycle, which also takes
+  // min_delta and the other widths from the front as the BLOCK phase does.
+  // Any other header gets a BLOCK cycle of its own. The take only enables
+  // registers, so it stays off the read position.
+  localparam int HEADER_REACH = 8;
+  localparam int DELTA_BYTES  = 3;
+  localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
+  localparam int HELD_BYTES   = 64;   // the window's two stored words
+
+  logic [HEADER_REACH-1:0] header_at;      // one-hot first byte of the header
+  logic [STOP_BYTES-1:0]   header_stop;    // one-hot last byte of min_delta
+  logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
+  logic [8:0]              held_room;      // held bytes less the width bytes
+  logic                    header_ready;
+  logic [7:0]              header_width;   // the first miniblock's
+  logic [4:0]              header_bytes;
+  logic [9:0]              header_end [1:LANES];   // a first group of k values ends here, in bits
+
+  always_comb begin
+    header_at = '0;
+    for (int k = 1; k <= LANES; k++) begin
+      header_at = header_at | (miniblock_exact[k] ? end_select[k][HEADER_REACH-1:0] : '0);
+    end
+    if (phase == CHECK) begin
+      header_at = HEADER_REACH'(1);
+    end
+  end
+
+  // A header at byte p ends its min_delta at byte p + d. At 16 bytes or
+  // fewer it leaves room for a first value of any width in the raw group
+  // register. A held fill above the stored words is a read position that
+  // has passed them, into the word on offer.
+  always_comb begin
+    header_stop = '0;
+    header_length = '0;
+    header_ready = 1'b0;
+    for (int p = 0; p < HEADER_REACH; p++) begin
+      logic continues;
+      continues = header_at[p];
+      for (int d = 0; d < DELTA_BYTES; d++) begin
+        logic ends;
+        ends = continues & ~held_flags[p+d];
+        header_stop[p+d] = header_stop[p+d] | ends;
+        header_length[d] = header_length[d] | ends;
+        header_ready = header_ready | (ends & (8'(p + d) < held_room[7:0]) & (miniblocks <= 5'(15 - d)));
+        continues = continues & held_flags[p+d];
+      end
+    end
+    header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES));
+  end
+
+  assign held_room = 9'(held_fill) - 9'(miniblocks);
+
+  always_comb begin
+    header_width = 8'd0;
+    for (int s = 0; s < STOP_BYTES; s++) begin
+      header_width = header_width | (header_stop[s] ? front[8*(s+1) +: 8] : 8'd0);
+    end
+    header_bytes = 5'd0;
+    for (int d = 0; d < DELTA_BYTES; d++) begin
+      header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
+    end
+    for (int k = 1; k <= LANES; k++) begin
+      header_end[k] = 10'({header_bytes, 3'd0}) + 10'(lane_bits(k, header_width[6:0]));
+    end
+  end
+
   // DIVIDER
   // Values per miniblock are block_size / miniblocks. The division runs two
   // quotient bits a cycle from the top non-zero pair of bits of block_size / 32
@@ -364,6 +439,7 @@ module pdec_value_unpacker #(
   logic [2:0] step;
   phase_t     phase_next;
   logic       block_load;
+  logic       header_take;
   logic       miniblock_advance;
   logic       total_load;
   logic       first_load;
@@ -383,6 +459,7 @@ module pdec_value_unpacker #(
     logic [2:0]           step;
     phase_t               phase_next;
     logic                 block_load;
+    logic                 header_take;
     logic                 miniblock_advance;
     logic                 dividend_load;
     logic                 divide_start;
@@ -431,7 +508,7 @@ module pdec_value_unpacker #(
     // Group size
     always_comb begin
       for (int k = 1; k <= LANES; k++) begin
-        fits[k] = end_bytes[k] <= view_fill;
+        fits[k] = (end_bytes[k] <= view_fill) & skip_room[k];
       end
     end
 
@@ -492,6 +569,7 @@ module pdec_value_unpacker #(
       result.step = 3'd0;
       result.phase_next = phase;
       result.block_load = 1'b0;
+      result.header_take = 1'b0;
       result.miniblock_advance = 1'b0;
       result.dividend_load = 1'b0;
       result.divide_start = 1'b0;
@@ -604,7 +682,12 @@ module pdec_value_unpacker #(
                   result.emit_first = 1'b1;
                   result.step = 3'd1;
                   result.items_taken = 1'b1;
-                  result.phase_next = BLOCK;
+                  if (header_ready) begin
+                    result.header_take = 1'b1;
+                    result.phase_next = DATA;
+                  end else begin
+                    result.phase_next = BLOCK;
+                  end
                 end
               end
             end
@@ -645,7 +728,11 @@ module pdec_value_unpacker #(
                 if (|(data_choice[LANES:1] & miniblock_exact)) begin
                   result.miniblock_advance = 1'b1;
                   if (miniblock_index + 4'd1 == 4'(miniblocks)) begin
-                    result.phase_next = BLOCK;
+                    if (header_ready) begin
+                      result.header_take = 1'b1;
+                    end else begin
+                      result.phase_next = BLOCK;
+                    end
                   end
                 end
               end else if (view_done) begin
@@ -696,6 +783,7 @@ module pdec_value_unpacker #(
   assign step                = decision.step;
   assign phase_next          = decision.phase_next;
   assign block_load          = decision.block_load;
+  assign header_take         = decision.header_take;
   assign miniblock_advance   = decision.miniblock_advance;
   assign dividend_load       = decision.dividend_load;
   assign divide_start        = decision.divide_start;
@@ -755,12 +843,38 @@ module pdec_value_unpacker #(
         for (int k = 0; k <= LANES; k++) begin
           lane_offset[k] <= lane_bits(k, width_byte[0][6:0]);
         end
+      end else if (header_take) begin
+        width     <= header_width[6:0];
+        width_bad <= header_width > 8'd64;
+        for (int k = 1; k <= LANES; k++) begin
+          lane_offset[k] <= OFFSET_BITS'(header_end[k]);
+        end
       end else if (miniblock_advance) begin
         width     <= following_width;
         width_bad <= widths_bad[miniblock_index + 4'd1];
         for (int k = 0; k <= LANES; k++) begin
           lane_offset[k] <= next_offset[k];
         end
+      end else if (header_skip && items_taken) begin
+        for (int k = 1; k <= LANES; k++) begin
+          lane_offset[k] <= lane_bits(k, width);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unpack_take) begin
+      // The skip holds until the block's first group leaves.
+      if (header_take) begin
+        header_skip <= 1'b1;
+        skip_bytes  <= 4'(header_bytes - 5'd2);
+        for (int k = 1; k <= LANES; k++) begin
+          skip_room[k] <= header_end[k] <= 10'(64 * LANES);
+        end
+      end else if (!header_skip || items_taken || phase != DATA) begin
+        header_skip <= 1'b0;
+        skip_room   <= '1;
       end
     end
   end
@@ -772,7 +886,7 @@ module pdec_value_unpacker #(
       if (total_load) begin
         min_delta <= {32'd0, varint[31:0]};
       end
-      if (first_load || block_load) begin
+      if (first_load || block_load || header_skip) begin
         min_delta <= zigzag;
       end
       if (dividend_load) begin
@@ -782,13 +896,15 @@ module pdec_value_unpacker #(
         miniblocks     <= varint[4:0];
         miniblocks_bad <= (varint[31:0] == 32'd0) || (varint[31:0] > 32'(WIDTH_BYTES));
       end
-      if (block_load) begin
-        miniblock_index <= 4'd0;
-        miniblock_left  <= {quotient, 5'd0};
+      if (block_load || header_skip) begin
         for (int i = 0; i < WIDTH_BYTES; i++) begin
           widths[i]     <= width_byte[i][6:0];
           widths_bad[i] <= width_byte[i] > 8'd64;
         end
+      end
+      if (block_load || header_take) begin
+        miniblock_index <= 4'd0;
+        miniblock_left  <= {quotient, 5'd0};
       end else if (items_taken && phase == DATA) begin
         if (miniblock_advance) begin
           miniblock_index <= miniblock_index + 4'd1;
@@ -813,6 +929,8 @@ module pdec_value_unpacker #(
   logic [6:0]             r_width;
   logic                   r_half;
   logic [63:0]            r_min_delta;
+  logic                   r_skip;             // the block's first group, past its header
+  logic [3:0]             r_skip_bytes;
   logic                   r_accumulate;
   logic                   r_write;
   logic                   r_dictionary_end;
@@ -849,6 +967,8 @@ module pdec_value_unpacker #(
       r_end_code       <= emit_code;
       r_width          <= emit_first ? 7'd64 : width;
       r_half           <= half_word;
+      r_skip           <= header_skip;
+      r_skip_bytes     <= skip_bytes;
       for (int j = 0; j < LANES; j++) begin
         r_offset[j] <= emit_first ? '0 : lane_offset[j];
       end
@@ -879,10 +999,27 @@ module pdec_value_unpacker #(
   assign width_mask = (r_width[6] ? 64'hFFFF_FFFF_FFFF_FFFF : ((64'd1 << r_width[5:0]) - 64'd1))
                       & (r_half ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FFFF);
 
+  // Lane 0 starts at bit 0 but for the first group of a block, which
+  // follows its header of 2 to 16 bytes.
+  logic [RAW_BITS-1:0] header_skipped;
+
+  always_comb begin
+    header_skipped = r_bits >> 16;
+    for (int b = 3; b >= 0; b--) begin
+      if (r_skip_bytes[b]) begin
+        header_skipped = header_skipped >> (8 << b);
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       logic [RAW_BITS-1:0] lane_source;
-      lane_source = r_bits >> r_offset[j];
+      if (j == 0) begin
+        lane_source = r_skip ? header_skipped : r_bits;
+      end else begin
+        lane_source = r_bits >> r_offset[j];
+      end
       extracted[j] = lane_source[63:0] & width_mask;
     end
   end
@@ -934,7 +1071,9 @@ module pdec_value_unpacker #(
 
   always_ff @(posedge u_clock) begin
     if (u_take || reset) begin
-      u_min_delta <= r_min_delta;
+      // A block's first group loads min_delta in its own cycle, so it is
+      // taken here a stage later.
+      u_min_delta <= r_skip ? min_delta : r_min_delta;
       for (int j = 0; j < LANES; j++) begin
         u_values[64*j +: 64] <= extracted[j];
       end
