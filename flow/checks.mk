@@ -148,13 +148,13 @@ reset-sim-negative:
 # the floorplan stage, and is run here on the final database.
 outline-check:
 	@mkdir -p $(CHECK_LOGS)
-	@openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) $(SUPPLY_WAIVER) > $(CHECK_LOGS)/$@.log 2>&1; \
+	@openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) $(FLOORPLAN_WAIVERS) > $(CHECK_LOGS)/$@.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|WAIVED|check_floorplan:) ' $(CHECK_LOGS)/$@.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(CHECK_LOGS)/$@.log; then \
 	  echo "OUTLINE CHECK FAIL: see $(CHECK_LOGS)/$@.log"; exit 1; fi; echo "OUTLINE CHECK PASS"
 
 outline-check-negative:
-	$(call run_negative,openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) $(SUPPLY_WAIVER) --flip-one-macro,^FAIL macros/)
+	$(call run_negative,openroad -python -exit flow/check_floorplan.py $(FLOORPLAN_ODB) $(FINAL_ODB) $(FLOORPLAN_WAIVERS) --flip-one-macro,^FAIL macros/)
 
 # VIRUS POWER
 # Every bench run and the model's heavy streams against the virus. The

@@ -76,24 +76,28 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/stamps/place
 # The negative run flips one macro in memory and must see the check fail.
 PLACED_ODB ?= $(PNR_DIR)/4_place.odb
 
-# The grid's vertical M7 straps break the target of supply on M8 and M9
-# alone. They stay as a listed miss (own:routing-layers in signoff/pending),
-# reported as waived, and a run without the waiver must fail on them.
-SUPPLY_WAIVER := --waive layers/supply "listed miss own:routing-layers: the M7 straps carry part of the drop budget"
+# Two items are listed misses in signoff/pending and reported as waived: the
+# grid's vertical M7 straps break the target of supply on M8 and M9 alone
+# (own:routing-layers), and the cell area of the present RTL puts the core
+# just above the utilisation band (own:utilisation). A run without the
+# waivers must fail on both.
+FLOORPLAN_WAIVERS := --waive layers/supply "listed miss own:routing-layers: the M7 straps carry part of the drop budget" \
+                     --waive floorplan/utilisation "listed miss own:utilisation"
 
 check-floorplan: $(PLACED_ODB)
-	openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) $(SUPPLY_WAIVER)
+	openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) $(FLOORPLAN_WAIVERS)
 
 check-floorplan-negative: $(PLACED_ODB)
-	! openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) $(SUPPLY_WAIVER) \
+	! openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) $(FLOORPLAN_WAIVERS) \
 	  --flip-one-macro > $(PNR_DIR)/logs/check_floorplan_negative.log 2>&1
 	grep "^FAIL macros/" $(PNR_DIR)/logs/check_floorplan_negative.log
-	! openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) $(SUPPLY_WAIVER) \
+	! openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) $(FLOORPLAN_WAIVERS) \
 	  --stretch-die 1 > $(PNR_DIR)/logs/check_outline_negative.log 2>&1
 	grep "^FAIL outline/size" $(PNR_DIR)/logs/check_outline_negative.log
 	! openroad -python -exit flow/check_floorplan.py $(PNR_DIR)/2_floorplan.odb $(PLACED_ODB) \
-	  > $(PNR_DIR)/logs/check_supply_negative.log 2>&1
-	grep "^FAIL layers/supply" $(PNR_DIR)/logs/check_supply_negative.log
+	  > $(PNR_DIR)/logs/check_waivers_negative.log 2>&1
+	grep "^FAIL layers/supply" $(PNR_DIR)/logs/check_waivers_negative.log
+	grep "^FAIL floorplan/utilisation" $(PNR_DIR)/logs/check_waivers_negative.log
 
 # CONSTRAINT CHECK
 # An unconstrained endpoint or an SDC name that matches nothing fails. OpenSTA
