@@ -1,4 +1,4 @@
-// Testbench top that prints, for every page, the edges of its status word and of its page buffer half's release.
+// Testbench top that prints, for every page, the edges of its first and last input beats, its status word and its page buffer half's release.
 module half_release_probe;
 
   pdec_tb bench ();
@@ -11,6 +11,7 @@ module half_release_probe;
   longint release_count [2] = '{0, 0};
   longint page_count = 0;
   logic   in_packet = 1'b0;
+  logic   in_page = 1'b0;
 
   // Pages take the halves in turn, so page k is the (k / 2)th release of half k % 2.
   task automatic report(input longint page);
@@ -23,6 +24,7 @@ module half_release_probe;
     edge_count <= edge_count + 1;
     if (!bench.rst_n) begin
       in_packet = 1'b0;
+      in_page = 1'b0;
       page_count = 0;
       status_count = 0;
       release_count = '{0, 0};
@@ -38,10 +40,18 @@ module half_release_probe;
       end
     end
 
-    // First beats of pages, which wait for the half of the page two before
+    // First and last beats of pages. The first beat can be taken into the
+    // input skid buffer before the half of the page two before is free, and
+    // the rest wait for it.
     if (bench.s_axis_tvalid && bench.s_axis_tready) begin
-      if (!in_packet && !bench.s_axis_tuser[0]) begin
-        $display("PROBE page %0d first beat %0d", page_count, edge_count);
+      if (!in_packet) begin
+        in_page = !bench.s_axis_tuser[0];
+        if (in_page) begin
+          $display("PROBE page %0d first beat %0d", page_count, edge_count);
+        end
+      end
+      if (in_page && bench.s_axis_tlast) begin
+        $display("PROBE page %0d last beat %0d", page_count, edge_count);
         page_count = page_count + 1;
       end
       in_packet = !bench.s_axis_tlast;

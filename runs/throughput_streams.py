@@ -266,6 +266,109 @@ def release_failed(count):
     return make
 
 
+def largest_page(make):
+    """The page that make(statistics) returns, with the statistics sized so
+    that the packet is exactly 260 beats."""
+    for length in range(40):
+        for null_count in (0, 100, 10000):
+            data = make(encoder.statistics(b"\x01" * length, b"\x02" * length, null_count=null_count))
+            if len(data) == 260 * 32:
+                return data
+    raise ValueError("no statistics give a packet of 260 beats")
+
+
+def release_late(rng):
+    """Pages behind a page that fails late, so that the page reader has
+    already passed them to the decoders when the chunk goes into error."""
+    optional = Shape(INT32, (), True)
+    descriptor = optional.descriptor()
+
+    def full():
+        return encoder.page([rng.randint(-2**31, 2**31 - 1) for _ in range(FULL_INT32)], optional)
+
+    def unused_values(count):
+        return encoder.plain([rng.getrandbits(32) for _ in range(count)], 4)
+
+    # The definition levels run out after 3,000 null pairs (LEVELS), long
+    # after the page's last beat, and no pair reads its 7 KB of values
+    null_failure = encoder.data_page_v1(4000, b"", encoder.rle_run(0, 3000, 1), unused_values(1750), descriptor, PLAIN)
+
+    # An empty level stream fails at pair 0 ahead of 8 KB of values
+    first_failure = encoder.data_page_v1(FULL_INT32, b"", b"", unused_values(FULL_INT32), descriptor, PLAIN)
+
+    # The largest legal page, 260 beats: a 128-byte header and a body of
+    # exactly 8,192 bytes, for which the level stream carries one byte past
+    # its run
+    values = unused_values(2046)
+    largest = largest_page(lambda stats: encoder.data_page_v1(2046, b"", encoder.rle_run(1, 2046, 1) + b"\x00", values,
+                                                              descriptor, PLAIN, stats=stats))
+
+    entries = [rng.randint(-2**31, 2**31 - 1) for _ in range(512)]
+    padded = encoder.dictionary_page(list(range(2048)), descriptor, num_values=512)
+    stream = Stream()
+    stream.chunk(descriptor, [full(), null_failure, full(), full()])
+    stream.chunk(descriptor, [full(), null_failure, encoder.dictionary_page(entries, descriptor), full()])
+    stream.chunk(descriptor, [full(), null_failure, padded, full()])
+    stream.chunk(descriptor, [full(), first_failure, full()])
+    stream.chunk(descriptor, [full(), null_failure, largest])
+
+    # The probe sees a release only while the case runs, so later pages wait for these halves
+    stream.chunk(descriptor, [full(), full()])
+    return stream
+
+
+def release_levels(rng):
+    """Pages whose status is decided with most of a level, index or delta
+    value stream still unread."""
+    optional = Shape(INT32, (), True)
+    descriptor = optional.descriptor()
+    lists = Shape(INT32, (False,), False)
+
+    def full():
+        return encoder.page([rng.randint(-2**31, 2**31 - 1) for _ in range(FULL_INT32)], optional)
+
+    def list_page():
+        return encoder.page([[rng.randint(-2**31, 2**31 - 1) for _ in range(2)] for _ in range(900)], lists)
+
+    # Bit-packed definition levels fill the whole body of the largest page,
+    # and the empty value stream fails pair 0 (VALUES)
+    pairs = 8 * 8186
+    definitions = largest_page(lambda stats: encoder.data_page_v1(pairs, b"", encoder.packed_run([1] * pairs, 1), b"",
+                                                                  descriptor, PLAIN, stats=stats))
+
+    # The same with repetition levels in a list column, on a body of 8 KB
+    pairs = 8 * 8170
+    repetitions = encoder.data_page_v1(pairs, encoder.packed_run([0] + [1] * (pairs - 1), 1),
+                                       encoder.rle_run(1, pairs, 1), b"", lists.descriptor(), PLAIN)
+
+    # An OK page of 6 null pairs with 8 KB of dictionary indices that no pair reads
+    indices = bytes([1]) + encoder.packed_run([1] * (8 * 8000), 1)
+    surplus = encoder.data_page_v1(6, b"", encoder.rle_run(0, 6, 1), indices, descriptor, RLE_DICTIONARY)
+
+    # A page failing late, as in release_late, so that the page of definition
+    # levels behind it reaches the decoders before it is discarded
+    null_failure = encoder.data_page_v1(4000, b"", encoder.rle_run(0, 3000, 1),
+                                        encoder.plain([rng.getrandbits(32) for _ in range(1750)], 4), descriptor, PLAIN)
+
+    # A delta page of 7.5 KB whose definition levels run out at pair 1 (LEVELS)
+    wide = Shape(INT64, (), True)
+    deltas = encoder.delta_binary_packed([rng.getrandbits(63) for _ in range(900)], 8)
+    delta_failure = encoder.data_page_v1(900, b"", encoder.rle_run(1, 1, 1), deltas, wide.descriptor(),
+                                         DELTA_BINARY_PACKED)
+
+    stream = Stream()
+    stream.chunk(descriptor, [full(), definitions])
+    stream.chunk(descriptor, [full(), full()])
+    stream.chunk(lists.descriptor(), [list_page(), repetitions])
+    stream.chunk(lists.descriptor(), [list_page(), list_page()])
+    stream.chunk(descriptor, [full(), encoder.dictionary_page([5, 9], descriptor), surplus, full()])
+    stream.chunk(descriptor, [full(), null_failure, definitions])
+    stream.chunk(wide.descriptor(), [encoder.page([rng.randint(-2**63, 2**63 - 1) for _ in range(900)], wide),
+                                     delta_failure])
+    stream.chunk(descriptor, [full(), full()])
+    return stream
+
+
 STREAMS = [
     full_pages, full_short, full_chunks,
     small_pages(16, 256), small_pages(64, 128), small_pages(256, 64),
@@ -274,7 +377,8 @@ STREAMS = [
     fixed_lists(1, 8000), fixed_lists(3, 3000), fixed_lists(8, 1200),
     delta_blocks(128), delta_blocks(512),
     mixed(1), mixed(2), mixed(3),
-    release_dictionary, release_values, release_failed(2000), release_failed(30000),
+    release_dictionary, release_values, release_failed(2000), release_failed(30000), release_late,
+    release_levels,
 ]
 
 
