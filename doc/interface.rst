@@ -163,30 +163,40 @@ buffer half is free for the next page, while two configuration packets are
 already waiting behind the pages before them, and during reset.
 
 A page keeps its half until the block has read the page's level and value
-streams to their ends, which it does for every page, in page order, whatever
-the status. The half is free before the page status word is offered when
-the page is refused on its header (NO_CHUNK, HEADER, LENGTH, DICT_SIZE,
-UNSUPPORTED for its type or encodings, or DISCARDED in a chunk opened with an
-illegal descriptor), and when the page is OK and each of its streams ends
-with the last item that the page uses. Anything else is read after the
-status word:
+streams to their ends, in page order. The half is free before the page
+status word is offered when:
 
-* the rest of a page after its failing pair, and all of a page that is
-  DISCARDED because an earlier page of its chunk failed, decoded at the
-  usual rates and dropped
-* the bytes of a stream past the last item that the page needs, at one
-  32-byte word a cycle
-* levels and dictionary indices beyond what the page's pairs use, up to
-  ``num_values`` of each, at the rates of the hybrid decoders
+* the page is refused on its header (NO_CHUNK, HEADER, LENGTH, DICT_SIZE,
+  UNSUPPORTED for its type or encodings)
+* the page is DISCARDED in a chunk opened with an illegal descriptor, or its
+  last beat is taken after the status word of the page that put its chunk
+  in error
+* the page is OK and each of its streams ends with the last item that the
+  page uses
 
-A dictionary page loads its entries at one 64-bit word a cycle, so a
-discarded dictionary page that holds only its entries frees its half at most
-260 cycles after its status word, or after every earlier page has been
-decoded to its end, whichever is later. For other pages this time is free,
-and the rates above set it. For example, a discarded page of 1,998 INT32
-values keeps its half 670 cycles after its status word at three lanes, and
-an OK page of one value followed by 8 KB of unused value bytes keeps it 238
-cycles (runs/throughput_costs.rst).
+Otherwise part of the page is still read after its status word. Once a
+page's status is decided, the decoders stop on it, and the rest of its
+streams is read and dropped. The rest of the value stream, dictionary
+indices included, goes at one 32-byte word a cycle, and that of a level
+stream at about one word in five cycles. That rest is the part of each
+stream after a failing pair, or the bytes past the last item that the page
+uses. A DISCARDED page whose last beat came before the failing page's status
+word may already be with the decoders, and is then read and dropped in full,
+after the page in front of it.
+
+A page's half is free at most 1,300 cycles after its status word, or after
+the half of the page before it is free, whichever is later. The second case
+applies to a page whose status word comes while the page before it is still
+being dropped, such as a DISCARDED page behind a failed page. The long times
+come from level streams. At three lanes, a page whose empty value stream
+fails at pair 0, with 8 KB of definition levels left, keeps its half 1,246
+cycles after its status word. An OK page of one INT32 value followed by 8 KB
+of unused value bytes keeps it 238 cycles. The largest legal page, discarded
+behind a page that failed with 7 KB of values left unread, keeps it 463
+cycles after its status word, which is 257 cycles after the failed page's
+half is free. These figures are of commit d897f81, from the run record
+*Throughput costs outside the ideal, and page buffer halves after the status
+word*, section *Re-measured on commit d897f81*.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
