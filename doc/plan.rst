@@ -50,7 +50,7 @@ once, after the first full synthesis had reported area.
      - 100
      - 100
      - 100
-   * - delta rate, % of lane rate
+   * - delta rate in miniblocks of 32 values, % of lane rate
      - 97
      - 100
      - 91
@@ -63,6 +63,13 @@ six at 6). A block's header costs no cycle of its own when the last group
 of the block before it ends within eight bytes of its own start and the
 header is at most 16 bytes long with a ``min_delta`` of at most three bytes.
 Any other header costs one cycle.
+
+We measured the delta rate at three and six lanes on the RTL of commit
+d897f81, with 16,000 INT32 values in blocks of 128 (miniblocks of 32) and
+of 512 (miniblocks of 128). Apart from 287 to 293 cycles for the first
+page's input and the three page starts, each stream takes the cycles of its
+groups of lanes and nothing for its block headers, which gives the 97% and
+89% of the table. On commit 3f69384 each header took one more cycle.
 
 We chose ``LANES = 3``. The first full synthesis gave more than twice the
 estimated cell count at both three and four lanes (the lane record gives the
@@ -316,12 +323,18 @@ and DOUBLE with zero, one, two or four list levels, its values PLAIN,
 RLE_DICTIONARY and DELTA_BINARY_PACKED, and its pages v1 and v2. The 59
 data pages hold 190 to 6,000 level pairs in bodies of 1.4 to 8 KB, 50 of
 them over 6 KB, and every chunk ends in a shorter page. On the RTL of commit
-3f69384 it measures 95.72% at three lanes and 91.18% at six.
+d897f81 it measures 96.02% at three lanes (36,200 cycles, ``signoff run
+signoff/pdec.toml --only design,bench``) and 91.46% at six. On commit
+3f69384 it measured 95.72% and 91.18%, and the gain comes from the delta
+block headers, which no longer take a cycle of their own.
 
 The ideal leaves out the costs below, so other streams can fall short of the
-goal. We measured them on the same RTL with streams made for each cost and
-the outputs always ready. The run record runs/throughput_costs.rst gives the
-commands and cycle counts of these runs and of the workload's.
+goal. We measured them with streams made for each cost and the outputs
+always ready, first on commit 3f69384 and again on d897f81. Only the delta
+streams and two of the mixed streams changed, and the table gives the
+figures of d897f81. The run record *Throughput costs outside the ideal, and
+page buffer halves after the status word* gives the commands and cycle
+counts of these runs and of the workload's, before and after.
 
 .. list-table::
    :header-rows: 1
@@ -386,16 +399,17 @@ commands and cycle counts of these runs and of the workload's.
      - lists of exactly eight INT64
      - 90.9%
      - 86.9%
-   * - Delta pages. A miniblock of 32 values takes 11 cycles at three lanes
-       and 6 at six (see Lanes), and on this RTL each block header takes
-       about 2 cycles more at three lanes and 4 at six.
-     - 16,000 INT32 values, blocks of 128
-     - 90.2%
-     - 78.1%
+   * - Delta pages. No group of lanes straddles a miniblock, so a miniblock
+       of 32 values takes 11 cycles at three lanes and 6 at six, and one of
+       128 values 43 and 22. Block headers within the limits given under
+       Lanes take no cycle.
+     - 16,000 INT32 values, blocks of 128 in miniblocks of 32
+     - 92.2%
+     - 81.1%
    * -
-     - the same, blocks of 512
-     - 93.6%
-     - 86.7%
+     - the same, blocks of 512 in miniblocks of 128
+     - 94.1%
+     - 87.7%
    * - All of the above in mixed chunks
      - 16 chunks of generated records, three seeds (below)
      - 96.5 to 97.0%
