@@ -192,7 +192,11 @@ end with LEVELS when their bytes run out first. ``pdec_level_queue`` keeps
 16 levels of 4 bits in each 64-bit entry of its two register files and
 presents up to ``LANES`` levels of each kind to the assembler from registers.
 When a page ends early, the assembler tells the queue to drop the rest of
-that page.
+that page. Every decoder also counts the pages that the assembler has
+finished, and a page that the assembler has already finished ends with the
+decoder's next group, so that a failed page is not decoded to its
+``num_values``. The page reader discards every page of a chunk that is
+already in error without handing it to the decoders.
 
 Byte windows
 ~~~~~~~~~~~~
