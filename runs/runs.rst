@@ -449,3 +449,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - routing started
      - 27,267 with macros
      - routing_seventh.rst
+   * - ninth build: repaired RTL (d897f81), tree-stage swaps and fanout limit
+     - global route, detailed route started
+     - -27.48
+     - -2.19
+     - +1.05 ps
+     - 0
+     - not run
+     - 27,531 with macros
+     - routing_ninth.rst
