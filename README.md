@@ -16,7 +16,7 @@ The sixth routing with its post-route ECO, as released in 1.0
 edge: the four page-buffer macros at the west end, then the two level
 queues and the three dictionary copies.
 
-The design is not signed off. The RTL was frozen at commit 25e1759, and it
+The design is not signed off. The RTL of commit d897f81 mends three defects (a failed or discarded page was decoded to its `num_values`, i32 header fields lost bit 32 of their varint, and each delta block spent a cycle on its header), and its first layout, the ninth build (runs/routing_ninth.rst), reached global route at -27.48 ps and TNS -2.19 ns with no overflow; its detailed routing, post-route ECO and sign-off have not finished. The layout figures below are still the sixth routing's, on the earlier RTL. The RTL was frozen at commit 25e1759, and it
 has changed since with timing reports as the reason: the value unpacker's
 issue buffers (commit ded4fad) and read-position loop (commits e2d0989 and
 7618db1), and the page reader aligner's select copies (commit cc982e0). The
@@ -54,13 +54,14 @@ drop figures and the timing figures marked (estimate) are estimates.
 | clock insertion | | 424.1 ps mean at the port registers at SS | signoff `clocks` |
 | SRAM clock | about 40 ps early at FF | (estimate) 30.9 to 52.6 ps ahead of the registers' mean (11 pins) | own clock-skew check |
 | slew, capacitance, fanout | Liberty's limits | 74 pins over 320 ps at SS, 96 at TT, 112 at FF, worst 375.8 ps, on placement buffers of 100 to 132 loads | signoff `electrical` (open) |
-| throughput (`bench_throughput_pct`) | at least 95% of ideal | 95.72% (36,317 cycles) | signoff `bench` |
-| bench runs | all pass | 15 of 15 bench items on the RTL, 24 of 24 runs on the two netlists | signoff `bench`, `gatesim` |
-| coverage (lines, branches) | 90% | 97.45%, 97.00% | signoff `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff `mutants` |
+| throughput (`bench_throughput_pct`) | at least 95% of ideal | 96.02% (36,200 cycles) on the repaired RTL of commit d897f81; 95.72% (36,317) on the sixth routing's RTL | signoff `bench` (`--only lock,design,bench,coverage,mutants` at d897f81) |
+| bench runs | all pass | 15 of 15 bench items on the repaired RTL; 24 of 24 runs on the sixth routing's two netlists (gatesim not yet run on the repaired RTL) | signoff `bench`, `gatesim` |
+| coverage (lines, branches) | 90% | 97.54%, 97.00% on the repaired RTL | signoff `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 20 of 20 on the repaired RTL (27 of 30 before); two mutants have no reach since the decoders end finished pages | signoff `mutants` (fails, pending row) |
 | netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a configuration naming it, 6 of 6 items, sixth routing without its ECO); on the final one 179 registers without a partner and one next state reported different | signoff `equiv`, `rtl` (`tool:` row) |
 | cells | 240,000 at most | 126,411 after synthesis, 114,260 in the final netlist without buffers and ties | signoff `design`, `size` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2 | signoff `goals`, own outline check |
+| starting utilisation | 53% (the check allows 53 +/- 2%) | 55.06% with scan flops on the repaired RTL (54.5% before) | own floorplan check (waived, listed miss `own:utilisation`) |
 | routing layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7; supply straps also on M7, covering 38.6% of the cell area there (49.6% of its track length), and 33 more M7 straps from the virus IR ECO on the sixth routing | own floorplan check (waived, listed miss `own:routing-layers`) |
 | Vt mix | SLVT at most 35% of cells | 13.8% of 136,727 cells | own vt-mix check |
 | shift-mode hold | no violation | +19.9 ps at SS, +6.9 ps at FF on all 20,178 scan inputs | own shift-timing check |
