@@ -449,3 +449,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - routing started
      - 27,267 with macros
      - routing_seventh.rst
+   * - delta header read with the closing group, commit 78a421f, against commit 3f69384 (``make place``, 3 threads each)
+     - placement, ideal clocks
+     - -25.16 (3f69384: -31.62)
+     - -0.54 (3f69384: -2.93)
+     - not run
+     - not run
+     - not run
+     - 17,627.4 um2 with scan flops, 54.9% of the core (3f69384: 17,478.3, 54.5%)
+     - rtl_delta_header.rst
