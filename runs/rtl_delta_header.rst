@@ -175,4 +175,6 @@ sign-off corners were not run.
 
 The change takes 149 um2 of cells with scan flops, which leaves the fixed
 core at 54.9% against the floorplan check's limit of 55%. There is about
-60 um2 left for any other change before the next layout.
+60 um2 left for any other change before the next layout. With the
+decoders' early page end merged as well (commit d897f81), the core is at
+55.06%, above the band (runs/routing_ninth.rst).
