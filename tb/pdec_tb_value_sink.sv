@@ -24,7 +24,13 @@ module pdec_tb_value_sink #(
   output logic [63:0]  last_cycle
 );
 
+  // A repeat line (tag 1 in bits 295:292) gives the number of further copies
+  // of the word above it. Loading moves the words up over the repeat lines
+  // and keeps each word's copies in repeats[].
   logic [295:0] words [CAPACITY];
+  logic [31:0]  repeats [CAPACITY];
+  int           entry;                // word of the file being compared
+  logic [31:0]  copy;                 // copies of it taken so far
   logic [31:0]  chunk;
   logic [31:0]  random;
   logic [8:0]   stall_left;
@@ -35,13 +41,15 @@ module pdec_tb_value_sink #(
     word_count = '0;
     words_taken = '0;
     last_cycle = '0;
+    entry = 0;
+    copy = '0;
     chunk = '0;
     random = 32'h1;
     stall_left = '0;
   end
 
   assign complete = words_taken == word_count;
-  assign expected = words[words_taken + 1];
+  assign expected = words[entry + 1];
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -61,6 +69,8 @@ module pdec_tb_value_sink #(
   // CASE LOADING
   task automatic load(input string path, output string problem);
     int file;
+    int line_count;
+    int kept;
 
     problem = "";
     file = $fopen(path, "r");
@@ -77,16 +87,28 @@ module pdec_tb_value_sink #(
       problem = $sformatf("%s: count line missing or above the bench's %0d lines", path, CAPACITY - 1);
       return;
     end
-    word_count = words[0][31:0];
-    if (int'(word_count) + 1 < CAPACITY && words[word_count + 1] != '1) begin
-      problem = $sformatf("%s holds more lines than its count of %0d", path, word_count);
+    line_count = int'(words[0][31:0]);
+    if (line_count + 1 < CAPACITY && words[line_count + 1] != '1) begin
+      problem = $sformatf("%s holds more lines than its count of %0d", path, line_count);
       return;
     end
-    for (int index = 1; index <= int'(word_count); index++)
-      if (words[index] == '1 || words[index][295:292] != 4'd0 || words[index][291:288] > 4'd1) begin
-        problem = $sformatf("%s: word %0d is missing or malformed", path, index - 1);
+
+    kept = 0;
+    word_count = '0;
+    for (int index = 1; index <= line_count; index++) begin
+      if (words[index][295:292] == 4'd1 && kept != 0 && words[index][291:32] == '0 && words[index][31:0] != 0) begin
+        repeats[kept - 1] += words[index][31:0];
+        word_count += words[index][31:0];
+      end else if (words[index] == '1 || words[index][295:292] != 4'd0 || words[index][291:288] > 4'd1) begin
+        problem = $sformatf("%s: line %0d is missing or malformed", path, index - 1);
         return;
+      end else begin
+        words[kept + 1] = words[index];
+        repeats[kept] = '0;
+        kept++;
+        word_count += 32'd1;
       end
+    end
   endtask
 
   // BACK-PRESSURE
@@ -118,6 +140,8 @@ module pdec_tb_value_sink #(
   always @(posedge clk) begin
     if (rewind) begin
       words_taken <= '0;
+      entry <= 0;
+      copy <= '0;
       chunk <= '0;
     end else if (judge && tvalid && tready) begin
       if (words_taken >= word_count)
@@ -138,6 +162,12 @@ module pdec_tb_value_sink #(
         fail("data mismatch");
       end
       words_taken <= words_taken + 32'd1;
+      if (copy == repeats[entry]) begin
+        entry <= entry + 1;
+        copy <= '0;
+      end else begin
+        copy <= copy + 32'd1;
+      end
       last_cycle <= cycle;
       if (tlast)
         chunk <= chunk + 32'd1;
