@@ -1313,7 +1313,10 @@ The specification and the reference model come before the RTL. The model
 decodes a packet stream into the expected value and meta streams and the
 ideal cycle count, and generates the testbench's cases. The self-checking
 testbench compares both outputs with the model, each meta buffer on its own,
-and checks the idle outputs and the handshake in every cycle. Its runs are:
+and checks the idle outputs and the handshake in every cycle. A value file
+keeps a run of more than 1,024 equal words as the word and a repeat line
+that gives the number of further copies, and the value sink compares every
+copy. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -1339,8 +1342,10 @@ and checks the idle outputs and the handshake in every cycle. Its runs are:
        of every level and index stream, padding indices, up to three pages
        in flight in the value decoder, pages of surplus indices and of
        unread plain values that the decoders end early, with dictionary
-       pages of one to eight write groups right behind them, and the
-       outputs held and then slowed at every chunk boundary
+       pages of one to eight write groups right behind them, a chunk of
+       2,100,000 records (seven pages, each one repeat run of an index),
+       whose slot and record counts pass 21 bits, and the outputs held and
+       then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
        eight pages of 8,000 INT32 values in blocks of 128 with four

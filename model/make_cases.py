@@ -15,6 +15,7 @@ from .vectors import write_case
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MAX_BODY = 8192
+LONG_CHUNK_RECORDS = 2_100_000   # bit 21 of the chunk's record count is set
 
 
 class Stream:
@@ -605,6 +606,36 @@ def case_dictionary_queue():
     return stream
 
 
+def case_long_chunk():
+    """A chunk of more records than 21 bits can count, from a few bytes of input.
+
+    Every page of the first chunk is one repeat run of dictionary index 1, so
+    the value words are all alike and the value file holds them as one word
+    and a repeat line. The short chunk behind it starts its counts from zero.
+    """
+    rng = random.Random(1111)
+    stream = Stream()
+    shape = Shape(INT32)
+    descriptor = shape.descriptor()
+    dictionary = [rng.randint(-2**31, 2**31 - 1) for _ in range(2)]
+
+    stream.start(descriptor)
+    stream.page(encoder.dictionary_page(dictionary, descriptor))
+    for number in range(7):
+        count = LONG_CHUNK_RECORDS // 7
+        indices = bytes([1]) + encoder.rle_run(1, count, 1)
+        if number % 2:
+            stream.page(encoder.data_page_v2(count, b"", b"", indices, RLE_DICTIONARY, num_rows=count))
+        else:
+            stream.page(encoder.data_page_v1(count, b"", b"", indices, descriptor, RLE_DICTIONARY))
+    stream.end()
+
+    stream.chunk(descriptor, [encoder.dictionary_page(dictionary, descriptor),
+                              encoder.page([dictionary[1], dictionary[0]] * 5, shape, encoding=RLE_DICTIONARY,
+                                           dictionary=dictionary)])
+    return stream
+
+
 def case_delta():
     rng = random.Random(505)
     stream = Stream()
@@ -1045,6 +1076,7 @@ CASES = {
     "nesting": case_nesting,
     "dictionary": case_dictionary,
     "dictionary_queue": case_dictionary_queue,
+    "long_chunk": case_long_chunk,
     "delta": case_delta,
     "v2": case_v2,
     "errors": case_errors,

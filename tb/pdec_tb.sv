@@ -480,7 +480,7 @@ module pdec_tb;
       "reset":
         cases = '{"nesting"};
       "dictionary": begin
-        cases = '{"dictionary", "dictionary_queue"};
+        cases = '{"dictionary", "dictionary_queue", "long_chunk"};
         boundary_stalls = 1'b1;
       end
       "config": begin

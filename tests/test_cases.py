@@ -5,12 +5,12 @@ import pytest
 
 from model import run_model, stream_ideal
 from model.make_cases import CASES, build, delta_lane_cycles
-from model.vectors import HEADER_LINE, read_input, read_lines
+from model.vectors import HEADER_LINE, REPEAT_TAG, read_input, read_lines, read_values
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
 PACED = ("failed_pace", "discarded_pace", "delta_pace")
-SMALL = ("header_fields", "failed_pace")
+SMALL = ("header_fields", "failed_pace", "long_chunk")
 
 
 def check_case(folder):
@@ -20,7 +20,7 @@ def check_case(folder):
             assert handle.readline().rstrip("\n") == HEADER_LINE, f"{folder.name}/{name}: header line"
     beats = read_input(folder / "input.hex")
     output = run_model(beats)
-    values = read_lines(folder / "value.hex")
+    values = read_values(folder / "value.hex")
     meta = read_lines(folder / "meta.hex")
     assert len(values) == len(output.value_words)
     for number, (line, (tdata, tkeep, tlast)) in enumerate(zip(values, output.value_words)):
@@ -77,6 +77,17 @@ def test_errors_case_has_every_page_code():
     output = run_model(read_input(CASES_FOLDER / "errors" / "input.hex"))
     seen = {page.status for page in output.pages}
     assert seen == set(range(13)) - {8}
+
+
+def test_long_chunk_counts_past_21_bits():
+    output = run_model(read_input(CASES_FOLDER / "long_chunk" / "input.hex"))
+    statuses = [word[1] for word in output.meta_words if word[0] == 15]
+    records = [status >> 64 & 0xFFFFFFFF for status in statuses]
+    assert records[0] >> 21 & 1
+    assert 0 < records[1] < 2**21
+    assert all(page.status == 0 for page in output.pages)
+    lines = read_lines(CASES_FOLDER / "long_chunk" / "value.hex")
+    assert len(lines) < 10 and any(line >> 292 == REPEAT_TAG for line in lines)
 
 
 def test_virus_toggles_every_input_bit():
