@@ -57,7 +57,7 @@ drop figures and the timing figures marked (estimate) are estimates.
 | throughput (`bench_throughput_pct`) | at least 95% of ideal | 96.02% (36,200 cycles) on the repaired RTL of commit d897f81; 95.72% (36,317) on the sixth routing's RTL | signoff `bench` (`--only lock,design,bench,coverage,mutants` at d897f81) |
 | bench runs | all pass | 15 of 15 bench items on the repaired RTL; 24 of 24 runs on the sixth routing's two netlists (gatesim not yet run on the repaired RTL) | signoff `bench`, `gatesim` |
 | coverage (lines, branches) | 90% | 97.54%, 97.00% on the repaired RTL | signoff `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 20 of 20 on the repaired RTL (27 of 30 before); two mutants have no reach since the decoders end finished pages | signoff `mutants` (fails, pending row) |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 on the repaired RTL with the long-chunk case (25 of 30 without it); the four survivors have no reach from the ports | signoff `mutants` (`--only lock,design,bench,coverage,mutants` at 79bfa66) |
 | netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a configuration naming it, 6 of 6 items, sixth routing without its ECO); on the final one 179 registers without a partner and one next state reported different | signoff `equiv`, `rtl` (`tool:` row) |
 | cells | 240,000 at most | 126,411 after synthesis, 114,260 in the final netlist without buffers and ties | signoff `design`, `size` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2 | signoff `goals`, own outline check |
@@ -153,11 +153,12 @@ Closed:
 - The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
   both netlists of the sixth routing with its ECO, including reset in mid-traffic and
   random start states; workload throughput 95.72% of ideal.
-- Coverage at 90% of lines and branches, and mutants, in CI. The three
-  surviving mutants cannot be reached by a bench input: a count bit above the
-  value queue's depth, a record counter bit that needs over two million
-  records in one chunk, and a clock inverted at one gate, which zero-delay
-  simulation does not show.
+- Coverage at 90% of lines and branches, and mutants, in CI. The dictionary
+  run holds a chunk of 2,100,000 records, so the chunk's record count passes
+  21 bits. That case adds about 6.7 s of simulation to the run (7.1 s against
+  0.4 s). No bench input reaches the four surviving mutants: two in the value
+  unpacker, bit 3 of the value queue's page-end count and a clock inverted at
+  one clock gate of the ingress.
 - Synthesis keeps every register and its state encoding, and the rtl proof
   passes on the sixth routing's synthesized netlist (6 of 6 items, no
   register without a partner).
