@@ -156,9 +156,16 @@ Closed:
 - Coverage at 90% of lines and branches, and mutants, in CI. The dictionary
   run holds a chunk of 2,100,000 records, so the chunk's record count passes
   21 bits. That case adds about 6.7 s of simulation to the run (7.1 s against
-  0.4 s). No bench input reaches the four surviving mutants: two in the value
-  unpacker, bit 3 of the value queue's page-end count and a clock inverted at
-  one clock gate of the ingress.
+  0.4 s). No bench input reaches the four surviving mutants. Two are in the
+  value unpacker, which since the early page end never holds more than three
+  unfinished pages and never stages a delta group beside one of the other
+  kind. Bit 3 of the value queue's page-end count is never set, because a push
+  follows its issue by three cycles and the issue needs a registered count of
+  at most 2, so the count stays at 6 or below. The fourth inverts the clock
+  of one end gate of the ingress: its registers then load half a cycle early
+  from internal registers, and every reader waits for the half-full flag of
+  the next rising edge, so no port shows it in zero-delay simulation (the
+  bench with every input 420 ps late passed as well).
 - Synthesis keeps every register and its state encoding, and the rtl proof
   passes on the sixth routing's synthesized netlist (6 of 6 items, no
   register without a partner).
