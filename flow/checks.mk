@@ -213,8 +213,7 @@ dictionary-reads-negative: $(READS_DIR)/sim
 # STATIC DROP AT THE MARGIN LOAD
 # Reads the power and ir results of the frozen design at the workload and of
 # the ECO under the virus. The negative run treats the first report as
-# lacking its ir section. While signoff stops on the register file's zero
-# macro_mw, the results come from the stand-in configurations.
+# lacking its ir section.
 IR_SIGNOFF     ?= $(BUILD)/signoff/$(DESIGN)
 IR_ECO_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_eco
 
