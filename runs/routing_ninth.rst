@@ -61,9 +61,53 @@ head's split gate (75 registers at 462.6 to 470.7 ps at SS, no delay buffer),
 against a mean of 423.9 ps. A gate cloned for each part is still the open
 fix.
 
+Detailed route
+--------------
+
+The detailed route ran again from the global-route database, since the
+first start was stopped in its second iteration (``make route``, one local
+worker at 12 threads, 1 h 57 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+   * - 0
+     - 47,503
+   * - 1, 2
+     - 7,489, 5,641
+   * - 3, 4
+     - 231, 14
+   * - 5 to 7
+     - 1, 1, 0
+
+It left 843,254 um of signal wire (M2 169,693, M3 296,054, M4 208,948, M5
+91,682, M6 69,501, M7 7,374) and 1,518,431 vias, 3% more wire than the
+sixth routing, with no antenna violation.
+
+Post-route ECO
+--------------
+
+On the extracted routed database the ECO stage (``make gds``) read:
+
+.. code-block:: text
+
+   eco before: slow     setup -26.3 ps, 111 ends, tns -0.9 ns  hold 0.0 ps, 0 ends, tns 0.0 ns  slew/cap 3 pins
+   eco before: fast     setup 0.0 ps, 0 ends, tns 0.0 ns  hold -3.5 ps, 3 ends, tns -0.0 ns  slew/cap 0 pins
+   eco cells: 9 new, 2 resized, 0 moved, 148 threshold swaps, 209 decap and filler placed again
+   eco nets: 22 to reroute, 0 without a guide
+   eco repaired: slow     setup -21.4 ps, 74 ends, tns -0.4 ns  hold 0.0 ps, 0 ends, tns 0.0 ns  slew/cap 0 pins
+
+The routed design starts 37 ps better than the sixth routing (-63.6 ps
+before its ECO). The resizer's threshold swaps took 63 data cells to a
+faster flavour and the register swaps 78 registers to SLVT, which left the
+worst path at -21.4 ps (ending at ``u_rep_decoder.items_left[21]_reg/D``).
+Five buffers mend the slew misses and four the hold misses at FF, so the
+whole die is routed again with the 22 changed nets.
+
 Not yet run
 -----------
 
-Detailed routing was started at 10:01 from the global-route database.
-The post-route ECO, the finishing stage, sign-off of both levels and the own
-checks on both databases have not run on this build.
+The ECO's reroute, the finishing stage, sign-off of both levels and the own
+checks on both databases have not run on this build yet.
