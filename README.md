@@ -148,7 +148,7 @@ Closed:
 
 - The specification in doc/ (plan, interface, integration notes, design
   review with R1 to R21, S1 to S4 and C1 to C7 on the clock tree).
-- The reference model, checked against pyarrow-written files (179 model tests).
+- The reference model, checked against pyarrow-written files (192 model tests, `python3 -m pytest tests` at commit 2e40286).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
 - The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
   both netlists of the sixth routing with its ECO, including reset in mid-traffic and
