@@ -106,8 +106,15 @@ worst path at -21.4 ps (ending at ``u_rep_decoder.items_left[21]_reg/D``).
 Five buffers mend the slew misses and four the hold misses at FF, so the
 whole die is routed again with the 22 changed nets.
 
+The reroute (``make gds``, 12 threads, 1 h 58 min of detailed routing) ended
+with 0 violations after eight iterations (47,504, 7,284, 5,835, 178, 3, 1,
+1, 0), 843,705 um of wire and 1,518,275 vias. The finishing stage's own
+report on the rerouted database reads -35.37 ps and TNS -0.80 ns at setup
+and +0.63 ps at hold, 14 ps worse at setup than the ECO's estimate before
+the reroute, which moved the 22 nets' neighbours as well.
+
 Not yet run
 -----------
 
-The ECO's reroute, the finishing stage, sign-off of both levels and the own
-checks on both databases have not run on this build yet.
+Sign-off of both levels and the own checks on both databases were started
+on the finished database and had not ended when this record was written.
