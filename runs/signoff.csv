@@ -1,18 +1,19 @@
 name,figure,value
-pdec,bench_cycles,36317
-pdec,bench_throughput_pct,95.72
-pdec,cell_area_um2,18860.3
+pdec,bench_cycles,36200
+pdec,bench_throughput_pct,96.02
+pdec,cell_area_um2,19157.9
 pdec,core_area_um2,47061
 pdec,die_area_um2,48540.9
 pdec,excepted_endpoints,4
 pdec,exceptions,6
-pdec,hold_slack_ns,0.00317
+pdec,hold_slack_ns,0.000631
 pdec,max_delays_ns,0.937
 pdec,period_ns,0.937
-pdec,setup_slack_ns,-0.054826
-pdec,synth_cells,126411
-pdec,timed_endpoints,83710
-pdec,wire_length_um,816454
+pdec,power_mw,105.17
+pdec,setup_slack_ns,-0.035372
+pdec,synth_cells,128917
+pdec,timed_endpoints,83918
+pdec,wire_length_um,843706
 pdec_eco,bench_cycles,10113
 pdec_eco,bench_throughput_pct,95.72
 pdec_eco,cell_area_um2,18860.3
