@@ -9,71 +9,69 @@ and DELTA_BINARY_PACKED values of INT32, INT64, FLOAT and DOUBLE columns. The
 block is flat, in ASAP7, on one clock at 1.067 GHz (937 ps), with three value
 lanes and nine SRAM macros.
 
-![Routed design](runs/routed_sixth_eco.png)
+![Routed design](runs/routed_ninth_eco.png)
 
-The sixth routing with its post-route ECO, as released in 1.0
-(runs/routing_sixth.rst). The nine macros stand upright against the north
-edge: the four page-buffer macros at the west end, then the two level
-queues and the three dictionary copies.
+The ninth build with its post-route ECO (runs/routing_ninth.rst). The nine
+macros stand upright against the north edge: the four page-buffer macros at
+the west end, then the two level queues and the three dictionary copies.
 
-The design is not signed off. The RTL of commit d897f81 mends three defects (a failed or discarded page was decoded to its `num_values`, i32 header fields lost bit 32 of their varint, and each delta block spent a cycle on its header), and its first layout, the ninth build (runs/routing_ninth.rst), reached global route at -27.48 ps and TNS -2.19 ns with no overflow; its detailed routing, post-route ECO and sign-off have not finished. The layout figures below are still the sixth routing's, on the earlier RTL. The RTL was frozen at commit 25e1759, and it
-has changed since with timing reports as the reason: the value unpacker's
-issue buffers (commit ded4fad) and read-position loop (commits e2d0989 and
-7618db1), and the page reader aligner's select copies (commit cc982e0). The
-last whole sign-off run is the sixth routing's with its post-route ECO and
-the virus IR ECO (`make signoff` at commit 6f0c36c, runs/routing_sixth.rst).
-It gives SIGNOFF FAIL on `pdec` and `pdec_eco`. DRC, LVS, routing,
-equivalence, hold at every corner in both modes, the bench on the RTL and
-both netlists, coverage, mutants, crossings and the port skew pass, and so
-does the `frozen` check of the ECO level. Setup at SS (-54.8 ps), clock slew
-(64.7 ps at TT) and signal slew (74 pins at SS) fail, and the power, IR and
-rtl rows are faults of the sign-off command (`tool:` rows in
-signoff/pending). Release 1.0 is cut from this routing (below). The block is
-flat, so there is one level (`pdec`) and no flat-timing script across
-levels.
+The design is not signed off. The ninth build is the first layout of the
+RTL of commit d897f81, which mends three defects (a failed or discarded page
+was decoded to its `num_values`, i32 header fields lost bit 32 of their
+varint, and each delta block spent a cycle on its header). Its sign-off run
+(`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
+signoff`, whose `--record` wrote runs/signoff.csv) gives SIGNOFF FAIL on
+`pdec`. DRC, LVS, routing, equivalence, hold at every corner in both modes,
+clock slew, port skew, power, static IR drop, the bench on the RTL and
+gatesim on both netlists, coverage, mutants and crossings pass. Setup at SS
+(-35.4 ps) and signal slew (15 pins at SS) are open on their pending rows,
+and so is the rtl proof's one register (a `tool:` row). The check fails
+only because the pending row on clock slew is still listed while nothing
+fails under it, and that row is now removed. The RTL was frozen at commit
+25e1759, and it has changed since with timing reports and these three
+defects as the reason. The block is flat, so there is one level (`pdec`)
+and no flat-timing script across levels.
 
 ## Targets and results
 
-The figures are from the sixth routing's sign-off run with its post-route
-ECO (`make signoff` at commit 6f0c36c, whose `--record` wrote
+The figures are from the ninth build's sign-off run with its post-route ECO
+(`make signoff-frozen` at commit f1e6a51, whose `--record` wrote
 runs/signoff.csv) unless the last column names another run, and the own
-checks ran in the same command on the same database. Power and IR come from
-signoff/pdec_ir_estimate.toml and signoff/pdec_virus.toml, which have every
-value of the specification's limits but the register file's `macro_mw`
-(0.001 mW for 0.0). The SRAM and register-file models are the platform's
-typical-only abstracts, which timing reads at every corner, so the power and
-drop figures and the timing figures marked (estimate) are estimates.
+checks ran beside it on the same database. The SRAM and register-file models
+are the platform's typical-only abstracts, which timing reads at every
+corner, so the power and drop figures and the timing figures marked
+(estimate) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS | 937 ps, WNS 0 at sign-off | (estimate) -54.8 ps, 221 of 41,398 endpoints, TNS -4.19 ns (TT +105.9 ps, FF +171.9 ps); -63.6 ps without the post-route ECO | signoff `slack` (fails) |
-| hold at SS, TT and FF, both modes | no violation | (estimate) +19.4, +13.4 and +3.2 ps | signoff `slack` |
-| register skew of the balanced tree | at most 50 ps at SS | 66.3 ps at SS, 54.6 ps at TT, 47.1 ps at FF; 520 registers clocked 18.5 to 22.4 ps late by the useful-skew step at SS, reported apart | own clock-skew check (fails at SS) |
-| port registers | within 30 ps of the mean | 28.2 ps at most at SS, 19.9 at TT, 15.0 at FF | signoff `clocks` |
-| clock slew | at most 60 ps at TT | 64.7 ps, 9 of 20,180 clock pins over | signoff `clocks` (fails) |
-| clock insertion | | 424.1 ps mean at the port registers at SS | signoff `clocks` |
-| SRAM clock | about 40 ps early at FF | (estimate) 30.9 to 52.6 ps ahead of the registers' mean (11 pins) | own clock-skew check |
-| slew, capacitance, fanout | Liberty's limits | 74 pins over 320 ps at SS, 96 at TT, 112 at FF, worst 375.8 ps, on placement buffers of 100 to 132 loads | signoff `electrical` (open) |
-| throughput (`bench_throughput_pct`) | at least 95% of ideal | 96.02% (36,200 cycles) on the repaired RTL of commit d897f81; 95.72% (36,317) on the sixth routing's RTL | signoff `bench` (`--only lock,design,bench,coverage,mutants` at d897f81) |
-| bench runs | all pass | 15 of 15 bench items on the repaired RTL; 24 of 24 runs on the sixth routing's two netlists (gatesim not yet run on the repaired RTL) | signoff `bench`, `gatesim` |
-| coverage (lines, branches) | 90% | 97.54%, 97.00% on the repaired RTL | signoff `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 on the repaired RTL with the long-chunk case (25 of 30 without it); the four survivors have no reach from the ports | signoff `mutants` (`--only lock,design,bench,coverage,mutants` at 79bfa66) |
-| netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`); on the synthesized netlist every output and register next state proved (`rtl` on a configuration naming it, 6 of 6 items, sixth routing without its ECO); on the final one 179 registers without a partner and one next state reported different | signoff `equiv`, `rtl` (`tool:` row) |
-| cells | 240,000 at most | 126,411 after synthesis, 114,260 in the final netlist without buffers and ties | signoff `design`, `size` |
+| clock, setup at SS | 937 ps, WNS 0 at sign-off | (estimate) -35.4 ps, 105 of 41,502 endpoints, TNS -0.80 ns (TT +128.9 ps, FF +188.3 ps); -26.3 ps before the post-route ECO (flow extraction) | signoff `slack` (open, pending row) |
+| hold at SS, TT and FF, both modes | no violation | (estimate) +19.8, +10.3 and +0.6 ps | signoff `slack` |
+| register skew of the balanced tree | at most 50 ps at SS | 66.7 ps at SS, 53.3 ps at TT, 47.9 ps at FF; 232 registers clocked 18.9 to 22.3 ps late by the useful-skew step at SS, reported apart | own clock-skew check (fails at SS, listed miss `own:clock-skew`) |
+| port registers | within 30 ps of the mean | 40.0 ps at SS, 27.7 at TT, 21.4 at FF over 1,052 port registers (sign-off's limit 46.9 ps passes; the plan's 30 ps is missed at SS by the second stream FIFO's head, the tree's latest part) | signoff `clocks` |
+| clock slew | at most 60 ps at TT | 53.6 ps, no clock pin over | signoff `clocks` |
+| clock insertion | | 422.9 ps mean at the port registers at SS | signoff `clocks` |
+| SRAM clock | about 40 ps early at FF | (estimate) 33.5 to 48.0 ps ahead of the registers' mean at FF (11 pins) | own clock-skew check |
+| slew, capacitance, fanout | Liberty's limits | 15 pins over 320 ps at SS, none at TT, 12 at FF, worst 326.9 ps; capacitance passes | signoff `electrical` (open, pending row) |
+| throughput (`bench_throughput_pct`) | at least 95% of ideal | 96.02% (36,200 cycles) | signoff `bench` |
+| bench runs | all pass | 15 of 15 bench items on the RTL; 24 of 24 runs on both netlists from four start states | signoff `bench`, `gatesim` |
+| coverage (lines, branches) | 90% | 97.54%, 97.00% | signoff `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20; the four survivors have no reach from the ports | signoff `mutants` |
+| netlist against RTL | proved equal | final netlist equal to the synthesized one (`equiv`, 20,232 registers); against the RTL every output, clock, reset and macro input and all but one register next state proved, `u_value_unpacker.window.staged.offer_position` reported different | signoff `equiv`, `rtl` (`tool:` row) |
+| cells | 240,000 at most | 128,917 after synthesis, 116,339 in the final netlist without buffers and ties | signoff `design`, `size` |
 | outline | 440.6 x 110.2 um, at most 48,600 um2 | 48,540.9 um2 | signoff `goals`, own outline check |
 | starting utilisation | 53% (the check allows 53 +/- 2%) | 55.06% with scan flops on the repaired RTL (54.5% before) | own floorplan check (waived, listed miss `own:utilisation`) |
 | routing layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7; supply straps also on M7, covering 38.6% of the cell area there (49.6% of its track length), and 33 more M7 straps from the virus IR ECO on the sixth routing | own floorplan check (waived, listed miss `own:routing-layers`) |
-| Vt mix | SLVT at most 35% of cells | 13.8% of 136,727 cells | own vt-mix check |
-| shift-mode hold | no violation | +19.9 ps at SS, +6.9 ps at FF on all 20,178 scan inputs | own shift-timing check |
-| detailed route | no violation | 0 after 8 iterations, 816,454 um of wire, 1,484,592 vias | signoff `routing` |
-| power at the workload | | 104.63 mW | signoff/pdec_ir_estimate.toml (`tool:` row) |
-| static IR drop | 2.4% at the workload | VDD 2.06%, VSS 1.51% | signoff/pdec_ir_estimate.toml (`tool:` row) |
-| power and drop under the virus | | 130.95 mW, VDD 2.29%, VSS 1.83% | signoff/pdec_virus.toml |
+| Vt mix | SLVT at most 35% of cells | 13.7% of 139,482 cells | own vt-mix check |
+| shift-mode hold | no violation | +19.5 ps at SS, +3.0 ps at FF on all 20,230 scan inputs | own shift-timing check |
+| detailed route | no violation | 0 after 8 iterations, 843,706 um of wire | signoff `routing` |
+| power at the workload | | 105.17 mW at TT | signoff `power` |
+| static IR drop | 2.4% at the workload | VDD 2.06%, VSS 1.55% | signoff `ir` |
+| power and drop under the virus | | 132.0 mW, VDD 2.29%, VSS 1.84% | `signoff run signoff/pdec_virus.toml --only power,ir` in `make signoff-eco-level` at commit f1e6a51 |
 | static IR drop under the virus after its ECO | 2.4% | VDD 2.27%, VSS 1.81% at 130.95 mW | signoff/pdec_eco_ir_estimate.toml (`tool:` row) |
 | static IR drop at 1.25 times | 3% | VDD 2.58%, VSS 1.89% for the frozen design at the workload; VDD 2.83%, VSS 2.26% for the ECO under the virus | own ir-margin script, by hand on the run's IR results |
 | power virus | more than any legal workload | 101.35 mW; one legal stream (the virus's own plain pages) draws 101.62 mW over the steady window, margin -0.27 mW, 26 runs compared | own power check (fails) |
 | virus IR ECO | SIGNOFF PASS on `pdec_eco` with `frozen` passing | `frozen` passes (21 of 21), DRC, LVS and routing pass; SIGNOFF FAIL on the frozen design's setup and slew misses | signoff `pdec_eco` |
-| DRC, LVS | no class of error beyond a stock block's | pass (0 violations) | signoff `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | pass (258 rules, 0 violations) | signoff `drc`, `lvs` |
 
 ## Release 1.0
 
