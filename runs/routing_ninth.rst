@@ -113,8 +113,71 @@ report on the rerouted database reads -35.37 ps and TNS -0.80 ns at setup
 and +0.63 ps at hold, 14 ps worse at setup than the ECO's estimate before
 the reroute, which moved the 22 nets' neighbours as well.
 
+Sign-off
+--------
+
+The pieces of ``make signoff`` ran side by side at commit f1e6a51:
+``make signoff-frozen SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` (57 min),
+``make signoff-eco-level ECO_LEVEL_CORES=5 SIGNOFF_FLAGS=--record`` and the
+own checks on the frozen database one by one (``ir-margin`` after both
+levels, since it reads their results).
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 863 s
+   OPEN  slack        35 of 36 items passed, 871 s
+   FAIL  clocks       10 of 11 items passed, 2203 s
+           fail pending/slew/*: nothing fails under the pending row pdec:clocks:slew/*: remove the row
+   OPEN  rtl          5 of 6 items passed, 3303 s
+   SIGNOFF FAIL pdec (not signed off): 25 passed; failed: clocks; open: rtl, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth routing with its ECO
+     - ninth build with its ECO
+   * - setup at SS
+     - -54.8 ps, 221 endpoints, TNS -4.19 ns
+     - -35.4 ps, 105 endpoints, TNS -0.80 ns
+   * - hold at SS, TT, FF
+     - +19.4, +13.4, +3.2 ps
+     - +19.8, +10.3, +0.6 ps
+   * - clock slew at TT
+     - 64.7 ps, 9 pins over
+     - 53.6 ps
+   * - signal slew over 320 ps
+     - 74 pins at SS, worst 375.8 ps
+     - 15 pins at SS, worst 326.9 ps
+   * - port skew at SS
+     - 28.2 ps
+     - 40.0 ps
+   * - power, workload and virus
+     - 104.63 and 130.95 mW (stand-in)
+     - 105.17 and 131.95 mW
+   * - static drop, workload
+     - VDD 2.06%, VSS 1.51% (stand-in)
+     - VDD 2.06%, VSS 1.55%
+   * - static drop, virus
+     - VDD 2.29%, VSS 1.83% (stand-in)
+     - VDD 2.29%, VSS 1.84%
+   * - rtl
+     - 179 registers without a partner, 1 different
+     - all partnered, 1 different
+
+Power and IR run under the level's own configuration now that the limits
+give the register file 0.001 mW, and both pass. The worst setup path runs
+from ``u_page_reader.a_word[101]_reg`` to the third stream FIFO's head. The
+tree is the same as before the ECO, so its skew stays 66.7 ps at SS (own
+clock-skew check), and the port skew of 40.0 ps at SS, within sign-off's
+46.9 ps, misses the plan's 30 ps at the same late part (G6). The own checks
+so far: Vt mix 13.7% SLVT, shift timing with hold +19.5 ps at SS and
++3.0 ps at FF, reset simulation and the outline check pass, clock skew
+fails at SS.
+
 Not yet run
 -----------
 
-Sign-off of both levels and the own checks on both databases were started
-on the finished database and had not ended when this record was written.
+The ECO level's sign-off and the remaining own checks (power, input
+toggle, dictionary reads, IR margin, scan chains and scan shift, and the
+checks on the ECO database) had not ended when this record was written.
