@@ -178,6 +178,18 @@ fails at SS.
 Not yet run
 -----------
 
+The virus run (``signoff/pdec_virus.toml --only power,ir``) passed at
+131.95 mW with VDD 2.29% and VSS 1.84%, and the virus IR ECO (``make eco``)
+laid 11 M7 straps for VDD (52 via arrays) and 24 for VSS (164 arrays) over
+its hot spots, 35 supply shapes. The level's first sign-off run was killed
+by the kernel's out-of-memory handler eight minutes in, with a sign-off
+process of 11 GB beside the frozen level's run and the power check; it was
+started again alone at ``-j 8`` once the frozen level had ended. On the ECO
+database Vt mix, shift timing (hold +19.7 ps at SS, +3.0 ps at FF), reset
+simulation, outline and the scan chains pass (the chains' strip edges now
+reach the finished database), and clock skew fails at SS as on the frozen
+one (66.7 ps).
+
 The ECO level's sign-off and the remaining own checks (power, input
-toggle, dictionary reads, IR margin, scan chains and scan shift, and the
-checks on the ECO database) had not ended when this record was written.
+toggle, dictionary reads, IR margin, scan shift on both databases and the
+scan chains of the frozen one) had not ended when this record was written.
