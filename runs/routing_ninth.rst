@@ -188,8 +188,10 @@ started again alone at ``-j 8`` once the frozen level had ended. On the ECO
 database Vt mix, shift timing (hold +19.7 ps at SS, +3.0 ps at FF), reset
 simulation, outline and the scan chains pass (the chains' strip edges now
 reach the finished database), and clock skew fails at SS as on the frozen
-one (66.7 ps).
+one (66.7 ps). The scan shift simulation passes on the ECO database (16
+chains, 20,230 flops, 1,329 cycles), and the chain check passes on the
+frozen database too, so the pending row on the lost strip edges is gone.
 
 The ECO level's sign-off and the remaining own checks (power, input
-toggle, dictionary reads, IR margin, scan shift on both databases and the
-scan chains of the frozen one) had not ended when this record was written.
+toggle, dictionary reads, IR margin and scan shift on the frozen database)
+had not ended when this record was written.
