@@ -70,7 +70,7 @@ corner, so the power and drop figures and the timing figures marked
 | static IR drop under the virus after its ECO | 2.4% | VDD 2.27%, VSS 1.81% under the virus (11 VDD and 24 VSS straps on M7 at the hot spots) | signoff `ir` of `pdec_eco` (`signoff run signoff/pdec_eco.toml -j 8 --record` at commit f1e6a51) |
 | static IR drop at 1.25 times | 3% | VDD 2.58%, VSS 1.89% for the frozen design at the workload; VDD 2.83%, VSS 2.26% for the ECO under the virus | own ir-margin script, by hand on the run's IR results |
 | power virus | more than any legal workload | not measured on the ninth build: the check's netlist simulation of `test=dictionary`, which now holds a chunk of 2,100,000 records, ran past its 3,600 s time-out. On the sixth routing the virus drew 101.35 mW and its own plain pages as a model stream 101.62 mW, margin -0.27 mW | own power check (fails, listed miss) |
-| virus IR ECO | SIGNOFF PASS on `pdec_eco` with `frozen` passing | `frozen` passes (21 of 21), DRC, LVS, routing, power and IR pass; setup and slew open as at the frozen level, and clock slew fails only on its stale pending row (removed since); rtl had not ended when this table was written | signoff `pdec_eco` |
+| virus IR ECO | SIGNOFF PASS on `pdec_eco` with `frozen` passing | `frozen` passes (21 of 21), DRC, LVS, routing, power and IR pass; setup and slew open as at the frozen level, and clock slew fails only on its stale pending row (removed since) | signoff `pdec_eco` |
 | DRC, LVS | no class of error beyond a stock block's | pass (258 rules, 0 violations) | signoff `drc`, `lvs` |
 
 ## Release 1.0
