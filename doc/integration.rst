@@ -550,8 +550,9 @@ Known limits
 * Runs of single values decode at one run a cycle, which is a third of the
   lane rate.
 * A delta block may have at most 16 miniblocks.
-* A delta block takes one cycle more than its values need when its header is
-  longer than 16 bytes, its ``min_delta`` is longer than three bytes, or the
-  last group of the block before it ends eight bytes or more after that
-  group's start.
+* A delta block takes one cycle more than its values need when its first
+  width byte lies more than 25 bytes past the start of the block's closing
+  group, or when its header leaves no room for a value in the 24 bytes of
+  the raw group register, as in INT64 blocks with a long ``min_delta`` and
+  INT32 blocks of 16 miniblocks with a five-byte ``min_delta``.
 * Holding one output can stop the other output and the input.

@@ -59,10 +59,16 @@ once, after the first full synthesis had reported area.
 The delta rate drops when ``LANES`` does not divide 32, because a group of
 lanes never straddles a 32-value miniblock, so the last group of each
 miniblock is partial (11 cycles for 32 values at 3 lanes, seven at 5 and
-six at 6). A block's header costs no cycle of its own when the last group
-of the block before it ends within eight bytes of its own start and the
-header is at most 16 bytes long with a ``min_delta`` of at most three bytes.
-Any other header costs one cycle.
+six at 6). A block's header is read in the cycle of the block's first
+group, which holds as many values as fit behind the header in the raw group
+register (24 bytes at three lanes). That costs nothing while those values
+cover the partial group of a miniblock, two of 32 values at three lanes,
+which every INT32 block in miniblocks of 32 values meets up to eleven
+miniblocks. A header costs one cycle of its own when its first width byte
+lies past the 26 bytes of the unpacker's front, or when no value fits
+behind it. Both happen for INT64 blocks with a long ``min_delta`` behind a
+group of wide values, and for INT32 blocks of 16 miniblocks with a
+five-byte ``min_delta``.
 
 We measured the delta rate at three and six lanes on the RTL of commit
 d897f81, with 16,000 INT32 values in blocks of 128 (miniblocks of 32) and

@@ -234,7 +234,7 @@ module pdec_header_parser (
 
   assign last_id  = (depth == 3'd1) ? last_id_1 : last_id_2;
   assign short_id = last_id + 16'(header_byte[7:4]);
-  assign long_id  = (varint_low[15:0] >> 1) ^ (16'd0 - 16'(varint_low[0]));
+  assign long_id  = varint_low[16:1] ^ {16{varint_low[0]}};
 
   // Only ids 1 to 8 of a known struct matter, and a delta reaches them only
   // from a last id of -14 to 7, which is kept short beside the full id.

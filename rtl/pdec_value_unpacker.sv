@@ -56,7 +56,8 @@ module pdec_value_unpacker #(
   localparam int WIDTH_BYTES    = 16;   // miniblocks per block held
   localparam int DATA_BYTES     = 8 * LANES + 1;
   localparam int FRONT_BYTES    = (DATA_BYTES > VARINT_BYTES + WIDTH_BYTES) ? DATA_BYTES : VARINT_BYTES + WIDTH_BYTES;
-  localparam int OFFSET_BITS    = $clog2(64 * LANES + 8);
+  localparam int RAW_BITS       = 64 * LANES;
+  localparam int OFFSET_BITS    = $clog2(RAW_BITS + 8);
   localparam int SIDEBAND_STAGES = 3;
   localparam int ORDER_DEPTH    = 4;
 
@@ -178,7 +179,7 @@ module pdec_value_unpacker #(
   logic [OFFSET_BITS-1:0] lane_offset [LANES+1];
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
   logic                   header_skip;        // a block's first group reads past its header
-  logic [3:0]             skip_bytes;         // the header's bytes, less 2
+  logic [4:0]             skip_bytes;         // the header's bytes, less 2
   logic [LANES:1]         skip_room;          // a first group of k values fits the raw group register
 
   // COUNT UPDATES
@@ -294,21 +295,20 @@ module pdec_value_unpacker #(
 
   // NEXT BLOCK HEADER
   // The group that closes a block, or the first value in CHECK, also takes
-  // the next block's first width when the whole header is held, starts in
-  // the first HEADER_REACH bytes of the front and is at most 16 bytes long,
-  // with min_delta in at most DELTA_BYTES of them. The block's first group
-  // then reads past the header in the next cycle, which also takes
-  // min_delta and the other widths from the front as the BLOCK phase does.
-  // Any other header gets a BLOCK cycle of its own. The take only enables
-  // registers, so it stays off the read position.
-  localparam int HEADER_REACH = 8;
-  localparam int DELTA_BYTES  = 3;
-  localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
-  localparam int HELD_BYTES   = 64;   // the window's two stored words
+  // the next block's first width when the whole header is held and its
+  // first width lies in the front. The block's first group then reads past
+  // the header in the next cycle, which also takes min_delta and the other
+  // widths from the front as the BLOCK phase does, and holds as many values
+  // as the raw group register has room for behind the header. Any other
+  // header gets a BLOCK cycle of its own. The take only enables registers,
+  // so it stays off the read position.
+  localparam int HEADER_REACH = DATA_BYTES;          // a closing group ends within these bytes
+  localparam int STOP_BYTES   = FRONT_BYTES - 1;     // min_delta ends ahead of the front's last byte
+  localparam int HELD_BYTES   = 64;           // the window's two stored words
 
   logic [HEADER_REACH-1:0] header_at;      // one-hot first byte of the header
   logic [STOP_BYTES-1:0]   header_stop;    // one-hot last byte of min_delta
-  logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
+  logic [VARINT_BYTES-1:0] header_length;  // one-hot bytes of min_delta, less 1
   logic [8:0]              held_room;      // held bytes less the width bytes
   logic                    header_ready;
   logic [7:0]              header_width;   // the first miniblock's
@@ -325,10 +325,9 @@ module pdec_value_unpacker #(
     end
   end
 
-  // A header at byte p ends its min_delta at byte p + d. At 16 bytes or
-  // fewer it leaves room for a first value of any width in the raw group
-  // register. A held fill above the stored words is a read position that
-  // has passed them, into the word on offer.
+  // A header at byte p ends its min_delta at byte p + d. A held fill above
+  // the stored words is a read position that has passed them, into the word
+  // on offer.
   always_comb begin
     header_stop = '0;
     header_length = '0;
@@ -336,16 +335,18 @@ module pdec_value_unpacker #(
     for (int p = 0; p < HEADER_REACH; p++) begin
       logic continues;
       continues = header_at[p];
-      for (int d = 0; d < DELTA_BYTES; d++) begin
-        logic ends;
-        ends = continues & ~held_flags[p+d];
-        header_stop[p+d] = header_stop[p+d] | ends;
-        header_length[d] = header_length[d] | ends;
-        header_ready = header_ready | (ends & (8'(p + d) < held_room[7:0]) & (miniblocks <= 5'(15 - d)));
-        continues = continues & held_flags[p+d];
+      for (int d = 0; d < VARINT_BYTES; d++) begin
+        if (p + d < STOP_BYTES) begin
+          logic ends;
+          ends = continues & ~held_flags[p+d];
+          header_stop[p+d] = header_stop[p+d] | ends;
+          header_length[d] = header_length[d] | ends;
+          header_ready = header_ready | (ends & (8'(p + d) < held_room[7:0]));
+          continues = continues & held_flags[p+d];
+        end
       end
     end
-    header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES));
+    header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES)) & (header_end[1] <= 10'(RAW_BITS));
   end
 
   assign held_room = 9'(held_fill) - 9'(miniblocks);
@@ -356,7 +357,7 @@ module pdec_value_unpacker #(
       header_width = header_width | (header_stop[s] ? front[8*(s+1) +: 8] : 8'd0);
     end
     header_bytes = 5'd0;
-    for (int d = 0; d < DELTA_BYTES; d++) begin
+    for (int d = 0; d < VARINT_BYTES; d++) begin
       header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
     end
     for (int k = 1; k <= LANES; k++) begin
@@ -900,9 +901,9 @@ module pdec_value_unpacker #(
       // The skip holds until the block's first group leaves.
       if (header_take) begin
         header_skip <= 1'b1;
-        skip_bytes  <= 4'(header_bytes - 5'd2);
+        skip_bytes  <= header_bytes - 5'd2;
         for (int k = 1; k <= LANES; k++) begin
-          skip_room[k] <= header_end[k] <= 10'(64 * LANES);
+          skip_room[k] <= header_end[k] <= 10'(RAW_BITS);
         end
       end else if (!header_skip || items_taken || phase != DATA) begin
         header_skip <= 1'b0;
@@ -952,8 +953,6 @@ module pdec_value_unpacker #(
   // The window stage only aligns the group's bits. The lanes' fields are cut
   // out a stage later, because the read position fans out to the whole byte
   // shift first.
-  localparam int RAW_BITS = 64 * LANES;
-
   logic                   r_valid;
   logic [2:0]             r_count;
   logic [RAW_BITS-1:0]    r_bits;
@@ -962,7 +961,7 @@ module pdec_value_unpacker #(
   logic                   r_half;
   logic [63:0]            r_min_delta;
   logic                   r_skip;             // the block's first group, past its header
-  logic [3:0]             r_skip_bytes;
+  logic [4:0]             r_skip_bytes;
   logic                   r_accumulate;
   logic                   r_write;
   logic                   r_dictionary_end;
@@ -1032,12 +1031,12 @@ module pdec_value_unpacker #(
                       & (r_half ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FFFF);
 
   // Lane 0 starts at bit 0 but for the first group of a block, which
-  // follows its header of 2 to 16 bytes.
+  // follows its header of 2 to 26 bytes.
   logic [RAW_BITS-1:0] header_skipped;
 
   always_comb begin
     header_skipped = r_bits >> 16;
-    for (int b = 3; b >= 0; b--) begin
+    for (int b = 4; b >= 0; b--) begin
       if (r_skip_bytes[b]) begin
         header_skipped = header_skipped >> (8 << b);
       end
