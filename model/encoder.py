@@ -14,6 +14,7 @@ MASK64 = 2**64 - 1
 # A value is a tagged tuple: ("i32", 5), ("binary", b"..."), ("list", "i32", [...]),
 # ("map", "i32", "binary", [(k, v)]), ("struct", [(field_id, value), ...]).
 # ("i32_raw", n) is an i32 field whose varint is n itself, with no zigzag.
+# A field id of ("id_raw", n) is written in the long form with n as its varint.
 
 TYPE_CODES = {
     "bool": BOOL_TRUE, "byte": BYTE, "i16": I16, "i32": I32, "i64": I64,
@@ -82,9 +83,13 @@ def write_struct(fields):
         code = TYPE_CODES[value[0]]
         if value[0] == "bool":
             code = BOOL_TRUE if value[1] else BOOL_FALSE
-        delta = field_id - last_id
-        if 0 < delta <= 15:
-            out.append((delta << 4) | code)
+        if isinstance(field_id, tuple):
+            raw = field_id[1]
+            out.append(code)
+            out += varint(raw)
+            field_id = signed((raw >> 1) ^ -(raw & 1), 16)
+        elif 0 < field_id - last_id <= 15:
+            out.append(((field_id - last_id) << 4) | code)
         else:
             out.append(code)
             out += varint(zigzag(field_id, 16))

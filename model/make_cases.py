@@ -936,11 +936,11 @@ def case_errors():
 
 # HEADER FIELDS
 
-def raw_page(body, sub_id, sub, page_type=("i32", DATA_PAGE), size=None):
+def raw_page(body, sub_id, sub, page_type=("i32", DATA_PAGE), size=None, extra=()):
     """A page whose header fields are typed values, so that any i32 among
-    them can be an ("i32_raw", varint)."""
+    them can be an ("i32_raw", varint) and any id an ("id_raw", varint)."""
     size = size or ("i32", len(body))
-    return encoder.write_struct([(1, page_type), (2, size), (sub_id, ("struct", sub))]) + body
+    return encoder.write_struct([(1, page_type), (2, size), (sub_id, ("struct", sub)), *extra]) + body
 
 
 def v1_fields(num_values, encoding=("i32", PLAIN), definition=("i32", RLE), repetition=("i32", RLE)):
