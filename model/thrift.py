@@ -174,8 +174,10 @@ class CompactReader:
             if delta:
                 field_id = last_id + delta
             else:
-                raw = self.varint() & 0xFFFF
-                field_id = (raw >> 1) ^ -(raw & 1)
+                # Zigzag decode the whole varint before the cut to 16 bits, so
+                # that its bit 16 becomes the sign of the id.
+                raw = self.varint()
+                field_id = (((raw >> 1) ^ -(raw & 1)) + 0x8000 & 0xFFFF) - 0x8000
             last_id = field_id
 
             expected = known.get(field_id)

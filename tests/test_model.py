@@ -187,6 +187,44 @@ def test_i32_fields_take_bit_32():
     assert codes(run_model(chunk(FLAT_DESCRIPTOR, data))) == [UNSUPPORTED]
 
 
+def test_long_field_ids_take_bit_16():
+    # The id varint 82 80 04 is 2^16 + 2, which is -32767 after the zigzag
+    # and the cut to 16 bits, an unknown field
+    values = encoder.plain(list(range(6)), 4)
+    six = ("i32", 6)
+    plain_only = [(1, six), (2, ("i32", PLAIN))]
+    unknown = ("id_raw", 2**16 + 2)
+    data = raw_page(values, 5, plain_only, extra=[(unknown, ("i32", 2))])
+    assert data[:16] == bytes.fromhex("15001530 3c 150c 1500 00 05 828004 04 00")
+    assert len(data) == 40
+    output = run_model(chunk(Shape(INT32).descriptor(), data))
+    assert page_status(output) == [dict(code=OK, kind=0, index=0, pairs=6, values=6, bytes=40)]
+    assert chunk_status(output) == [dict(code=OK, pages=1, slots=6, records=6, zero=0)]
+    assert decoded(output, Shape(INT32)) == list(range(6))
+
+    # The same field inside the data page header, where field 1 is num_values
+    data = raw_page(values, 5, plain_only + [(unknown, ("i32", 1000))])
+    assert parse_page_header(data).sub()["num_values"] == 6
+    assert codes(run_model(chunk(Shape(INT32).descriptor(), data))) == [OK]
+
+    # Varints with bit 16 set that name known fields: 1fffd is 1, 1fff5 is 5,
+    # and 1fffe is -1, from which a short header two on reaches field 1
+    data = raw_page(values, 5, [(("id_raw", 0x1FFFD), six), (2, ("i32", PLAIN))])
+    assert data[5:9] == bytes.fromhex("05fdff07")
+    assert parse_page_header(data).sub()["num_values"] == 6
+    data = raw_page(values, ("id_raw", 0x1FFF5), plain_only)
+    assert parse_page_header(data).sub() == {"num_values": 6, "encoding": PLAIN}
+    data = raw_page(values, 5, [(("id_raw", 0x1FFFE), ("i32", 1000)), *plain_only])
+    assert data[5:12] == bytes.fromhex("05feff07d00f25")
+    assert parse_page_header(data).sub()["num_values"] == 6
+    for sub_id, sub in ((5, [(("id_raw", 0x1FFFD), six), (2, ("i32", PLAIN))]),
+                        (("id_raw", 0x1FFF5), plain_only),
+                        (5, [(("id_raw", 0x1FFFE), ("i32", 1000)), *plain_only])):
+        output = run_model(chunk(Shape(INT32).descriptor(), raw_page(values, sub_id, sub)))
+        assert codes(output) == [OK]
+        assert decoded(output, Shape(INT32)) == list(range(6))
+
+
 # PAGE CHECKS
 
 def test_length_errors():

@@ -6,10 +6,11 @@ import pyarrow.parquet as pq
 import pytest
 
 from model import encoder, run_model
-from model.decoder import INT32, INT64, FLOAT, DOUBLE
+from model.decoder import INT32, INT64, FLOAT, DOUBLE, DATA_PAGE, PLAIN, RLE
 from model.encoder import Shape
 from model.make_cases import arrow_type, float_values, int_values, random_records
 from model.parquet_io import column_chunks, rebuild, split_chunks
+from model.thrift import parse_page_header
 
 TYPES = {"int32": INT32, "int64": INT64, "float": FLOAT, "double": DOUBLE}
 SHAPES = {
@@ -154,3 +155,48 @@ def test_planted_difference_is_caught(tmp_path, buffer):
         chunk["meta"][9][0] = (tdata ^ 0b1010, tkeep)
     with pytest.raises((AssertionError, pa.ArrowInvalid)):
         assert_same(rebuild(chunk, descriptors[0], expected.type), expected)
+
+
+# LONG-FORM FIELD IDS
+# Each header replaces the one that pyarrow wrote, at the same length, so
+# that the file's offsets still hold. An unknown binary field makes up the
+# length.
+
+SIX = ("i32", 6)
+V1_TAIL = [(2, ("i32", PLAIN)), (3, ("i32", RLE)), (4, ("i32", RLE))]
+LONG_ID_HEADERS = {
+    "unknown after the sub-header": (5, [(1, SIX), *V1_TAIL], [(("id_raw", 2**16 + 2), ("i32", 2))]),
+    "unknown in the sub-header": (5, [(1, SIX), *V1_TAIL, (("id_raw", 2**16 + 2), ("i32", 1000))], []),
+    "num_values as 1fffd": (5, [(("id_raw", 0x1FFFD), SIX), *V1_TAIL], []),
+    "sub-header as 1fff5": (("id_raw", 0x1FFF5), [(1, SIX), *V1_TAIL], []),
+    "short id after 1fffe": (5, [(("id_raw", 0x1FFFE), ("i32", 1000)), (1, SIX), *V1_TAIL], []),
+}
+
+
+def spliced_header(length, sub_id, sub, extra):
+    for pad in range(length):
+        fields = [(1, ("i32", DATA_PAGE)), (2, ("i32", 24)), (3, ("i32", 24)), (sub_id, ("struct", sub)), *extra,
+                  (20, ("binary", bytes(pad)))]
+        header = encoder.write_struct(fields)
+        if len(header) == length:
+            return header
+    raise ValueError("header longer than the one it replaces")
+
+
+@pytest.mark.parametrize("name", sorted(LONG_ID_HEADERS))
+def test_long_field_ids_match_pyarrow(tmp_path, name):
+    shape = Shape(INT32)
+    path = tmp_path / "column.parquet"
+    write_file(path, shape, list(range(6)), dict(compression="NONE", use_dictionary=False,
+                                                  data_page_version="1.0", write_statistics=True))
+    image = bytearray(path.read_bytes())
+    start = pq.ParquetFile(path).metadata.row_group(0).column(0).data_page_offset
+    length = parse_page_header(bytes(image[start:])).header_bytes
+    image[start : start + length] = spliced_header(length, *LONG_ID_HEADERS[name])
+    path.write_bytes(image)
+
+    expected = pq.read_table(path).column(0).combine_chunks()
+    assert expected.to_pylist() == list(range(6))
+    output, descriptors, _ = decode_file(path)
+    assert all(page.status == 0 for page in output.pages)
+    assert_same(rebuild(split_chunks(output)[0], descriptors[0], expected.type), expected)
