@@ -989,6 +989,17 @@ def case_header_fields():
     # Dictionary page of 2^31 + 4 entries
     entries = [(1, ("i32_raw", 2**32 + 8)), (2, ("i32", PLAIN))]
     stream.chunk(flat, [raw_page(encoder.plain([5, 6, 7, 8], 4), 7, entries, page_type=("i32", DICTIONARY_PAGE))])
+
+    # Long-form ids whose varint sets bit 16. The id 2^16 + 2 is -32767 and
+    # is skipped after the data page header and inside it. 1fffd is field 1,
+    # 1fff5 field 5, and 1fffe is -1, two short steps below field 1.
+    unknown = ("id_raw", 2**16 + 2)
+    plain_only = [(1, six), (2, ("i32", PLAIN))]
+    stream.chunk(flat, [raw_page(values, 5, plain_only, extra=[(unknown, ("i32", 2))])])
+    stream.chunk(flat, [raw_page(values, 5, plain_only + [(unknown, ("i32", 1000))])])
+    stream.chunk(flat, [raw_page(values, 5, [(("id_raw", 0x1FFFD), six), (2, ("i32", PLAIN))])])
+    stream.chunk(flat, [raw_page(values, ("id_raw", 0x1FFF5), plain_only)])
+    stream.chunk(flat, [raw_page(values, 5, [(("id_raw", 0x1FFFE), ("i32", 1000)), *plain_only])])
     return stream
 
 

@@ -69,8 +69,9 @@ def test_only_paced_cases_have_limits():
 
 def test_header_fields_case_outcomes():
     output = run_model(read_input(CASES_FOLDER / "header_fields" / "input.hex"))
-    assert [page.status for page in output.pages] == [2, 0, 0, 3, 5, 3, 3, 3, 2, 2, 9]
-    assert [page.kind for page in output.pages] == [0, 0, 0, 3, 0, 0, 0, 0, 1, 1, 2]
+    assert [page.status for page in output.pages] == [2, 0, 0, 3, 5, 3, 3, 3, 2, 2, 9] + [0] * 5
+    assert [page.kind for page in output.pages] == [0, 0, 0, 3, 0, 0, 0, 0, 1, 1, 2] + [0] * 5
+    assert [page.values for page in output.pages[-5:]] == [6] * 5
 
 
 def test_errors_case_has_every_page_code():
