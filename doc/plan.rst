@@ -1348,8 +1348,12 @@ copy. The runs are:
        then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
-       eight pages of 8,000 INT32 values in blocks of 128 with four
-       miniblocks, held to a cycle limit from the lane rate
+       three chunks held to a cycle limit from the lane rate: eight pages of
+       8,000 INT32 values in blocks of 128 with four miniblocks, fourteen
+       INT32 pages whose block headers carry a four- or five-byte
+       ``min_delta`` or 8 or 16 widths, and twelve INT64 pages with a
+       ``min_delta`` of up to ten bytes, widths of 64 and headers of up to
+       26 bytes
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``

@@ -1056,16 +1056,29 @@ def case_discarded_pace():
     return input_paced(stream)
 
 
-def case_delta_pace():
-    """Delta pages at the lane rate less the partial group of each miniblock,
-    which at three lanes is 11 cycles for 32 values (97%).
+def delta_paced(shape, pages):
+    """One chunk of delta pages, each given as (records, block size,
+    miniblocks), held to the lane cycles of its pages.
 
     A page is decoded only once it has arrived, so the limit adds the chunk
     start and the first page's beats ahead of the lane cycles of all pages.
+    About five cycles a page go to page starts out of PIPELINE_CYCLES, so a
+    paced chunk is kept to a few pages more than ten.
     """
-    rng = random.Random(1010)
     stream = Stream()
-    shape = Shape(INT32)
+    data = [encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=size, miniblocks=count)
+            for records, size, count in pages]
+    stream.chunk(shape.descriptor(), data)
+    arrival = 1 + len(encoder.packet(data[0]))
+    lanes = sum(delta_lane_cycles(len(records), size // count) for records, size, count in pages)
+    stream.limit = arrival + lanes + PIPELINE_CYCLES
+    return stream
+
+
+def case_delta_pace():
+    """Delta pages at the lane rate less the partial group of each miniblock,
+    which at three lanes is 11 cycles for 32 values (97%)."""
+    rng = random.Random(1010)
     count = 8000
     value = 0
     pages = []
@@ -1074,11 +1087,50 @@ def case_delta_pace():
         for _ in range(count):
             value += rng.randint(-3, 3)
             records.append(value)
-        pages.append(encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=128, miniblocks=4))
-    stream.chunk(shape.descriptor(), pages)
-    arrival = 1 + len(encoder.packet(pages[0]))
-    stream.limit = arrival + len(pages) * delta_lane_cycles(count, 128 // 4) + PIPELINE_CYCLES
-    return stream
+        pages.append((records, 128, 4))
+    return delta_paced(Shape(INT32), pages)
+
+
+def case_delta_header_pace():
+    """INT32 block headers that must cost no cycle either: a five-byte
+    min_delta with widths of 31 and 32 bits (values drawn evenly from the
+    31-bit range), a four-byte one, and blocks of 8 and 16 miniblocks."""
+    rng = random.Random(1212)
+    count = 1800
+
+    def even():
+        return [rng.randint(-2**30, 2**30 - 1) for _ in range(count)]
+
+    def walk(step):
+        value = 0
+        records = []
+        for _ in range(count):
+            value += rng.randint(-step, step)
+            records.append(encoder.signed(value, 32))
+        return records
+
+    pages = [(even(), 128, 4) for _ in range(10)]
+    pages += [(walk(2**22), 128, 4) for _ in range(2)]
+    pages += [(even(), 256, 8), (even(), 512, 16)]
+    return delta_paced(Shape(INT32), pages)
+
+
+def case_delta_int64_pace():
+    """INT64 block headers up to their longest: a ten-byte min_delta with
+    widths of 63 and 64 bits, a six-byte one, and blocks of 8 and 16
+    miniblocks, whose header of 16 widths and a ten-byte min_delta is 26
+    bytes long."""
+    rng = random.Random(1313)
+    count = 950
+
+    def even(spread):
+        return [rng.randint(-spread, spread - 1) for _ in range(count)]
+
+    pages = [(even(2**63), 128, 4) for _ in range(4)]
+    pages += [(even(2**40), 128, 4) for _ in range(2)]
+    pages += [(even(2**63), 256, 8) for _ in range(3)]
+    pages += [(even(2**63), 512, 16) for _ in range(3)]
+    return delta_paced(Shape(INT64), pages)
 
 
 CASES = {
@@ -1096,6 +1148,8 @@ CASES = {
     "failed_pace": case_failed_pace,
     "discarded_pace": case_discarded_pace,
     "delta_pace": case_delta_pace,
+    "delta_header_pace": case_delta_header_pace,
+    "delta_int64_pace": case_delta_int64_pace,
 }
 
 

@@ -474,7 +474,7 @@ module pdec_tb;
       "nesting", "v2":
         cases = '{test};
       "delta":
-        cases = '{"delta", "delta_pace"};
+        cases = '{"delta", "delta_pace", "delta_header_pace", "delta_int64_pace"};
       "errors":
         cases = '{"errors", "header_fields", "failed_pace", "discarded_pace"};
       "reset":

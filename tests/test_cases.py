@@ -5,11 +5,12 @@ import pytest
 
 from model import run_model, stream_ideal
 from model.make_cases import CASES, build, delta_lane_cycles
+from model.thrift import parse_page_header
 from model.vectors import HEADER_LINE, REPEAT_TAG, read_input, read_lines, read_values
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
-PACED = ("failed_pace", "discarded_pace", "delta_pace")
+PACED = ("failed_pace", "discarded_pace", "delta_pace", "delta_header_pace", "delta_int64_pace")
 SMALL = ("header_fields", "failed_pace", "long_chunk")
 
 
@@ -61,6 +62,65 @@ def test_delta_lane_cycles():
     assert delta_lane_cycles(33, 32, lanes=3) == 12
     assert delta_lane_cycles(8000, 32, lanes=3) == 1 + 249 * 11 + 11
     assert delta_lane_cycles(8000, 32, lanes=4) == 1 + 249 * 8 + 8
+
+
+def block_headers(page):
+    """(miniblocks, min_delta varint bytes, widths) of each block of a flat required delta page."""
+    position = parse_page_header(page).header_bytes
+
+    def varint():
+        nonlocal position
+        start = position
+        value = 0
+        while True:
+            value |= (page[position] & 0x7F) << 7 * (position - start)
+            position += 1
+            if not page[position - 1] & 0x80:
+                return position - start, value
+
+    _, block_size = varint()
+    _, miniblocks = varint()
+    _, total = varint()
+    varint()
+    per_miniblock = block_size // miniblocks
+    blocks = []
+    left = total - 1
+    while left > 0:
+        length, _ = varint()
+        widths = page[position : position + miniblocks]
+        position += miniblocks
+        for width in widths:
+            if left > 0:
+                position += width * per_miniblock // 8
+                left -= per_miniblock
+        blocks.append((miniblocks, length, bytes(widths)))
+    assert position == len(page)
+    return blocks
+
+
+@pytest.mark.parametrize("name,lengths,widths", [
+    ("delta_header_pace", {4, 5}, {31, 32}),
+    ("delta_int64_pace", {6, 10}, {64}),
+])
+def test_delta_header_cases_reach_long_headers(name, lengths, widths):
+    beats, output, _, _ = build(name)
+    assert all(page.status == 0 for page in output.pages)
+    pages = []
+    data = b""
+    first = None
+    for beat in beats:
+        first = beat if first is None else first
+        data += beat.tdata.to_bytes(32, "little")[: bin(beat.tkeep).count("1")]
+        if beat.tlast:
+            if not first.tuser:
+                pages.append(data)
+            data = b""
+            first = None
+    assert len(pages) == len(output.pages)
+    blocks = [block for page in pages for block in block_headers(page)]
+    assert {miniblocks for miniblocks, _, _ in blocks} == {4, 8, 16}
+    assert lengths <= {length for _, length, _ in blocks}
+    assert widths <= {width for _, _, row in blocks for width in row}
 
 
 def test_only_paced_cases_have_limits():
