@@ -190,10 +190,11 @@ Closed:
 Open (each in signoff/pending, or as an own check that fails):
 
 - Weaknesses found and not mended: a long-form Thrift field id drops bit
-  16 of its varint in both the RTL and the model (the interface does not
-  cover it), and a page's leftover level bytes drain at about one word in
-  five cycles, so a page with 8 KB of unused levels holds its page buffer
-  half about 1,250 cycles after its status word (runs/throughput_costs.rst).
+  16 of its varint in the RTL (the interface does not cover it, and the
+  `test=errors` run fails on it), and a page's leftover level bytes drain
+  at about one word in five cycles, so a page with 8 KB of unused levels
+  holds its page buffer half about 1,250 cycles after its status word
+  (runs/throughput_costs.rst).
 - Setup at SS: -54.8 ps on 221 endpoints on the sixth routing with its
   post-route ECO (-63.6 ps without it), from the value unpacker's staged
   window to its widths registers, with the hybrid decoders' run_left and
