@@ -1354,13 +1354,16 @@ copy. The runs are:
        then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
-       eight pages of 8,000 INT32 values in blocks of 128 with four
-       miniblocks, held to a cycle limit from the lane rate
+       two chunks held to a cycle limit from the lane rate: eight pages of
+       8,000 INT32 values in blocks of 128 with four miniblocks, and
+       fourteen INT32 pages whose block headers carry a four- or five-byte
+       ``min_delta`` or 8 or 16 widths
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``
      - every status code but OFFSET, and their precedence, i32 header fields
-       with bit 32 of their varint set, and a page that fails at its first
+       with bit 32 of their varint set, long-form field ids with bit 16 of
+       their varint set, and a page that fails at its first
        pair and the pages discarded after an error, each held to a cycle
        limit from its input beats
    * - ``test=config``
@@ -1377,6 +1380,12 @@ copy. The runs are:
    * - ``test=reset``
      - resets in mid-traffic on an input, a value and a meta transfer, each
        followed by a transfer in the first cycle allowed, then a full replay
+
+A thirteenth run, ``test=delta_long``, holds twelve INT64 pages to the same
+limit from the lane rate, with a ``min_delta`` of up to ten bytes, widths of
+64 and headers of up to 26 bytes. The RTL misses that limit, because such
+headers still take a cycle of their own, so the run is kept out of the
+sign-off's list and the project's delta-long check plays it.
 
 No bench run can reach 2^31 list entries, so OFFSET is covered by the model's
 tests alone. Its RTL branches are counted by coverage as not reached, with no

@@ -936,11 +936,11 @@ def case_errors():
 
 # HEADER FIELDS
 
-def raw_page(body, sub_id, sub, page_type=("i32", DATA_PAGE), size=None):
+def raw_page(body, sub_id, sub, page_type=("i32", DATA_PAGE), size=None, extra=()):
     """A page whose header fields are typed values, so that any i32 among
-    them can be an ("i32_raw", varint)."""
+    them can be an ("i32_raw", varint) and any id an ("id_raw", varint)."""
     size = size or ("i32", len(body))
-    return encoder.write_struct([(1, page_type), (2, size), (sub_id, ("struct", sub))]) + body
+    return encoder.write_struct([(1, page_type), (2, size), (sub_id, ("struct", sub)), *extra]) + body
 
 
 def v1_fields(num_values, encoding=("i32", PLAIN), definition=("i32", RLE), repetition=("i32", RLE)):
@@ -989,6 +989,17 @@ def case_header_fields():
     # Dictionary page of 2^31 + 4 entries
     entries = [(1, ("i32_raw", 2**32 + 8)), (2, ("i32", PLAIN))]
     stream.chunk(flat, [raw_page(encoder.plain([5, 6, 7, 8], 4), 7, entries, page_type=("i32", DICTIONARY_PAGE))])
+
+    # Long-form ids whose varint sets bit 16. The id 2^16 + 2 is -32767 and
+    # is skipped after the data page header and inside it. 1fffd is field 1,
+    # 1fff5 field 5, and 1fffe is -1, two short steps below field 1.
+    unknown = ("id_raw", 2**16 + 2)
+    plain_only = [(1, six), (2, ("i32", PLAIN))]
+    stream.chunk(flat, [raw_page(values, 5, plain_only, extra=[(unknown, ("i32", 2))])])
+    stream.chunk(flat, [raw_page(values, 5, plain_only + [(unknown, ("i32", 1000))])])
+    stream.chunk(flat, [raw_page(values, 5, [(("id_raw", 0x1FFFD), six), (2, ("i32", PLAIN))])])
+    stream.chunk(flat, [raw_page(values, ("id_raw", 0x1FFF5), plain_only)])
+    stream.chunk(flat, [raw_page(values, 5, [(("id_raw", 0x1FFFE), ("i32", 1000)), *plain_only])])
     return stream
 
 
@@ -1045,16 +1056,29 @@ def case_discarded_pace():
     return input_paced(stream)
 
 
-def case_delta_pace():
-    """Delta pages at the lane rate less the partial group of each miniblock,
-    which at three lanes is 11 cycles for 32 values (97%).
+def delta_paced(shape, pages):
+    """One chunk of delta pages, each given as (records, block size,
+    miniblocks), held to the lane cycles of its pages.
 
     A page is decoded only once it has arrived, so the limit adds the chunk
     start and the first page's beats ahead of the lane cycles of all pages.
+    About five cycles a page go to page starts out of PIPELINE_CYCLES, so a
+    paced chunk is kept to a few pages more than ten.
     """
-    rng = random.Random(1010)
     stream = Stream()
-    shape = Shape(INT32)
+    data = [encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=size, miniblocks=count)
+            for records, size, count in pages]
+    stream.chunk(shape.descriptor(), data)
+    arrival = 1 + len(encoder.packet(data[0]))
+    lanes = sum(delta_lane_cycles(len(records), size // count) for records, size, count in pages)
+    stream.limit = arrival + lanes + PIPELINE_CYCLES
+    return stream
+
+
+def case_delta_pace():
+    """Delta pages at the lane rate less the partial group of each miniblock,
+    which at three lanes is 11 cycles for 32 values (97%)."""
+    rng = random.Random(1010)
     count = 8000
     value = 0
     pages = []
@@ -1063,11 +1087,50 @@ def case_delta_pace():
         for _ in range(count):
             value += rng.randint(-3, 3)
             records.append(value)
-        pages.append(encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=128, miniblocks=4))
-    stream.chunk(shape.descriptor(), pages)
-    arrival = 1 + len(encoder.packet(pages[0]))
-    stream.limit = arrival + len(pages) * delta_lane_cycles(count, 128 // 4) + PIPELINE_CYCLES
-    return stream
+        pages.append((records, 128, 4))
+    return delta_paced(Shape(INT32), pages)
+
+
+def case_delta_header_pace():
+    """INT32 block headers that must cost no cycle either: a five-byte
+    min_delta with widths of 31 and 32 bits (values drawn evenly from the
+    31-bit range), a four-byte one, and blocks of 8 and 16 miniblocks."""
+    rng = random.Random(1212)
+    count = 1800
+
+    def even():
+        return [rng.randint(-2**30, 2**30 - 1) for _ in range(count)]
+
+    def walk(step):
+        value = 0
+        records = []
+        for _ in range(count):
+            value += rng.randint(-step, step)
+            records.append(encoder.signed(value, 32))
+        return records
+
+    pages = [(even(), 128, 4) for _ in range(10)]
+    pages += [(walk(2**22), 128, 4) for _ in range(2)]
+    pages += [(even(), 256, 8), (even(), 512, 16)]
+    return delta_paced(Shape(INT32), pages)
+
+
+def case_delta_int64_pace():
+    """INT64 block headers up to their longest: a ten-byte min_delta with
+    widths of 63 and 64 bits, a six-byte one, and blocks of 8 and 16
+    miniblocks, whose header of 16 widths and a ten-byte min_delta is 26
+    bytes long."""
+    rng = random.Random(1313)
+    count = 950
+
+    def even(spread):
+        return [rng.randint(-spread, spread - 1) for _ in range(count)]
+
+    pages = [(even(2**63), 128, 4) for _ in range(4)]
+    pages += [(even(2**40), 128, 4) for _ in range(2)]
+    pages += [(even(2**63), 256, 8) for _ in range(3)]
+    pages += [(even(2**63), 512, 16) for _ in range(3)]
+    return delta_paced(Shape(INT64), pages)
 
 
 CASES = {
@@ -1085,6 +1148,8 @@ CASES = {
     "failed_pace": case_failed_pace,
     "discarded_pace": case_discarded_pace,
     "delta_pace": case_delta_pace,
+    "delta_header_pace": case_delta_header_pace,
+    "delta_int64_pace": case_delta_int64_pace,
 }
 
 

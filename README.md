@@ -146,7 +146,9 @@ Closed:
 
 - The specification in doc/ (plan, interface, integration notes, design
   review with R1 to R21, S1 to S4 and C1 to C7 on the clock tree).
-- The reference model, checked against pyarrow-written files (192 model tests, `python3 -m pytest tests` at commit 2e40286).
+- The reference model, checked against pyarrow-written files (204 model
+  tests, `python3 -m pytest tests` at the merge of the long-form field id
+  and delta header cases).
 - The full-size RTL at three lanes (runs/lanes.rst gives the choice).
 - The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
   both netlists of the sixth routing with its ECO, including reset in mid-traffic and
@@ -189,9 +191,17 @@ Closed:
 
 Open (each in signoff/pending, or as an own check that fails):
 
+- Delta block headers that still take a cycle of their own: INT64 blocks
+  with a long `min_delta` behind wide values, and INT32 blocks of 16
+  miniblocks with a five-byte `min_delta`. The bench's `test=delta_long`
+  (twelve INT64 pages) takes 4,342 cycles against its lane-rate limit of
+  4,298, so the own delta-long check fails (`own:delta-long`) and the run is
+  kept out of the sign-off's list. A 51-byte front and raw group register
+  would reach every legal header, at 38% more unpacker area.
 - Weakness found and not mended: a page's leftover level bytes drain at
-  about one word in five cycles, so a page with 8 KB of unused levels holds its page buffer
-  half about 1,250 cycles after its status word (runs/throughput_costs.rst).
+  about one word in five cycles, so a page with 8 KB of unused levels holds
+  its page buffer half about 1,250 cycles after its status word
+  (runs/throughput_costs.rst).
 - Setup at SS: -54.8 ps on 221 endpoints on the sixth routing with its
   post-route ECO (-63.6 ps without it), from the value unpacker's staged
   window to its widths registers, with the hybrid decoders' run_left and
