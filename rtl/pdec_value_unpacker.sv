@@ -300,8 +300,9 @@ module pdec_value_unpacker #(
   // the header in the next cycle, which also takes min_delta and the other
   // widths from the front as the BLOCK phase does, and holds as many values
   // as the raw group register has room for behind the header. Any other
-  // header gets a BLOCK cycle of its own. The take only enables registers,
-  // so it stays off the read position.
+  // header gets a BLOCK cycle of its own, and so does a taken header that
+  // leaves no room for a value. The take only enables registers and looks
+  // at no front byte, so it stays off the read position and the byte shift.
   localparam int HEADER_REACH = DATA_BYTES;          // a closing group ends within these bytes
   localparam int STOP_BYTES   = FRONT_BYTES - 1;     // min_delta ends ahead of the front's last byte
   localparam int HELD_BYTES   = 64;           // the window's two stored words
@@ -346,7 +347,7 @@ module pdec_value_unpacker #(
         end
       end
     end
-    header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES)) & (header_end[1] <= 10'(RAW_BITS));
+    header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES));
   end
 
   assign held_room = 9'(held_fill) - 9'(miniblocks);
@@ -508,6 +509,12 @@ module pdec_value_unpacker #(
   decision_t offer_decision;
   decision_t decision;
 
+  // A block's first group with no room behind its header reads the header
+  // as the BLOCK phase does.
+  phase_t step_phase;
+
+  assign step_phase = (phase == DATA && header_skip && !skip_room[1]) ? BLOCK : phase;
+
   // FILL VIEWS
   // The step is decided twice, from the held words alone (view 0) and with
   // the word on offer (view 1), and offer selects at the end. The offer's
@@ -624,7 +631,7 @@ module pdec_value_unpacker #(
           result.emit_dictionary_end = (phase == DICTIONARY) && !abort;
           result.finish = 1'b1;
         end else begin
-          case (phase)
+          case (step_phase)
             PLAIN: begin
               result.step = count_of(plain_choice);
               if (!plain_choice[0]) begin
@@ -905,7 +912,7 @@ module pdec_value_unpacker #(
         for (int k = 1; k <= LANES; k++) begin
           skip_room[k] <= header_end[k] <= 10'(RAW_BITS);
         end
-      end else if (!header_skip || items_taken || phase != DATA) begin
+      end else if (!header_skip || items_taken || block_load || phase != DATA) begin
         header_skip <= 1'b0;
         skip_room   <= '1;
       end
