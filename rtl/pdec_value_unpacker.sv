@@ -55,9 +55,16 @@ module pdec_value_unpacker #(
   localparam int VARINT_BYTES   = 10;
   localparam int WIDTH_BYTES    = 16;   // miniblocks per block held
   localparam int DATA_BYTES     = 8 * LANES + 1;
-  localparam int FRONT_BYTES    = (DATA_BYTES > VARINT_BYTES + WIDTH_BYTES) ? DATA_BYTES : VARINT_BYTES + WIDTH_BYTES;
-  localparam int RAW_BITS       = 64 * LANES;
-  localparam int OFFSET_BITS    = $clog2(RAW_BITS + 8);
+  localparam int DELTA_BYTES    = 5;    // INT32's longest min_delta
+
+  // A block's first group reads past its header. The front and the raw group
+  // register hold the longest INT32 header with two 32-bit values behind it,
+  // so that a first group of two costs nothing in a 32-value miniblock at
+  // three lanes. The lane offsets reach a full group behind the header.
+  localparam int SKIP_BYTES     = DELTA_BYTES + WIDTH_BYTES + 8;
+  localparam int FRONT_BYTES    = (DATA_BYTES > SKIP_BYTES) ? DATA_BYTES : SKIP_BYTES;
+  localparam int RAW_BITS       = (64 * LANES > 8 * SKIP_BYTES) ? 64 * LANES : 8 * SKIP_BYTES;
+  localparam int OFFSET_BITS    = $clog2(8 * (DELTA_BYTES + WIDTH_BYTES) + 64 * LANES + 1);
   localparam int SIDEBAND_STAGES = 3;
   localparam int ORDER_DEPTH    = 4;
 
@@ -180,7 +187,7 @@ module pdec_value_unpacker #(
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
   logic                   header_skip;        // a block's first group reads past its header
   logic [4:0]             skip_bytes;         // the header's bytes, less 2
-  logic [LANES:1]         skip_room;          // a first group of k values fits the raw group register
+  logic [LANES:1]         skip_room;          // a group of k values fits the raw group register
 
   // COUNT UPDATES
   // A count drops by at most 15 a cycle, which borrows out of its low four
@@ -295,21 +302,23 @@ module pdec_value_unpacker #(
 
   // NEXT BLOCK HEADER
   // The group that closes a block, or the first value in CHECK, also takes
-  // the next block's first width when the whole header is held and its
-  // first width lies in the front. The block's first group then reads past
-  // the header in the next cycle, which also takes min_delta and the other
-  // widths from the front as the BLOCK phase does, and holds as many values
-  // as the raw group register has room for behind the header. Any other
-  // header gets a BLOCK cycle of its own, and so does a taken header that
-  // leaves no room for a value. The take only enables registers and looks
-  // at no front byte, so it stays off the read position and the byte shift.
-  localparam int HEADER_REACH = DATA_BYTES;          // a closing group ends within these bytes
-  localparam int STOP_BYTES   = FRONT_BYTES - 1;     // min_delta ends ahead of the front's last byte
-  localparam int HELD_BYTES   = 64;           // the window's two stored words
+  // the next block's first width when the whole header is held, starts
+  // where a closing group of values up to 32 bits can end, and has a
+  // min_delta of at most five bytes. The block's first group then reads
+  // past the header in the next cycle, which also takes min_delta and the
+  // other widths from the front as the BLOCK phase does, and holds as many
+  // values as the raw group register has room for behind the header. Any
+  // other header gets a BLOCK cycle of its own, and so does a taken header
+  // that leaves no room for a value. The take only enables registers and
+  // looks at no front byte, so it stays off the read position and the byte
+  // shift.
+  localparam int HEADER_REACH = 4 * LANES + 1;   // a closing group of values up to 32 bits ends within these bytes
+  localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
+  localparam int HELD_BYTES   = 64;              // the window's two stored words
 
   logic [HEADER_REACH-1:0] header_at;      // one-hot first byte of the header
   logic [STOP_BYTES-1:0]   header_stop;    // one-hot last byte of min_delta
-  logic [VARINT_BYTES-1:0] header_length;  // one-hot bytes of min_delta, less 1
+  logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
   logic [8:0]              held_room;      // held bytes less the width bytes
   logic                    header_ready;
   logic [7:0]              header_width;   // the first miniblock's
@@ -336,15 +345,13 @@ module pdec_value_unpacker #(
     for (int p = 0; p < HEADER_REACH; p++) begin
       logic continues;
       continues = header_at[p];
-      for (int d = 0; d < VARINT_BYTES; d++) begin
-        if (p + d < STOP_BYTES) begin
-          logic ends;
-          ends = continues & ~held_flags[p+d];
-          header_stop[p+d] = header_stop[p+d] | ends;
-          header_length[d] = header_length[d] | ends;
-          header_ready = header_ready | (ends & (8'(p + d) < held_room[7:0]));
-          continues = continues & held_flags[p+d];
-        end
+      for (int d = 0; d < DELTA_BYTES; d++) begin
+        logic ends;
+        ends = continues & ~held_flags[p+d];
+        header_stop[p+d] = header_stop[p+d] | ends;
+        header_length[d] = header_length[d] | ends;
+        header_ready = header_ready | (ends & (8'(p + d) < held_room[7:0]));
+        continues = continues & held_flags[p+d];
       end
     end
     header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES));
@@ -358,7 +365,7 @@ module pdec_value_unpacker #(
       header_width = header_width | (header_stop[s] ? front[8*(s+1) +: 8] : 8'd0);
     end
     header_bytes = 5'd0;
-    for (int d = 0; d < VARINT_BYTES; d++) begin
+    for (int d = 0; d < DELTA_BYTES; d++) begin
       header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
     end
     for (int k = 1; k <= LANES; k++) begin
@@ -510,8 +517,15 @@ module pdec_value_unpacker #(
   decision_t decision;
 
   // A block's first group with no room behind its header reads the header
-  // as the BLOCK phase does.
+  // as the BLOCK phase does. The room is read from the lane offsets, which
+  // hold the header's length then.
   phase_t step_phase;
+
+  always_comb begin
+    for (int k = 1; k <= LANES; k++) begin
+      skip_room[k] = lane_offset[k] <= OFFSET_BITS'(RAW_BITS);
+    end
+  end
 
   assign step_phase = (phase == DATA && header_skip && !skip_room[1]) ? BLOCK : phase;
 
@@ -909,12 +923,8 @@ module pdec_value_unpacker #(
       if (header_take) begin
         header_skip <= 1'b1;
         skip_bytes  <= header_bytes - 5'd2;
-        for (int k = 1; k <= LANES; k++) begin
-          skip_room[k] <= header_end[k] <= 10'(RAW_BITS);
-        end
       end else if (!header_skip || items_taken || block_load || phase != DATA) begin
         header_skip <= 1'b0;
-        skip_room   <= '1;
       end
     end
   end
