@@ -550,9 +550,7 @@ Known limits
 * Runs of single values decode at one run a cycle, which is a third of the
   lane rate.
 * A delta block may have at most 16 miniblocks.
-* A delta block takes one cycle more than its values need when its first
-  width byte lies more than 25 bytes past the start of the block's closing
-  group, or when its header leaves no room for a value in the 24 bytes of
-  the raw group register, as in INT64 blocks with a long ``min_delta`` and
-  INT32 blocks of 16 miniblocks with a five-byte ``min_delta``.
+* A delta block takes one cycle more than its values need when the values
+  of the block before it are wider than 32 bits or its own ``min_delta`` is
+  longer than five bytes, as in INT64 columns of wide values.
 * Holding one output can stop the other output and the input.

@@ -60,15 +60,13 @@ The delta rate drops when ``LANES`` does not divide 32, because a group of
 lanes never straddles a 32-value miniblock, so the last group of each
 miniblock is partial (11 cycles for 32 values at 3 lanes, seven at 5 and
 six at 6). A block's header is read in the cycle of the block's first
-group, which holds as many values as fit behind the header in the raw group
-register (24 bytes at three lanes). That costs nothing while those values
-cover the partial group of a miniblock, two of 32 values at three lanes,
-which every INT32 block in miniblocks of 32 values meets up to eleven
-miniblocks. A header costs one cycle of its own when its first width byte
-lies past the 26 bytes of the unpacker's front, or when no value fits
-behind it. Both happen for INT64 blocks with a long ``min_delta`` behind a
-group of wide values, and for INT32 blocks of 16 miniblocks with a
-five-byte ``min_delta``.
+group, which holds as many values as fit behind the header in the
+unpacker's front and raw group register (29 bytes at three lanes). That
+costs nothing while those values cover the partial group of a miniblock
+(two of 32 values at three lanes), which every INT32 block in 32-value
+miniblocks meets. A header costs one cycle of its own when the values ahead
+of it are wider than 32 bits or its ``min_delta`` is longer than five
+bytes, as in INT64 columns of wide values.
 
 We measured the delta rate at three and six lanes on the RTL of commit
 d897f81, with 16,000 INT32 values in blocks of 128 (miniblocks of 32) and

@@ -191,13 +191,13 @@ Closed:
 
 Open (each in signoff/pending, or as an own check that fails):
 
-- Delta block headers that still take a cycle of their own: INT64 blocks
-  with a long `min_delta` behind wide values, and INT32 blocks of 16
-  miniblocks with a five-byte `min_delta`. The bench's `test=delta_long`
-  (twelve INT64 pages) takes 4,342 cycles against its lane-rate limit of
-  4,298, so the own delta-long check fails (`own:delta-long`) and the run is
-  kept out of the sign-off's list. A 51-byte front and raw group register
-  would reach every legal header, at 38% more unpacker area.
+- Delta block headers that still take a cycle of their own: those behind
+  values wider than 32 bits or with a `min_delta` longer than five bytes,
+  as in INT64 columns of wide values. The bench's `test=delta_long` (twelve
+  INT64 pages) takes 4,358 cycles against its lane-rate limit of 4,298, so
+  the own delta-long check fails (`own:delta-long`) and the run is kept out
+  of the sign-off's list. Every INT32 header in 32-value miniblocks is taken
+  without a cycle (runs/rtl_delta_header_long.rst).
 - Weakness found and not mended: a page's leftover level bytes drain at
   about one word in five cycles, so a page with 8 KB of unused levels holds
   its page buffer half about 1,250 cycles after its status word
