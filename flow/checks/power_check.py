@@ -30,6 +30,14 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)
 BENCH_RUNS = ["stall_both", "stall_value", "stall_meta", "workload", "config", "dictionary", "errors", "reset",
               "nesting", "delta", "v2"]
 
+# The bench's dictionary run ends with a chunk of 2,100,000 records, about
+# 700,000 cycles, which the netlist simulation does not finish within its
+# time-out. That chunk repeats one index for a whole page, so its value
+# words repeat too. The dictionary run is played as its first case alone.
+# The queue case is left out as well, with 920 value words in its 18,679
+# cycles of the bench run against 2,500 in 17,682 for the first case.
+CASE_RUNS = {"dictionary": "dictionary"}
+
 # STEADY WINDOW
 # Runs are compared over their steady window, from the first value word
 # taken to the last input beat taken. Reset, the first fill (with any
@@ -315,6 +323,8 @@ def simulate(binary, test, work, streams):
     its steady window. The window's SAIF is the difference of the two cuts."""
     if test in streams:
         plusargs = ["+test=stream", f"+case_root={work / 'streams'}/", f"+stream={test}"]
+    elif test in CASE_RUNS:
+        plusargs = ["+test=stream", f"+case_root={ROOT / 'tests' / 'cases'}/", f"+stream={CASE_RUNS[test]}"]
     else:
         plusargs = [f"+test={test}"]
     activity = work / f"{test}.saif"
