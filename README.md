@@ -15,8 +15,12 @@ The ninth build with its post-route ECO (runs/routing_ninth.rst). The nine
 macros stand upright against the north edge: the four page-buffer macros at
 the west end, then the two level queues and the three dictionary copies.
 
-The design is not signed off. The ninth build is the first layout of the
-RTL of commit d897f81, which mends three defects (a failed or discarded page
+The design is not signed off. The RTL has changed since the ninth build:
+long-form field ids keep bit 16 of their varint, and the value unpacker
+takes longer delta block headers without a cycle of their own (commits
+2e56799 to b3b94c0, runs/rtl_delta_header_long.rst). Its layout, the tenth
+build, has not been signed off, and the figures below are the ninth
+build's. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
 (`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
