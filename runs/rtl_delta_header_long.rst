@@ -94,6 +94,29 @@ The INT32 case passes alone by five cycles. In the bench's ``test=delta``,
 which plays it after two other cases, it took at least two cycles more than
 alone on the RTL of commit c4539ce, where it failed.
 
+Bench
+-----
+
+``signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/m27c -j 4`` on the RTL of commit b3b94c0 with the new
+cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - bench items
+     - 15 of 15
+   * - ``test=delta``, ``delta_header_pace``
+     - 9,041 cycles, limit 9,043
+   * - ``bench_throughput_pct`` (workload cycles)
+     - 96.02 (36,200)
+   * - coverage, lines and branches
+     - 97.88%, 97.32%
+   * - mutants, all and control
+     - 26 of 30 (survivors 0, 7, 10 and 17, as before), 20 of 20
+
 Open
 ----
 
