@@ -94,6 +94,15 @@ The INT32 case passes alone by five cycles. In the bench's ``test=delta``,
 which plays it after two other cases, it took at least two cycles more than
 alone on the RTL of commit c4539ce, where it failed.
 
+The tenth build (``make grt THREADS=8`` at commit b3b94c0) placed at
+-35.67 ps and -0.57 ns (ninth build -31.05 ps, -0.83 ns). Timed on the
+placed database at SS with placement parasitics, the unpacker's worst
+endpoints are all positive again: ``lane_offset`` +2.2 ps, ``widths``
++8.7 ps, read position +9.3 ps, ``stored_fill`` +10.6 ps, ``r_bits``
++11.6 ps. The worst path of the placement ends at the header parser's state
+register. Synthesis gave 130,527 cells and 16,431.3 um2 (ninth build
+16,242.2), 17,910.4 um2 with scan flops.
+
 Bench
 -----
 

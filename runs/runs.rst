@@ -467,3 +467,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 27,531 with macros
      - routing_ninth.rst
+   * - long delta header take on registers, commit c4539ce (``make place``, 8 threads)
+     - placement, ideal clocks
+     - -53.50
+     - -11.44
+     - not run
+     - not run
+     - not run
+     - not kept
+     - rtl_delta_header_long.rst
+   * - tenth build: long-form field ids and the INT32 header take, commit b3b94c0 (``make grt``, 8 threads)
+     - placement, ideal clocks
+     - -35.67
+     - -0.57
+     - not run
+     - not run
+     - not run
+     - 17,910.4 um2 with scan flops (16,431.3 without)
+     - rtl_delta_header_long.rst
