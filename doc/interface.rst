@@ -348,7 +348,9 @@ Statistics, ``num_nulls``, ``num_rows``, ``is_compressed`` and ``is_sorted``
 are skipped, and so is a sub-header that does not match the page type.
 
 The i32 fields are zigzag decoded, cut to 32 bits and then read as unsigned,
-so a negative size or count fails the length and count checks. A known field
+so a negative size or count fails the length and count checks. A field id in
+the long form is zigzag decoded from its whole varint and cut to 16 bits, so
+bit 16 of the varint is the sign of the id. A known field
 with an unexpected compact type is skipped like an unknown one, and where a
 field is repeated the last one counts. The header is malformed (HEADER) when
 any of these holds:
