@@ -318,11 +318,15 @@ report_register_latency "with SRAM taps"
 # The leaf trees differ in depth with their register count. The balance
 # works on the gate level only, never on leaf nets. Each gate-level cell may
 # hang from its tap or from the trunk buffer above it (within 40 um), and
-# may have up to five delay buffers (BUFx2, beside it) on its clock input.
+# may have up to eight delay buffers (BUFx2, beside it) on its clock input.
+# With five, groups of a single register stayed up to 44 ps early at SS and
+# set the tree's skew and the bound of the useful-skew step.
 # Each round measures, at SS, every cell's registers' mean below its feed,
 # and picks for each cell the feed and the number of buffers that bring the
 # mean nearest to the target, the tap first. The target is the mean at the
 # 80th percentile of registers, with each cell hung from its tap unbuffered.
+set max_delay_buffers 8
+
 # The name of the split gate above a part's clock input, or "".
 proc split_gate_of {input} {
   set feed [clock_trunk::feed_of $input]
@@ -432,7 +436,7 @@ proc balance_round {round} {
     lassign [dict get $gate_level $cell] cx cy
     foreach option [dict get $feeds $cell] {
       lassign $option up arrival level
-      set n [expr {max(0, min(5, int(round(($target - $arrival - $rest) / $stage_ps))))}]
+      set n [expr {max(0, min($::max_delay_buffers, int(round(($target - $arrival - $rest) / $stage_ps))))}]
       set miss [expr {abs($arrival + $rest + $n * $stage_ps - $target) + 3.0 * $level}]
       if {$up eq $feed} {
         set miss_now [expr {abs($arrival + $rest + $count * $stage_ps - $target) + 3.0 * $level}]
