@@ -103,6 +103,29 @@ endpoints are all positive again: ``lane_offset`` +2.2 ps, ``widths``
 register. Synthesis gave 130,527 cells and 16,431.3 um2 (ninth build
 16,242.2), 17,910.4 um2 with scan flops.
 
+Clock tree
+----------
+
+The tree of the tenth build spread 91.4 ps at SS (383.9 to 475.3 ps). Six
+clock groups of one register each stayed at 383.9 to 408.8 ps with the five
+delay buffers that the balance allowed, against a target of 427.4 ps, and
+the earliest of them bounds the useful-skew step (earliest plus 48 ps).
+Tree repair then ended at -78.14 ps and TNS -5.87 ns. With up to eight
+delay buffers (commit of flow/cts.tcl after b3b94c0) the tree spreads
+65.5 ps (410.9 to 476.4 ps, 40.2 ps at FF), as the ninth build's 66.5 ps,
+and tree repair ends at -66.17 ps, TNS -4.16 ns, hold +14.67 ps (ninth
+build -17.77 ps, -0.28 ns).
+
+The worst paths of both repairs start at
+``u_page_reader.stream_fifo[2].fifo.head_data[300]``, which the tree puts
+in the latest part of the second stream FIFO head's split gate
+(``clkpart_86``, 470 to 476 ps at SS), and end in the index decoder's
+window (``read_position``, ``active``, ``draining``), clocked near 420 ps.
+With the derates the launch reads 506 ps and the capture 399 ps. This is
+the design review's G6 again, on a register that the ninth build's
+placement had put elsewhere. Not attempted yet: moving the register to an
+earlier part of the same gate, or a gate cloned for each part.
+
 Bench
 -----
 
