@@ -111,7 +111,7 @@ clock groups of one register each stayed at 383.9 to 408.8 ps with the five
 delay buffers that the balance allowed, against a target of 427.4 ps, and
 the earliest of them bounds the useful-skew step (earliest plus 48 ps).
 Tree repair then ended at -78.14 ps and TNS -5.87 ns. With up to eight
-delay buffers (commit of flow/cts.tcl after b3b94c0) the tree spreads
+delay buffers (commit 2029e9e) the tree spreads
 65.5 ps (410.9 to 476.4 ps, 40.2 ps at FF), as the ninth build's 66.5 ps,
 and tree repair ends at -66.17 ps, TNS -4.16 ns, hold +14.67 ps (ninth
 build -17.77 ps, -0.28 ns).
