@@ -126,6 +126,12 @@ the design review's G6 again, on a register that the ninth build's
 placement had put elsewhere. Not attempted yet: moving the register to an
 earlier part of the same gate, or a gate cloned for each part.
 
+Global route (``make grt THREADS=8`` after commit 2029e9e) ended with no
+overflow at -76.13 ps, TNS -10.29 ns and hold -4.45 ps (ninth build
+-27.48 ps, -2.19 ns, +1.05 ps). Detailed routing of this database
+(``make route``, 12 threads) was started for its routability, not as a
+candidate for sign-off.
+
 Bench
 -----
 

@@ -485,3 +485,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 17,910.4 um2 with scan flops (16,431.3 without)
      - rtl_delta_header_long.rst
+   * - tenth build with up to eight delay buffers in the tree balance, commit 2029e9e (``make grt``, 8 threads)
+     - global route, detailed route started
+     - -76.13
+     - -10.29
+     - -4.45 ps
+     - 0
+     - not run
+     - 17,910.4 um2 with scan flops
+     - rtl_delta_header_long.rst
