@@ -19,7 +19,9 @@ The design is not signed off. The RTL has changed since the ninth build:
 long-form field ids keep bit 16 of their varint, and the value unpacker
 takes longer delta block headers without a cycle of their own (commits
 2e56799 to b3b94c0, runs/rtl_delta_header_long.rst). Its layout, the tenth
-build, has not been signed off, and the figures below are the ninth
+build, has not been signed off: its global route reads -76.1 ps at SS on
+paths from the latest part of the second stream FIFO head's split clock
+gate (the design review's G6), and the figures below are the ninth
 build's. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
