@@ -5,6 +5,7 @@ module pdec_tb;
   timeprecision 1ps;
 
   localparam int     CAPACITY       = 65536;   // lines of a case file, count line included
+  localparam int     SPAN_CAPACITY  = 4096;    // lines of a spans file, count line included
   localparam int     RESET_EDGES    = 8;       // edges with rst_n low in every reset
   localparam int     DRAIN_CYCLES   = 256;
   localparam int     SILENCE_LIMIT  = 20000;   // cycles without a transfer before the watchdog stops a run
@@ -65,6 +66,8 @@ module pdec_tb;
   logic [63:0] last_transfer;
   logic [63:0] watch_from;
   string       summary[$];     // printed at the end, so a failure's first lines are its diagnosis
+  logic [159:0] spans [SPAN_CAPACITY];
+  logic [63:0]  value_edges [CAPACITY];  // edge at which each value word was taken
 
   // SOURCE AND SINK STATUS
   logic [31:0] beat_count;
@@ -264,11 +267,19 @@ module pdec_tb;
     end
   end
 
+  // VALUE WORD EDGES
+  always @(posedge clk)
+    if (m_axis_value_tvalid && m_axis_value_tready && value_taken < 32'(CAPACITY))
+      value_edges[value_taken] <= cycle;
+
   // SEQUENCE
+  // The run ends only at the end of the time step, so the caller is held
+  // here to keep it from printing further lines.
   task automatic fail(input string reason);
     $display("%s", reason);
     $display("BENCH FAIL");
     $finish;
+    forever @(posedge clk);
   endtask
 
   // The sequence acts between edges, so that what it drives is sampled at
@@ -313,6 +324,89 @@ module pdec_tb;
     if (lines[0] == '1 || lines[0] == 0 || lines[1] != '1)
       fail({path, " must hold exactly one non-zero count"});
     count = longint'(lines[0]);
+  endtask
+
+  // A spans file is optional. Each line holds page, block, first and last
+  // value word, limit and budget, in fields of 16, 16, 32, 32, 32 and 32 bits.
+  task automatic read_spans(input string name, output int count);
+    string path;
+    int    file;
+    path = {case_root, name, "/spans.hex"};
+    count = 0;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+    foreach (spans[index])
+      spans[index] = '1;
+    $readmemh(path, spans);
+    if (spans[0] == '1 || spans[0] == 0 || spans[0] >= 160'(SPAN_CAPACITY))
+      fail({path, ": count line missing, zero or above the bench's lines"});
+    count = int'(spans[0]);
+    if (count + 1 < SPAN_CAPACITY && spans[count + 1] != '1)
+      fail($sformatf("%s holds more lines than its count of %0d", path, count));
+    for (int index = 1; index <= count; index++)
+      if (spans[index] == '1 || spans[index][95:64] <= spans[index][127:96] || spans[index][95:64] >= value_count)
+        fail($sformatf("%s: span %0d is missing or names no value words of the case", path, index - 1));
+  endtask
+
+  // A span takes the cycles between the edges of its first and last value
+  // words. Each span is held to its limit, and the spans of a page so far to
+  // the budget of the last one. Every miss is printed before the case fails.
+  task automatic check_spans(input string name, input int count);
+    logic [15:0] page;
+    logic [15:0] block;
+    logic [31:0] first_word;
+    logic [31:0] last_word;
+    logic [31:0] limit;
+    logic [31:0] budget;
+    logic [15:0] previous_page;
+    longint      cycles;
+    longint      page_cycles;
+    bit          page_over;
+    int          spans_over;
+    int          pages_over;
+    longint      worst_excess;
+    string       worst;
+
+    spans_over = 0;
+    pages_over = 0;
+    page_cycles = 0;
+    page_over = 1'b0;
+    previous_page = '1;
+    worst_excess = 0;
+    worst = "";
+    for (int index = 1; index <= count; index++) begin
+      {page, block, first_word, last_word, limit, budget} = spans[index];
+      if (page != previous_page) begin
+        page_cycles = 0;
+        page_over = 1'b0;
+      end
+      previous_page = page;
+      cycles = longint'(value_edges[last_word]) - longint'(value_edges[first_word]);
+      page_cycles += cycles;
+
+      if (cycles > longint'(limit)) begin
+        spans_over++;
+        $display("case %s: page %0d block %0d takes %0d cycles (value words %0d to %0d), over its limit of %0d",
+                 name, page, block, cycles, first_word, last_word, limit);
+      end
+      if (page_cycles > longint'(budget) && !page_over) begin
+        pages_over++;
+        page_over = 1'b1;
+        $display("case %s: page %0d blocks up to %0d take %0d cycles, over their budget of %0d",
+                 name, page, block, page_cycles, budget);
+      end
+      if (index == 1 || cycles - longint'(limit) > worst_excess) begin
+        worst_excess = cycles - longint'(limit);
+        worst = $sformatf("%0d cycles against %0d at page %0d block %0d", cycles, limit, page, block);
+      end
+    end
+
+    if (spans_over != 0 || pages_over != 0)
+      fail($sformatf("case %s: %0d of %0d block spans over their limits and %0d pages over their budgets, worst %s",
+                     name, spans_over, count, pages_over, worst));
+    summary.push_back($sformatf("case %s: %0d block spans within their limits, worst %s", name, count, worst));
   endtask
 
   // rst_n is sampled low on the next RESET_EDGES edges. The source and sinks
@@ -372,18 +466,28 @@ module pdec_tb;
                                 measured, pace));
   endtask
 
-  // Stalls and gaps would void a cycle limit, so only a run without them reads one.
+  // Stalls and gaps would void a cycle limit or a block span, so only a run
+  // without them reads either. Spans are read once the case's value words are
+  // loaded, so that each can be checked against them.
   task automatic play_case(input string name, input bit late_offer, output longint measured);
     longint limit;
+    int     span_count;
+    bit     paced;
     limit = 0;
-    if (!(value_random || meta_random || source_gaps || boundary_stalls || ready_blink))
+    span_count = 0;
+    paced = !(value_random || meta_random || source_gaps || boundary_stalls || ready_blink);
+    if (paced)
       read_count(name, "limit.hex", 1'b1, limit);
     reset_design(name, late_offer);
+    if (paced)
+      read_spans(name, span_count);
     if (boundary_stalls && boundary_count == 0)
       fail({"case ", name, " has no chunk start after a page, so no boundary stall can be applied"});
     if (boundary_stalls)
       summary.push_back($sformatf("case %s: outputs stalled at %0d chunk boundaries", name, boundary_count));
     finish_case(name, limit, measured);
+    if (span_count != 0)
+      check_spans(name, span_count);
   endtask
 
   // Mid-traffic resets: while input beats stream at full rate, while value
@@ -474,9 +578,12 @@ module pdec_tb;
       "nesting", "v2":
         cases = '{test};
       "delta":
-        cases = '{"delta", "delta_pace", "delta_header_pace"};
+        cases = '{"delta", "delta_pace", "delta_header_pace", "delta_block_pace"};
       "delta_long":
         cases = '{"delta_int64_pace"};
+      "delta_six_lanes":
+        cases = '{"delta_six_lane_walk_pace", "delta_six_lane_pace", "delta_six_lane_block_pace",
+                  "delta_six_lane_int64_pace"};
       "errors":
         cases = '{"errors", "header_fields", "failed_pace", "discarded_pace"};
       "reset":
