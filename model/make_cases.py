@@ -1,15 +1,16 @@
 import argparse
 import random
 import tempfile
+from dataclasses import dataclass
 from pathlib import Path
 
 from . import encoder
 from .decoder import (
-    Descriptor, run_model, INT32, INT64, FLOAT, DOUBLE, PLAIN, PLAIN_DICTIONARY,
+    BEAT_BYTES, Descriptor, run_model, INT32, INT64, FLOAT, DOUBLE, PLAIN, PLAIN_DICTIONARY,
     RLE_DICTIONARY, DELTA_BINARY_PACKED, BIT_PACKED, DATA_PAGE, DATA_PAGE_V2, DICTIONARY_PAGE, RLE,
 )
 from .encoder import Shape
-from .ideal import LANES, stream_ideal
+from .ideal import LANES, VALUE_WORD_BYTES, stream_ideal
 from .thrift import parse_page_header
 from .vectors import write_case
 
@@ -19,11 +20,14 @@ LONG_CHUNK_RECORDS = 2_100_000   # bit 21 of the chunk's record count is set
 
 
 class Stream:
-    """Input beats of a case, built packet by packet, and the case's cycle limit if it has one."""
+    """Input beats of a case, built packet by packet, the case's cycle limit
+    if it has one, its block spans, and the lanes of the build that plays it."""
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
         self.beats = []
         self.limit = None
+        self.spans = None
+        self.lanes = lanes
 
     def start(self, descriptor, **options):
         self.beats += encoder.chunk_start(descriptor, **options)
@@ -1056,23 +1060,126 @@ def case_discarded_pace():
     return input_paced(stream)
 
 
-def delta_paced(shape, pages):
+def delta_paced(shape, pages, lanes=LANES):
     """One chunk of delta pages, each given as (records, block size,
-    miniblocks), held to the lane cycles of its pages.
+    miniblocks), held to the cycles of its pages and each block to its span.
 
     A page is decoded only once it has arrived, so the limit adds the chunk
-    start and the first page's beats ahead of the lane cycles of all pages.
-    About five cycles a page go to page starts out of PIPELINE_CYCLES, so a
-    paced chunk is kept to a few pages more than ten.
+    start and the first page's beats ahead of the cycles of all pages. A
+    page takes its lane cycles, or its beats or value words where those are
+    more. About five cycles a page go to page starts out of PIPELINE_CYCLES,
+    so a paced chunk is kept to a few pages more than ten.
     """
-    stream = Stream()
+    stream = Stream(lanes)
     data = [encoder.page(records, shape, encoding=DELTA_BINARY_PACKED, block_size=size, miniblocks=count)
             for records, size, count in pages]
     stream.chunk(shape.descriptor(), data)
+    value_bytes = shape.descriptor().value_bytes
     arrival = 1 + len(encoder.packet(data[0]))
-    lanes = sum(delta_lane_cycles(len(records), size // count) for records, size, count in pages)
-    stream.limit = arrival + lanes + PIPELINE_CYCLES
+    cycles = 0
+    for page, (records, size, count) in zip(data, pages):
+        cycles += max(delta_lane_cycles(len(records), size // count, lanes), len(encoder.packet(page)),
+                      -(-len(records) * value_bytes // VALUE_WORD_BYTES))
+    stream.limit = arrival + cycles + PIPELINE_CYCLES
+    stream.spans = delta_spans(data, value_bytes, lanes)
     return stream
+
+
+# BLOCK SPANS
+# A block is timed from the value word that holds its first value to the one
+# that holds the next block's first value, so each span holds one block
+# header. Both outputs must be always ready and the input offered every
+# cycle. The value packer sends a full word only once the next slot has
+# come, so a span is kept only where the slot after its last word is in the
+# same page. Otherwise the next page's start would fall inside it.
+
+@dataclass
+class Span:
+    page: int
+    block: int
+    first_word: int     # value words of the chunk, from its first
+    last_word: int
+    lane_cycles: int
+    words: int
+    beats: int          # input beats that the span's bytes reach into
+    limit: int
+    budget: int         # cycles of the page's spans up to this one
+
+
+def delta_value_ends(page):
+    """The packet byte just past each value of a flat required v1 delta
+    page, the first value's varint included, with the block size and
+    miniblock count."""
+    position = parse_page_header(page).header_bytes
+
+    def varint():
+        nonlocal position
+        value = 0
+        shift = 0
+        while True:
+            byte = page[position]
+            position += 1
+            value |= (byte & 0x7F) << shift
+            shift += 7
+            if not byte & 0x80:
+                return value
+
+    size = varint()
+    miniblocks = varint()
+    total = varint()
+    varint()
+    per_miniblock = size // miniblocks
+    ends = [position]
+    while len(ends) < total:
+        varint()
+        widths = page[position : position + miniblocks]
+        position += miniblocks
+        for width in widths:
+            if len(ends) == total:
+                break
+            first_bit = 8 * position
+            for number in range(min(per_miniblock, total - len(ends))):
+                ends.append(-(-(first_bit + (number + 1) * width) // 8))
+            position += width * per_miniblock // 8
+    return ends, size, miniblocks
+
+
+def delta_spans(pages, value_bytes, lanes=LANES):
+    """Spans of every block whose next block starts in the same page.
+
+    A span is bound by its lane cycles, its value words, and the input
+    beats between the bytes of the last values of its two words. The first
+    two are exact in every span. The input bound is not, because the beat
+    that a word's edge waits for shifts by a cycle with the grouping of the
+    values around it, so a span bound by its input gets one cycle more, and
+    the page's spans together get one cycle more than the sum of their
+    bounds.
+    """
+    per_word = VALUE_WORD_BYTES // value_bytes
+    spans = []
+    slot = 0
+    for number, page in enumerate(pages):
+        ends, size, miniblocks = delta_value_ends(page)
+        lane_cycles = miniblocks * -(-(size // miniblocks) // lanes)
+        budget = 0
+        input_bound = False
+        for block in range((len(ends) - 2) // size):
+            first_word = (slot + 1 + block * size) // per_word
+            last_word = (slot + 1 + (block + 1) * size) // per_word
+            first_end = (first_word + 1) * per_word - 1 - slot
+            last_end = (last_word + 1) * per_word - 1 - slot
+            if last_end + 1 >= len(ends):
+                break
+            beats = (ends[last_end] - 1) // BEAT_BYTES - (ends[first_end] - 1) // BEAT_BYTES
+            words = last_word - first_word
+            bound = max(lane_cycles, words, beats)
+            slack = int(beats >= max(lane_cycles, words))
+            input_bound = input_bound or bool(slack)
+            budget += bound
+            spans.append(Span(number, block, first_word, last_word, lane_cycles, words, beats,
+                              bound + slack, budget + int(input_bound)))
+        slot += len(ends)
+    return spans
 
 
 def case_delta_pace():
@@ -1133,6 +1240,83 @@ def case_delta_int64_pace():
     return delta_paced(Shape(INT64), pages)
 
 
+SIX_LANES = 6
+
+
+def even_values(rng, count, spread):
+    return [rng.randint(-spread, spread - 1) for _ in range(count)]
+
+
+def varint_value(rng, length):
+    """A value whose zigzag varint is length bytes long."""
+    if length == 1:
+        return rng.randint(0, 63)
+    return rng.randint(2 ** (7 * length - 8), 2 ** (7 * length - 1) - 1)
+
+
+def walk_values(rng, count, step):
+    value = 0
+    records = []
+    for _ in range(count):
+        value += rng.randint(-step, step)
+        records.append(value)
+    return records
+
+
+def case_delta_block_pace():
+    """INT32 blocks of 512 in 16 miniblocks behind values drawn evenly from
+    the 31-bit range, so that every header carries a five-byte min_delta
+    and 16 widths (21 bytes). Each block takes 176 cycles.
+
+    The first value of each page is drawn instead so that its varint takes
+    five to one bytes by turns. The headers behind it then start at five
+    byte offsets in the input words, since a miniblock of widths 31 or 32
+    moves them by whole words or by four bytes only.
+    """
+    rng = random.Random(1414)
+    pages = []
+    for number in range(10):
+        records = even_values(rng, 1800, 2**30)
+        records[0] = varint_value(rng, 5 - number % 5)
+        pages.append((records, 512, 16))
+    return delta_paced(Shape(INT32), pages)
+
+
+def case_delta_six_lane_pace():
+    """Six lanes, INT32 blocks of 128 in four miniblocks behind values drawn
+    evenly from the 31-bit range, 24 cycles a block."""
+    rng = random.Random(1515)
+    pages = [(even_values(rng, 1800, 2**30), 128, 4) for _ in range(10)]
+    return delta_paced(Shape(INT32), pages, SIX_LANES)
+
+
+def case_delta_six_lane_block_pace():
+    """Six lanes, INT32 blocks of 512 in 16 miniblocks, 96 cycles a block."""
+    rng = random.Random(1616)
+    pages = [(even_values(rng, 1800, 2**30), 512, 16) for _ in range(10)]
+    return delta_paced(Shape(INT32), pages, SIX_LANES)
+
+
+def case_delta_six_lane_int64_pace():
+    """Six lanes, INT64 values drawn evenly from the 64-bit range (ten-byte
+    min_delta, widths of 64). Each block of 128 is 1,038 bytes, so it is
+    bound by its input beats and not by its 24 lane cycles."""
+    rng = random.Random(1717)
+    pages = [(even_values(rng, 950, 2**63), 128, 4) for _ in range(8)]
+    pages += [(even_values(rng, 950, 2**63), 256, 8) for _ in range(2)]
+    pages += [(even_values(rng, 950, 2**63), 512, 16) for _ in range(2)]
+    return delta_paced(Shape(INT64), pages, SIX_LANES)
+
+
+def case_delta_six_lane_walk_pace():
+    """Six lanes, INT32 deltas of -3 to 3 in blocks of 128 and 512, whose
+    short headers fit the unpacker's window."""
+    rng = random.Random(1818)
+    pages = [(walk_values(rng, 1800, 3), 128, 4) for _ in range(2)]
+    pages += [(walk_values(rng, 1800, 3), 512, 16) for _ in range(2)]
+    return delta_paced(Shape(INT32), pages, SIX_LANES)
+
+
 CASES = {
     "workload": case_workload,
     "virus": case_virus,
@@ -1150,29 +1334,40 @@ CASES = {
     "delta_pace": case_delta_pace,
     "delta_header_pace": case_delta_header_pace,
     "delta_int64_pace": case_delta_int64_pace,
+    "delta_block_pace": case_delta_block_pace,
+    "delta_six_lane_pace": case_delta_six_lane_pace,
+    "delta_six_lane_block_pace": case_delta_six_lane_block_pace,
+    "delta_six_lane_int64_pace": case_delta_six_lane_int64_pace,
+    "delta_six_lane_walk_pace": case_delta_six_lane_walk_pace,
 }
 
 
-def build(name, lanes=LANES):
+def build(name):
     stream = CASES[name]()
     output = run_model(stream.beats)
-    return stream.beats, output, stream_ideal(output.traces, lanes), stream.limit
+    return stream, output, stream_ideal(output.traces, stream.lanes)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--folder", type=Path, default=CASES_FOLDER)
+    parser.add_argument("--lower-span", type=int, metavar="INDEX",
+                        help="make the limit of one block span a cycle short, for the bench's negative run")
     arguments = parser.parse_args()
     for name in arguments.cases:
-        beats, output, ideal, limit = build(name)
-        write_case(arguments.folder / name, beats, output, ideal, limit)
+        stream, output, ideal = build(name)
+        if arguments.lower_span is not None:
+            stream.spans[arguments.lower_span].limit -= 1
+        write_case(arguments.folder / name, stream.beats, output, ideal, stream.limit, stream.spans)
         codes = {}
         for page in output.pages:
             codes[page.status] = codes.get(page.status, 0) + 1
-        bound = "" if limit is None else f", limit {limit} cycles"
-        print(f"{name}: {len(beats)} beats, {len(output.value_words)} value words, "
-              f"{len(output.meta_words)} meta words, ideal {ideal} cycles{bound}, page codes {codes}")
+        bound = "" if stream.limit is None else f", limit {stream.limit} cycles"
+        timed = "" if stream.spans is None else f", {len(stream.spans)} block spans"
+        print(f"{name}: {len(stream.beats)} beats, {len(output.value_words)} value words, "
+              f"{len(output.meta_words)} meta words, ideal {ideal} cycles{bound}{timed}, "
+              f"{stream.lanes} lanes, page codes {codes}")
 
 
 if __name__ == "__main__":

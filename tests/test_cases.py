@@ -3,18 +3,21 @@ from pathlib import Path
 
 import pytest
 
-from model import run_model, stream_ideal
-from model.make_cases import CASES, build, delta_lane_cycles
+from model import encoder, run_model, stream_ideal
+from model.decoder import DELTA_BINARY_PACKED, INT32
+from model.make_cases import CASES, SIX_LANES, build, delta_lane_cycles, delta_value_ends
 from model.thrift import parse_page_header
-from model.vectors import HEADER_LINE, REPEAT_TAG, read_input, read_lines, read_values
+from model.vectors import HEADER_LINE, REPEAT_TAG, read_input, read_lines, read_spans, read_values
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
-PACED = ("failed_pace", "discarded_pace", "delta_pace", "delta_header_pace", "delta_int64_pace")
+SIX_LANE = ("delta_six_lane_pace", "delta_six_lane_block_pace", "delta_six_lane_int64_pace", "delta_six_lane_walk_pace")
+DELTA_PACED = ("delta_pace", "delta_header_pace", "delta_int64_pace", "delta_block_pace") + SIX_LANE
+PACED = ("failed_pace", "discarded_pace") + DELTA_PACED
 SMALL = ("header_fields", "failed_pace", "long_chunk")
 
 
-def check_case(folder):
+def check_case(folder, lanes=3):
     """The case's output files are what the model makes of its input file."""
     for name in FILES:
         with open(folder / name) as handle:
@@ -30,13 +33,13 @@ def check_case(folder):
     for number, (line, (tuser, tdata, tkeep, tlast)) in enumerate(zip(meta, output.meta_words)):
         assert line == tuser << 292 | tlast << 288 | tkeep << 256 | tdata, f"{folder.name} meta word {number}"
     ideal_lines = [line.strip() for line in open(folder / "ideal.hex") if not line.startswith("//")]
-    assert ideal_lines == [f"{stream_ideal(output.traces):08x}"]
+    assert ideal_lines == [f"{stream_ideal(output.traces, lanes):08x}"]
     return beats, output
 
 
 @pytest.mark.parametrize("name", sorted(CASES))
 def test_case_files_match_model(name):
-    beats, output = check_case(CASES_FOLDER / name)
+    beats, output = check_case(CASES_FOLDER / name, SIX_LANES if name in SIX_LANE else 3)
     assert sum(beat.tlast & 1 for beat in beats) == len(output.traces)
     assert sum(word[2] for word in output.value_words) == sum(word[3] for word in output.meta_words)
 
@@ -50,11 +53,15 @@ def test_case_sizes():
 
 @pytest.mark.parametrize("name", PACED)
 def test_limits_match_generator(name):
-    beats, _, ideal, limit = build(name)
-    assert read_input(CASES_FOLDER / name / "input.hex") == beats
+    stream, _, ideal = build(name)
+    assert read_input(CASES_FOLDER / name / "input.hex") == stream.beats
     lines = [line.strip() for line in open(CASES_FOLDER / name / "limit.hex") if not line.startswith("//")]
-    assert lines == [f"{limit:08x}"]
-    assert ideal < limit
+    assert lines == [f"{stream.limit:08x}"]
+    assert ideal < stream.limit
+    assert stream.lanes == (SIX_LANES if name in SIX_LANE else 3)
+    if name in DELTA_PACED:
+        assert read_spans(CASES_FOLDER / name / "spans.hex") == [
+            (span.page, span.block, span.first_word, span.last_word, span.limit, span.budget) for span in stream.spans]
 
 
 def test_delta_lane_cycles():
@@ -98,13 +105,8 @@ def block_headers(page):
     return blocks
 
 
-@pytest.mark.parametrize("name,lengths,widths", [
-    ("delta_header_pace", {4, 5}, {31, 32}),
-    ("delta_int64_pace", {6, 10}, {64}),
-])
-def test_delta_header_cases_reach_long_headers(name, lengths, widths):
-    beats, output, _, _ = build(name)
-    assert all(page.status == 0 for page in output.pages)
+def case_pages(beats):
+    """The bytes of each page packet of a case."""
     pages = []
     data = b""
     first = None
@@ -116,15 +118,122 @@ def test_delta_header_cases_reach_long_headers(name, lengths, widths):
                 pages.append(data)
             data = b""
             first = None
+    return pages
+
+
+@pytest.mark.parametrize("name,miniblocks,lengths,widths", [
+    ("delta_header_pace", {4, 8, 16}, {4, 5}, {31, 32}),
+    ("delta_int64_pace", {4, 8, 16}, {6, 10}, {64}),
+    ("delta_block_pace", {16}, {5}, {32}),
+    ("delta_six_lane_pace", {4}, {5}, {32}),
+    ("delta_six_lane_block_pace", {16}, {5}, {32}),
+    ("delta_six_lane_int64_pace", {4, 8, 16}, {10}, {64}),
+])
+def test_delta_header_cases_reach_long_headers(name, miniblocks, lengths, widths):
+    stream, output, _ = build(name)
+    assert all(page.status == 0 for page in output.pages)
+    pages = case_pages(stream.beats)
     assert len(pages) == len(output.pages)
     blocks = [block for page in pages for block in block_headers(page)]
-    assert {miniblocks for miniblocks, _, _ in blocks} == {4, 8, 16}
+    assert {count for count, _, _ in blocks} == miniblocks
     assert lengths <= {length for _, length, _ in blocks}
     assert widths <= {width for _, _, row in blocks for width in row}
 
 
+def test_delta_block_case_headers_are_long_at_five_offsets():
+    stream, _, _ = build("delta_block_pace")
+    offsets = set()
+    for page in case_pages(stream.beats):
+        blocks = block_headers(page)
+        assert all(length == 5 for _, length, _ in blocks[:-1])
+        ends, size, _ = delta_value_ends(page)
+        # A header starts where the last value of the block ahead of it ends.
+        offsets |= {ends[block * size] % 32 for block in range(1, len(blocks))}
+    assert len({offset % 4 for offset in offsets}) == 4
+    assert len(offsets) >= 15
+
+
+def test_delta_value_ends_follow_the_widths():
+    # Deltas of 0 and 255 by turns give a min_delta of 0 and widths of 8 in every miniblock.
+    values = [0]
+    for number in range(299):
+        values.append(values[-1] + (255 if number % 2 else 0))
+    page = encoder.page(values, encoder.Shape(INT32), encoding=DELTA_BINARY_PACKED, block_size=128, miniblocks=4)
+    ends, size, miniblocks = delta_value_ends(page)
+    assert (size, miniblocks, len(ends)) == (128, 4, 300)
+    header = parse_page_header(page).header_bytes
+    preamble = header + 2 + 1 + 2 + 1       # 128, 4, 300, first value 0
+    assert ends[0] == preamble
+    for value in range(1, 300):
+        block, offset = divmod(value - 1, size)
+        assert ends[value] == preamble + (block + 1) * 5 + block * size + offset + 1
+    assert ends[-1] <= len(page)
+
+
+@pytest.mark.parametrize("name", DELTA_PACED)
+def test_block_spans_are_sane(name):
+    stream, output, _ = build(name)
+    lanes = stream.lanes
+    width = 8 if name in ("delta_int64_pace", "delta_six_lane_int64_pace") else 4
+    pages = case_pages(stream.beats)
+    counts = [page.values for page in output.pages]
+    starts = [sum(counts[:number]) for number in range(len(counts))]
+    assert stream.spans
+    for span in stream.spans:
+        ends, size, miniblocks = delta_value_ends(pages[span.page])
+        first = starts[span.page] + 1 + span.block * size
+        assert span.first_word == first * width // 32
+        assert span.last_word == (first + size) * width // 32
+        assert span.words == size * width // 32
+        assert span.lane_cycles == miniblocks * -(-(size // miniblocks) // lanes)
+        # The slot after the last word is in the same page.
+        assert (span.last_word + 1) * 32 // width < starts[span.page] + counts[span.page]
+        bound = max(span.lane_cycles, span.words, span.beats)
+        assert span.limit == bound + (span.beats >= max(span.lane_cycles, span.words))
+    for number in range(len(pages)):
+        page_spans = [span for span in stream.spans if span.page == number]
+        assert [span.block for span in page_spans] == list(range(len(page_spans)))
+        bounds = sum(max(span.lane_cycles, span.words, span.beats) for span in page_spans)
+        assert all(earlier.budget < later.budget for earlier, later in zip(page_spans, page_spans[1:]))
+        assert bounds <= page_spans[-1].budget <= bounds + 1
+
+
+@pytest.mark.parametrize("name,limits", [
+    ("delta_pace", {44}),
+    ("delta_header_pace", {44, 88, 176}),
+    ("delta_int64_pace", {44, 88, 176}),
+    ("delta_block_pace", {176}),
+    ("delta_six_lane_pace", {24}),
+    ("delta_six_lane_block_pace", {96}),
+    ("delta_six_lane_walk_pace", {24, 96}),
+])
+def test_lane_bound_spans_take_their_lane_cycles(name, limits):
+    stream, _, _ = build(name)
+    assert {span.limit for span in stream.spans} == limits
+    assert all(span.limit == span.lane_cycles for span in stream.spans)
+    assert all(span.budget == sum(other.limit for other in stream.spans
+                                  if other.page == span.page and other.block <= span.block)
+               for span in stream.spans)
+
+
+def test_six_lane_int64_spans_are_bound_by_their_input():
+    stream, _, _ = build("delta_six_lane_int64_pace")
+    for span in stream.spans:
+        assert span.beats >= span.words > span.lane_cycles
+        assert span.limit == span.beats + 1
+    # A block of 128 values of 64 bits and a 14-byte header reaches 32 or 33 beats.
+    assert {span.beats for span in stream.spans if span.words == 32} == {32, 33}
+    last = {}
+    for span in stream.spans:
+        last[span.page] = span
+    for page, span in last.items():
+        page_spans = [other for other in stream.spans if other.page == page]
+        assert span.budget == sum(other.beats for other in page_spans) + 1
+
+
 def test_only_paced_cases_have_limits():
     assert sorted(folder.parent.name for folder in CASES_FOLDER.glob("*/limit.hex")) == sorted(PACED)
+    assert sorted(folder.parent.name for folder in CASES_FOLDER.glob("*/spans.hex")) == sorted(DELTA_PACED)
 
 
 def test_header_fields_case_outcomes():
