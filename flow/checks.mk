@@ -17,7 +17,7 @@ CHECK_ENV       = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CH
 CHECK_OPENROAD  = openroad -exit -no_init -threads $(CHECK_THREADS)
 
 OWN_CHECKS     := vt-mix clock-skew shift-timing reset-sim outline-check power-check input-toggle dictionary-reads \
-                  delta-long ir-margin scan-check scan-shift
+                  delta-long delta-lanes ir-margin scan-check scan-shift
 
 .PHONY: own-checks own-checks-eco own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
@@ -211,8 +211,8 @@ dictionary-reads-negative: $(READS_DIR)/sim
 	$(call run_negative,$(READS_DIR)/sim +test=virus +drop_dictionary_read=200,^DICTIONARY READS FAIL: only copies 101 read)
 
 # LONG DELTA HEADERS
-# The bench's INT64 delta chunk, held to the lane-rate limit, on the same
-# RTL build. The negative run points the bench at a folder without the case.
+# The bench's INT64 delta chunk, held to the lane-rate limit and block by
+# block, on the same RTL build. The negative run points the bench at a folder without the case.
 DELTA_LONG_ARGS ?=
 
 delta-long: $(READS_DIR)/sim
@@ -225,6 +225,43 @@ delta-long: $(READS_DIR)/sim
 delta-long-negative: $(READS_DIR)/sim
 	$(call run_negative,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory delta-long \
 	  DELTA_LONG_ARGS=+case_root=$(CHECK_DIR)/no_cases/,^DELTA LONG FAIL)
+
+# DELTA PACE AT SIX LANES
+# The bench's six-lane delta cases, block by block, on a build with LANES at
+# 6. The bench sets no parameter of the design, so the build takes a copy of
+# rtl/pdec.sv with its default changed. The negative run plays the walk case
+# with the limit of its first block span one cycle short.
+LANES_DIR      = $(CHECK_DIR)/delta_lanes
+LANES_RTL      = $(patsubst rtl/pdec.sv,$(LANES_DIR)/pdec.sv,$(RTL_FILES))
+LANES_SOURCES  = $(BENCH_FILES) $(LANES_RTL) flow/checks/icg_model.v flow/checks/fakeram_models.v $(REGFILE_MODEL)
+DELTA_LANES_RUN ?= +test=delta_six_lanes
+
+$(LANES_DIR)/pdec.sv: rtl/pdec.sv
+	@mkdir -p $(LANES_DIR)
+	sed 's/parameter int LANES = 3/parameter int LANES = 6/' $< > $@.tmp
+	grep -q 'parameter int LANES = 6' $@.tmp
+	mv $@.tmp $@
+
+$(LANES_DIR)/sim: $(LANES_SOURCES)
+	@mkdir -p $(CHECK_LOGS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pdec_tb --Mdir $(LANES_DIR) -o sim --build-jobs $(CHECK_THREADS) $(LANES_SOURCES) \
+	  > $(CHECK_LOGS)/delta_lanes_build.log 2>&1 || (tail -5 $(CHECK_LOGS)/delta_lanes_build.log; false)
+
+delta-lanes: $(LANES_DIR)/sim
+	@mkdir -p $(CHECK_LOGS)
+	@$(LANES_DIR)/sim $(DELTA_LANES_RUN) > $(CHECK_LOGS)/$@.log 2>&1; \
+	grep -E '^(case |BENCH )' $(CHECK_LOGS)/$@.log; \
+	if grep -q '^BENCH PASS' $(CHECK_LOGS)/$@.log; then echo "DELTA LANES PASS"; \
+	else echo "DELTA LANES FAIL: a six-lane delta case missed a limit or did not finish, see $(CHECK_LOGS)/$@.log"; exit 1; fi
+
+SHORT_SPAN_RUN = +test=stream +stream=delta_six_lane_walk_pace +case_root=$(LANES_DIR)/short_span/
+
+delta-lanes-negative: $(LANES_DIR)/sim
+	@rm -rf $(LANES_DIR)/short_span
+	@$(PYTHON) -m model.make_cases delta_six_lane_walk_pace --folder $(LANES_DIR)/short_span --lower-span 0 > /dev/null
+	$(call run_negative,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory delta-lanes \
+	  DELTA_LANES_RUN="$(SHORT_SPAN_RUN)",^case delta_six_lane_walk_pace: page 0 block 0 takes 24 cycles .* limit of 23)
 
 # STATIC DROP AT THE MARGIN LOAD
 # Reads the power and ir results of the frozen design at the workload and of
