@@ -1352,10 +1352,12 @@ copy. The runs are:
        then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
-       two chunks held to a cycle limit from the lane rate: eight pages of
-       8,000 INT32 values in blocks of 128 with four miniblocks, and
-       fourteen INT32 pages whose block headers carry a four- or five-byte
-       ``min_delta`` or 8 or 16 widths
+       three chunks held to a cycle limit from the lane rate and block by
+       block: eight pages of 8,000 INT32 values in blocks of 128 with four
+       miniblocks, fourteen INT32 pages whose block headers carry a four-
+       or five-byte ``min_delta`` or 8 or 16 widths, and ten INT32 pages in
+       blocks of 512 with 16 miniblocks, whose 21-byte headers start at
+       five byte offsets of the input words
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``
@@ -1380,10 +1382,38 @@ copy. The runs are:
        followed by a transfer in the first cycle allowed, then a full replay
 
 A thirteenth run, ``test=delta_long``, holds twelve INT64 pages to the same
-limit from the lane rate, with a ``min_delta`` of up to ten bytes, widths of
-64 and headers of up to 26 bytes. The RTL misses that limit, because such
-headers still take a cycle of their own, so the run is kept out of the
-sign-off's list and the project's delta-long check plays it.
+limits, with a ``min_delta`` of up to ten bytes, widths of 64 and headers of
+up to 26 bytes. The RTL misses them, because such headers still take a
+cycle of their own, so the run is kept out of the sign-off's list and the
+project's delta-long check plays it.
+
+A paced delta chunk is timed block by block as well as whole. A block's
+span runs from the transfer of the value word that holds its first value
+to that of the word that holds the next block's first value (slot j of
+w-byte values lies in word floor(j w / 32)), so each span holds one block
+header. The value packer sends a full word only when the next slot has
+come, so a span whose last word would wait for the next page is left out.
+Both outputs are always ready and the input is offered every cycle. Each
+span is held to the lane cycles of its block, which are
+ceil(values per miniblock / ``LANES``) for each miniblock (44 for 128
+values in four miniblocks at three lanes, 176 for 512 in 16), or to its
+value words or input beats where those are more. The input beats of a
+span are those between the bytes of the last values of its two words.
+The beat that a word waits for shifts by a cycle with the grouping of the
+values around it, so a span bound by its input gets one cycle more, and
+the spans of a page up to each one must also stay within the sum of their
+bounds plus one cycle. The model writes the spans of each case with it,
+and the testbench checks them in every run without stalls or gaps and
+prints each span that misses.
+
+The project's delta-lanes check builds the testbench on a copy of the RTL
+with ``LANES`` at 6, because the testbench sets no parameter of the
+design, and plays ``test=delta_six_lanes``. Its four chunks hold INT32
+deltas of -3 to 3, INT32 values drawn evenly from the 31-bit range in
+blocks of 128 and of 512 (24 and 96 cycles a block), and INT64 values
+drawn evenly from the 64-bit range, whose blocks of 1,038 bytes are bound
+by their input beats. Its negative run plays the first chunk with the
+limit of one span a cycle short.
 
 No bench run can reach 2^31 list entries, so OFFSET is covered by the model's
 tests alone. Its RTL branches are counted by coverage as not reached, with no

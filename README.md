@@ -202,8 +202,11 @@ Open (each in signoff/pending, or as an own check that fails):
   as in INT64 columns of wide values. The bench's `test=delta_long` (twelve
   INT64 pages) takes 4,358 cycles against its lane-rate limit of 4,298, so
   the own delta-long check fails (`own:delta-long`) and the run is kept out
-  of the sign-off's list. Every INT32 header in 32-value miniblocks is taken
-  without a cycle (runs/rtl_delta_header_long.rst).
+  of the sign-off's list. INT32 headers take a cycle too: in `test=delta`
+  eight of the 21-byte headers of the chunk of 512-value blocks (those
+  that start at bytes 4 to 7 of an input word), so that run fails, and at
+  six lanes about one header in four of 128-value blocks, so the own
+  delta-lanes check fails (`own:delta-lanes`).
 - Weakness found and not mended: a page's leftover level bytes drain at
   about one word in five cycles, so a page with 8 KB of unused levels holds
   its page buffer half about 1,250 cycles after its status word
