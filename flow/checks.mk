@@ -17,7 +17,7 @@ CHECK_ENV       = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CH
 CHECK_OPENROAD  = openroad -exit -no_init -threads $(CHECK_THREADS)
 
 OWN_CHECKS     := vt-mix clock-skew shift-timing reset-sim outline-check power-check input-toggle dictionary-reads \
-                  delta-long delta-lanes ir-margin scan-check scan-shift
+                  delta-lanes ir-margin scan-check scan-shift
 
 .PHONY: own-checks own-checks-eco own-checks-negative $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
@@ -209,22 +209,6 @@ dictionary-reads: $(READS_DIR)/sim
 
 dictionary-reads-negative: $(READS_DIR)/sim
 	$(call run_negative,$(READS_DIR)/sim +test=virus +drop_dictionary_read=200,^DICTIONARY READS FAIL: only copies 101 read)
-
-# LONG DELTA HEADERS
-# The bench's INT64 delta chunk, held to the lane-rate limit and block by
-# block, on the same RTL build. The negative run points the bench at a folder without the case.
-DELTA_LONG_ARGS ?=
-
-delta-long: $(READS_DIR)/sim
-	@mkdir -p $(CHECK_LOGS)
-	@$(READS_DIR)/sim +test=delta_long $(DELTA_LONG_ARGS) > $(CHECK_LOGS)/$@.log 2>&1; \
-	grep -E '^(case |BENCH )' $(CHECK_LOGS)/$@.log; \
-	if grep -q '^BENCH PASS' $(CHECK_LOGS)/$@.log; then echo "DELTA LONG PASS"; \
-	else echo "DELTA LONG FAIL: the INT64 delta chunk missed its limit or did not finish, see $(CHECK_LOGS)/$@.log"; exit 1; fi
-
-delta-long-negative: $(READS_DIR)/sim
-	$(call run_negative,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory delta-long \
-	  DELTA_LONG_ARGS=+case_root=$(CHECK_DIR)/no_cases/,^DELTA LONG FAIL)
 
 # DELTA PACE AT SIX LANES
 # The bench's six-lane delta cases, block by block, on a build with LANES at

@@ -3,7 +3,8 @@ module pdec_byte_window #(
   parameter int FRONT_BYTES  = 8,
   parameter int CONSUME_MAX  = 16,
   parameter int SLOTS        = 1,
-  parameter bit STAGED_FLAGS = 1'b0   // front flags from registers, for a short read position loop
+  parameter bit STAGED_FLAGS = 1'b0,  // front flags from registers, for a short read position loop
+  parameter int FLAG_CONSUME_MAX = CONSUME_MAX   // largest byte count ahead of a cycle whose count reads the flags
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -144,7 +145,7 @@ module pdec_byte_window #(
     localparam int SHIFTED      = STORED_FLAGS + STEP * COARSE_MAX;
     localparam int SLOT_BYTES   = SLOT_BITS / 8;
     localparam int OFFER_FIRST  = SLOT_BYTES - FRONT_BYTES + 1;   // lowest position whose front reaches the word on offer
-    localparam int OFFER_LAST   = 32 + CONSUME_MAX - 1;
+    localparam int OFFER_LAST   = 32 + FLAG_CONSUME_MAX - 1;
 
     logic [POSITION_BITS-1:0]      base_next;
     logic [CONSUME_MAX:0]          count_next;
@@ -213,6 +214,8 @@ module pdec_byte_window #(
 
     // Flags of the word on offer join in their own cycle, selected by the
     // registered position, because the word may have arrived in that cycle.
+    // A position past 32 + FLAG_CONSUME_MAX gets no flags from that word,
+    // because the user reads none in the cycle after so long a count.
     logic [FRONT_BYTES-1:0] flags_stored;
     logic [FRONT_BYTES-1:0] flags_offered;
 

@@ -55,13 +55,14 @@ module pdec_value_unpacker #(
   localparam int VARINT_BYTES   = 10;
   localparam int WIDTH_BYTES    = 16;   // miniblocks per block held
   localparam int DATA_BYTES     = 8 * LANES + 1;
-  localparam int DELTA_BYTES    = 5;    // INT32's longest min_delta
+  localparam int DELTA_BYTES    = VARINT_BYTES;
 
   // A block's first group reads past its header. The front and the raw group
-  // register hold the longest INT32 header with two 32-bit values behind it,
-  // so that a first group of two costs nothing in a 32-value miniblock at
-  // three lanes. The lane offsets reach a full group behind the header.
-  localparam int SKIP_BYTES     = DELTA_BYTES + WIDTH_BYTES + 8;
+  // register hold the longest header with as many 64-bit values behind it as
+  // a 32-value miniblock's partial group needs, so that the first group
+  // costs no cycle. The lane offsets reach a full group behind the header.
+  localparam int FIRST_VALUES   = (32 % LANES == 0) ? LANES : 32 % LANES;
+  localparam int SKIP_BYTES     = DELTA_BYTES + WIDTH_BYTES + 8 * FIRST_VALUES;
   localparam int FRONT_BYTES    = (DATA_BYTES > SKIP_BYTES) ? DATA_BYTES : SKIP_BYTES;
   localparam int RAW_BITS       = (64 * LANES > 8 * SKIP_BYTES) ? 64 * LANES : 8 * SKIP_BYTES;
   localparam int OFFSET_BITS    = $clog2(8 * (DELTA_BYTES + WIDTH_BYTES) + 64 * LANES + 1);
@@ -132,12 +133,20 @@ module pdec_value_unpacker #(
   logic                     offer_done;
 
   // Two stored words, so that the front always reaches a full group of
-  // 8-byte values or of 64-bit deltas, whatever the read position.
+  // 8-byte values or of 64-bit deltas, whatever the read position. At three
+  // lanes only a block's first group counts more bytes than a group or a
+  // header. The read position then falls by at least 7 bytes a cycle to
+  // where the flags reach again, well before the block's next varint or
+  // closing group, so the window forms no flags past that.
+  localparam int HEADER_BYTES = DELTA_BYTES + WIDTH_BYTES;
+  localparam int FLAG_BYTES   = (DATA_BYTES >= 32) ? FRONT_BYTES : (DATA_BYTES > HEADER_BYTES) ? DATA_BYTES : HEADER_BYTES;
+
   pdec_byte_window #(
-    .FRONT_BYTES  (FRONT_BYTES),
-    .CONSUME_MAX  (FRONT_BYTES),
-    .SLOTS        (2),
-    .STAGED_FLAGS (1'b1)
+    .FRONT_BYTES      (FRONT_BYTES),
+    .CONSUME_MAX      (FRONT_BYTES),
+    .SLOTS            (2),
+    .STAGED_FLAGS     (1'b1),
+    .FLAG_CONSUME_MAX (FLAG_BYTES)
   ) window (
     .clk                  (clk),
     .reset                (reset),
@@ -302,25 +311,19 @@ module pdec_value_unpacker #(
 
   // NEXT BLOCK HEADER
   // The group that closes a block, or the first value in CHECK, also takes
-  // the next block's first width when the whole header is held, starts
-  // where a closing group of values up to 32 bits can end, and has a
-  // min_delta of at most five bytes. The block's first group then reads
-  // past the header in the next cycle, which also takes min_delta and the
-  // other widths from the front as the BLOCK phase does, and holds as many
-  // values as the raw group register has room for behind the header. Any
-  // other header gets a BLOCK cycle of its own, and so does a taken header
-  // that leaves no room for a value. The take only enables registers and
-  // looks at no front byte, so it stays off the read position and the byte
-  // shift.
-  localparam int HEADER_REACH = 4 * LANES + 1;   // a closing group of values up to 32 bits ends within these bytes
+  // the next block's first width when the whole header is in the window,
+  // the word on offer included. The block's first group then reads past the
+  // header in the next cycle, which also takes min_delta and the other
+  // widths from the front as the BLOCK phase does. A header that has not
+  // fully arrived gets a BLOCK cycle of its own. The take only enables
+  // registers, so it stays off the read position and the byte shift.
+  localparam int HEADER_REACH = 8 * LANES + 1;   // a closing group ends within these bytes
   localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
   localparam int HELD_BYTES   = 64;              // the window's two stored words
 
   logic [HEADER_REACH-1:0] header_at;      // one-hot first byte of the header
   logic [STOP_BYTES-1:0]   header_stop;    // one-hot last byte of min_delta
   logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
-  logic [8:0]              held_room;      // held bytes less the width bytes
-  logic                    header_ready;
   logic [7:0]              header_width;   // the first miniblock's
   logic [4:0]              header_bytes;
   logic [9:0]              header_end [1:LANES];   // a first group of k values ends here, in bits
@@ -335,29 +338,22 @@ module pdec_value_unpacker #(
     end
   end
 
-  // A header at byte p ends its min_delta at byte p + d. A held fill above
-  // the stored words is a read position that has passed them, into the word
-  // on offer.
+  // A header at byte p ends its min_delta at byte p + d.
   always_comb begin
     header_stop = '0;
     header_length = '0;
-    header_ready = 1'b0;
     for (int p = 0; p < HEADER_REACH; p++) begin
       logic continues;
       continues = header_at[p];
       for (int d = 0; d < DELTA_BYTES; d++) begin
         logic ends;
-        ends = continues & ~held_flags[p+d];
+        ends = continues & ~front_flags[p+d];
         header_stop[p+d] = header_stop[p+d] | ends;
         header_length[d] = header_length[d] | ends;
-        header_ready = header_ready | (ends & (8'(p + d) < held_room[7:0]));
-        continues = continues & held_flags[p+d];
+        continues = continues & front_flags[p+d];
       end
     end
-    header_ready = header_ready & ~held_room[8] & (held_fill <= 7'(HELD_BYTES));
   end
-
-  assign held_room = 9'(held_fill) - 9'(miniblocks);
 
   always_comb begin
     header_width = 8'd0;
@@ -607,6 +603,33 @@ module pdec_value_unpacker #(
     end
 
     assign varint_overlong = view_continued[VARINT_BYTES] & (view_fill >= 7'(VARINT_BYTES));
+
+    // Next block header in the view. Its min_delta ends at the first byte
+    // from its start whose continuation bit is clear, so the header is all
+    // in the view when such a byte lies within its first ten and ahead of
+    // the room for the width bytes. A held fill above the stored words is a
+    // read position that has passed them, into the word on offer.
+    logic [STOP_BYTES+WIDTH_BYTES-1:0] fill_above;
+    logic [STOP_BYTES-1:0]             stop_held;
+    logic                              header_ready;
+
+    always_comb begin
+      for (int x = 0; x < STOP_BYTES + WIDTH_BYTES; x++) begin
+        fill_above[x] = view_fill > 7'(x);
+      end
+      for (int e = 0; e < STOP_BYTES; e++) begin
+        stop_held[e] = 1'b0;
+        for (int m = 1; m <= WIDTH_BYTES; m++) begin
+          stop_held[e] = stop_held[e] | ((miniblocks == 5'(m)) & fill_above[e + m]);
+        end
+        stop_held[e] = stop_held[e] & ~view_flags[e];
+      end
+      header_ready = 1'b0;
+      for (int p = 0; p < HEADER_REACH; p++) begin
+        header_ready = header_ready | (header_at[p] & (|stop_held[p +: DELTA_BYTES]));
+      end
+      header_ready = header_ready & ((view != 0) | (held_fill <= 7'(HELD_BYTES)));
+    end
 
     // Step
     always_comb begin
