@@ -550,7 +550,4 @@ Known limits
 * Runs of single values decode at one run a cycle, which is a third of the
   lane rate.
 * A delta block may have at most 16 miniblocks.
-* A delta block takes one cycle more than its values need when the values
-  of the block before it are wider than 32 bits or its own ``min_delta`` is
-  longer than five bytes, as in INT64 columns of wide values.
 * Holding one output can stop the other output and the input.

@@ -60,13 +60,14 @@ The delta rate drops when ``LANES`` does not divide 32, because a group of
 lanes never straddles a 32-value miniblock, so the last group of each
 miniblock is partial (11 cycles for 32 values at 3 lanes, seven at 5 and
 six at 6). A block's header is read in the cycle of the block's first
-group, which holds as many values as fit behind the header in the
-unpacker's front and raw group register (29 bytes at three lanes). That
-costs nothing while those values cover the partial group of a miniblock
-(two of 32 values at three lanes), which every INT32 block in 32-value
-miniblocks meets. A header costs one cycle of its own when the values ahead
-of it are wider than 32 bits or its ``min_delta`` is longer than five
-bytes, as in INT64 columns of wide values.
+group. The closing group of the block before it marks where the header
+starts, once the whole header is in the window or the word on offer, and
+the first group then reads its values from behind the header. The
+unpacker's front and raw group register hold the longest header (a
+ten-byte ``min_delta`` and 16 widths) with two 64-bit values behind it,
+which covers the partial group of a 32-value miniblock at three, five and
+six lanes (42 bytes at three lanes). A header that has not fully
+arrived when its block closes is read in a cycle of its own.
 
 We measured the delta rate at three and six lanes on the RTL of commit
 d897f81, with 16,000 INT32 values in blocks of 128 (miniblocks of 32) and
@@ -1352,12 +1353,14 @@ copy. The runs are:
        then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
-       three chunks held to a cycle limit from the lane rate and block by
+       four chunks held to a cycle limit from the lane rate and block by
        block: eight pages of 8,000 INT32 values in blocks of 128 with four
        miniblocks, fourteen INT32 pages whose block headers carry a four-
-       or five-byte ``min_delta`` or 8 or 16 widths, and ten INT32 pages in
+       or five-byte ``min_delta`` or 8 or 16 widths, ten INT32 pages in
        blocks of 512 with 16 miniblocks, whose 21-byte headers start at
-       five byte offsets of the input words
+       five byte offsets of the input words, and twelve INT64 pages with a
+       ``min_delta`` of up to ten bytes, widths of 64 and headers of up to
+       26 bytes
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``
@@ -1380,12 +1383,6 @@ copy. The runs are:
    * - ``test=reset``
      - resets in mid-traffic on an input, a value and a meta transfer, each
        followed by a transfer in the first cycle allowed, then a full replay
-
-A thirteenth run, ``test=delta_long``, holds twelve INT64 pages to the same
-limits, with a ``min_delta`` of up to ten bytes, widths of 64 and headers of
-up to 26 bytes. The RTL misses them, because such headers still take a
-cycle of their own, so the run is kept out of the sign-off's list and the
-project's delta-long check plays it.
 
 A paced delta chunk is timed block by block as well as whole. A block's
 span runs from the transfer of the value word that holds its first value

@@ -16,13 +16,12 @@ macros stand upright against the north edge: the four page-buffer macros at
 the west end, then the two level queues and the three dictionary copies.
 
 The design is not signed off. The RTL has changed since the ninth build:
-long-form field ids keep bit 16 of their varint, and the value unpacker
-takes longer delta block headers without a cycle of their own (commits
-2e56799 to b3b94c0, runs/rtl_delta_header_long.rst). Its layout, the tenth
-build, has not been signed off: its global route reads -76.1 ps at SS on
-paths from the latest part of the second stream FIFO head's split clock
-gate (the design review's G6), and the figures below are the ninth
-build's. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
+long-form field ids keep bit 16 of their varint (commit 2e56799), and the
+value unpacker takes every delta block header with the block's closing
+group, whatever its `min_delta` and widths (commits b3b94c0 and 292bda3,
+runs/rtl_delta_header_long.rst and runs/rtl_delta_header_any.rst). The
+layout of that RTL has not been signed off, and the figures below are the
+ninth build's. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
 (`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
@@ -197,16 +196,13 @@ Closed:
 
 Open (each in signoff/pending, or as an own check that fails):
 
-- Delta block headers that still take a cycle of their own: those behind
-  values wider than 32 bits or with a `min_delta` longer than five bytes,
-  as in INT64 columns of wide values. The bench's `test=delta_long` (twelve
-  INT64 pages) takes 4,358 cycles against its lane-rate limit of 4,298, so
-  the own delta-long check fails (`own:delta-long`) and the run is kept out
-  of the sign-off's list. INT32 headers take a cycle too: in `test=delta`
-  eight of the 21-byte headers of the chunk of 512-value blocks (those
-  that start at bytes 4 to 7 of an input word), so that run fails, and at
-  six lanes about one header in four of 128-value blocks, so the own
-  delta-lanes check fails (`own:delta-lanes`).
+- Six lanes: the own delta-lanes check fails on the INT64 chunk that its
+  input bounds, by one cycle on one span and at an inner block of 5 of 12
+  pages, each page ending on its budget (`own:delta-lanes`). The design is
+  built at three lanes.
+- Mutants: 25 of 30 caught (83.3%, at least 85). The new survivor lies in a
+  room test that no legal paced chunk reaches at three lanes
+  (`pdec:mutants:all`).
 - Weakness found and not mended: a page's leftover level bytes drain at
   about one word in five cycles, so a page with 8 KB of unused levels holds
   its page buffer half about 1,250 cycles after its status word
