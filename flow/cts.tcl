@@ -337,7 +337,7 @@ proc split_gate_of {input} {
 }
 
 proc balance_round {round} {
-  global gate_level cell_tap split_gates stage_ps target buf2 delay_count
+  global gate_level cell_tap split_gates stage_ps target buf2 delay_count units
   set latencies [register_latencies]
   set sums {}
   dict for {pin corners} $latencies {
@@ -400,8 +400,17 @@ proc balance_round {round} {
   set changed 0
   set raised 0
   set inserted 0
-  # A split gate whose parts are all late takes the trunk buffer above its
-  # tap (within 40 um) on its clock input, and its parts wait a round.
+  # A split gate whose latest part is late takes the trunk buffer above its
+  # tap on its clock input, and its parts wait a round, after which the
+  # early parts take delay buffers. The parts share the gate's output, so a
+  # late part can only be brought in by feeding the whole gate earlier. A
+  # part whose registers are spread out gets a leaf tree one level deeper
+  # than its siblings (about 35 ps at SS), and the stream FIFO heads' late
+  # parts stayed 40 to 50 ps after their siblings while the rule waited for
+  # every part to be late. The trunk buffer above may be as far away as a
+  # trunk wire without repeater, since the gate's clock pin is one more load
+  # on that trunk net. The final round raises nothing, because no round
+  # follows to delay the early parts.
   set waiting {}
   set part_means {}
   dict for {cell values} $sums {
@@ -414,12 +423,12 @@ proc balance_round {round} {
     set gate [dict get $split_gates $name]
     set clock [$gate findITerm CLK]
     set tap [clock_trunk::feed_of $clock]
-    if {[tcl::mathfunc::min {*}$means] - $target < 0.6 * $stage_ps || ![string match clktrunk_* [$tap getName]]} continue
+    if {$round eq "final" || [tcl::mathfunc::max {*}$means] - $target < 0.6 * $stage_ps || ![string match clktrunk_* [$tap getName]]} continue
     set parent [clock_trunk::feed_of [$tap findITerm A]]
     if {$parent eq "" || ![string match clktrunk_* [$parent getName]]} continue
     lassign [clock_trunk::centre $parent] ux uy
     lassign [clock_trunk::centre $gate] gx gy
-    if {abs($ux - $gx) + abs($uy - $gy) > 40000 || [dict exists $cell_tap $name]} continue
+    if {abs($ux - $gx) + abs($uy - $gy) > $clock_trunk::max_wire * $units || [dict exists $cell_tap $name]} continue
     dict set cell_tap $name $tap
     $clock disconnect
     $clock connect [[$parent findITerm Y] getNet]
