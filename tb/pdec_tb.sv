@@ -578,7 +578,8 @@ module pdec_tb;
       "nesting", "v2":
         cases = '{test};
       "delta":
-        cases = '{"delta", "delta_pace", "delta_header_pace", "delta_block_pace", "delta_int64_pace"};
+        cases = '{"delta", "delta_pace", "delta_header_pace", "delta_block_pace", "delta_int64_pace",
+                  "delta_int64_block_pace"};
       "delta_six_lanes":
         cases = '{"delta_six_lane_walk_pace", "delta_six_lane_pace", "delta_six_lane_block_pace",
                   "delta_six_lane_int64_pace"};

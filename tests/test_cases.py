@@ -12,7 +12,8 @@ from model.vectors import HEADER_LINE, REPEAT_TAG, read_input, read_lines, read_
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
 SIX_LANE = ("delta_six_lane_pace", "delta_six_lane_block_pace", "delta_six_lane_int64_pace", "delta_six_lane_walk_pace")
-DELTA_PACED = ("delta_pace", "delta_header_pace", "delta_int64_pace", "delta_block_pace") + SIX_LANE
+DELTA_PACED = ("delta_pace", "delta_header_pace", "delta_int64_pace", "delta_block_pace",
+               "delta_int64_block_pace") + SIX_LANE
 PACED = ("failed_pace", "discarded_pace") + DELTA_PACED
 SMALL = ("header_fields", "failed_pace", "long_chunk")
 
@@ -125,6 +126,7 @@ def case_pages(beats):
     ("delta_header_pace", {4, 8, 16}, {4, 5}, {31, 32}),
     ("delta_int64_pace", {4, 8, 16}, {6, 10}, {64}),
     ("delta_block_pace", {16}, {5}, {32}),
+    ("delta_int64_block_pace", {16}, {1, 3, 5, 7, 9, 10}, {0, 57, 58}),
     ("delta_six_lane_pace", {4}, {5}, {32}),
     ("delta_six_lane_block_pace", {16}, {5}, {32}),
     ("delta_six_lane_int64_pace", {4, 8, 16}, {10}, {64}),
@@ -170,11 +172,34 @@ def test_delta_value_ends_follow_the_widths():
     assert ends[-1] <= len(page)
 
 
+def test_delta_int64_block_case_headers_end_in_view():
+    stream, _, _ = build("delta_int64_block_pace")
+    for page in case_pages(stream.beats):
+        start = parse_page_header(page).header_bytes
+        ends, size, miniblocks = delta_value_ends(page)
+        blocks = block_headers(page)
+        assert (size, miniblocks, len(ends)) == (1536, 16, 1 + len(blocks) * size)
+        assert all(widths[:15] == bytes(15) and widths[15] in (57, 58) for _, _, widths in blocks)
+        for number in range(1, len(blocks)):
+            # The header starts where the closing group of the block ahead of
+            # it ends, 22 bytes past that group's first byte.
+            header = ends[number * size]
+            width = blocks[number - 1][2][15]
+            closing = (8 * header - 3 * width) // 8
+            before = (8 * header - 6 * width) // 8
+            last = header + blocks[number][1] + 16 - 1
+            assert header - closing == 22
+            assert last - closing == 47
+            # The window holds the word of the group before the closing group
+            # and one more, and sees the word on offer.
+            assert last - start < (before - start) // 32 * 32 + 96
+
+
 @pytest.mark.parametrize("name", DELTA_PACED)
 def test_block_spans_are_sane(name):
     stream, output, _ = build(name)
     lanes = stream.lanes
-    width = 8 if name in ("delta_int64_pace", "delta_six_lane_int64_pace") else 4
+    width = 8 if name in ("delta_int64_pace", "delta_int64_block_pace", "delta_six_lane_int64_pace") else 4
     pages = case_pages(stream.beats)
     counts = [page.values for page in output.pages]
     starts = [sum(counts[:number]) for number in range(len(counts))]
@@ -203,6 +228,7 @@ def test_block_spans_are_sane(name):
     ("delta_header_pace", {44, 88, 176}),
     ("delta_int64_pace", {44, 88, 176}),
     ("delta_block_pace", {176}),
+    ("delta_int64_block_pace", {512}),
     ("delta_six_lane_pace", {24}),
     ("delta_six_lane_block_pace", {96}),
     ("delta_six_lane_walk_pace", {24, 96}),
