@@ -1353,14 +1353,18 @@ copy. The runs are:
        then slowed at every chunk boundary
    * - ``test=delta``
      - delta pages of INT32 and INT64, miniblock and block boundaries, and
-       four chunks held to a cycle limit from the lane rate and block by
+       five chunks held to a cycle limit from the lane rate and block by
        block: eight pages of 8,000 INT32 values in blocks of 128 with four
        miniblocks, fourteen INT32 pages whose block headers carry a four-
        or five-byte ``min_delta`` or 8 or 16 widths, ten INT32 pages in
        blocks of 512 with 16 miniblocks, whose 21-byte headers start at
-       five byte offsets of the input words, and twelve INT64 pages with a
+       five byte offsets of the input words, twelve INT64 pages with a
        ``min_delta`` of up to ten bytes, widths of 64 and headers of up to
-       26 bytes
+       26 bytes, and eight INT64 pages in blocks of 1,536 with 16
+       miniblocks of 96 (15 of width 0, the last of 57 or 58 bits), whose
+       26-byte headers end in the word on offer, 47 bytes past the first
+       byte of the three-value closing group ahead of them (512 cycles a
+       block)
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``
