@@ -200,9 +200,13 @@ Open (each in signoff/pending, or as an own check that fails):
   input bounds, by one cycle on one span and at an inner block of 5 of 12
   pages, each page ending on its budget (`own:delta-lanes`). The design is
   built at three lanes.
-- Mutants: 25 of 30 caught (83.3%, at least 85). The new survivor lies in a
-  room test that no legal paced chunk reaches at three lanes
-  (`pdec:mutants:all`).
+- Weakness found and not mended: a delta block header that ends more than
+  95 bytes past the start of the window's oldest held word when its block
+  closes is read in a BLOCK cycle of its own. At three lanes this takes a
+  closing group of three values of 57 bits or more (miniblocks of 96, 192
+  or 384 values) and a long `min_delta`. In a scratch chunk of 30 such
+  spans with free widths, 5 took 513 cycles against 512. The bench's
+  `delta_int64_block_pace` chooses widths that keep its headers in view.
 - Weakness found and not mended: a page's leftover level bytes drain at
   about one word in five cycles, so a page with 8 KB of unused levels holds
   its page buffer half about 1,250 cycles after its status word
