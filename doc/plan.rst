@@ -67,7 +67,11 @@ unpacker's front and raw group register hold the longest header (a
 ten-byte ``min_delta`` and 16 widths) with two 64-bit values behind it,
 which covers the partial group of a 32-value miniblock at three, five and
 six lanes (42 bytes at three lanes). A header that has not fully
-arrived when its block closes is read in a cycle of its own.
+arrived when its block closes is read in a cycle of its own, and so is one
+that ends more than 95 bytes past the start of the window's oldest held
+word. The latter takes a closing group of three values of 57 bits or more
+(miniblocks of 96, 192 or 384 values at three lanes) ahead of a long
+``min_delta``.
 
 We measured the delta rate at three and six lanes on the RTL of commit
 d897f81, with 16,000 INT32 values in blocks of 128 (miniblocks of 32) and
