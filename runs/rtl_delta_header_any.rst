@@ -130,11 +130,117 @@ view with the word on offer for a header whose last width byte is byte 47.
 It costs a cycle and changes no value, so only a timed block sees it, and
 none of the paced cases puts a header there (``pdec:mutants:all``).
 
-Synthesis
+Mutant 26
 ---------
 
-``make place THREADS=8`` at commit 292bda3 synthesized 139,722 cells and
-17,345.5 um2 (18,834.3 um2 with scan flops), against 16,431.3 and 17,910.4
-um2 at commit b3b94c0. With 8,192.8 um2 of macros the core would be at
-about 57.5%, against the floorplan band of 53 +/- 2%. That run was stopped
-during placement.
+The earlier paced cases put no header at that byte, because a header that
+ends at byte 47 of the view needs a closing group of three values of 57
+bits or more ahead of a ten-byte ``min_delta``, and closing groups of three
+values come only from miniblocks of 96, 192 or 384 values. Blocks of 1,536
+values in 16 miniblocks of 96 fit a page when the first 15 miniblocks have
+width 0. The bench's ``delta_int64_block_pace`` (eight INT64 pages of such
+blocks, the last miniblock 57 or 58 bits wide, first values and
+``min_delta`` lengths chosen to move the alignment) puts every inner header
+there. On a bench of the mutated RTL its 12 spans take 513 cycles against
+512, and on commit 292bda3 all 12 take 512 (10,371 cycles against 10,423,
+played alone by ``test=stream``).
+
+``signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/mut26 -j 4`` on the case's commit: bench 15 of 15,
+``bench_throughput_pct`` 96.05, coverage 97.45% of lines and 97.08% of
+branches, mutants 26 of 30 (survivors 0, 7, 10 and 17) and 20 of 20.
+
+The same scratch work found a header that still costs a cycle on commit
+292bda3. When a block closes, the window holds the word of the group before
+it, one more word and the word on offer, and a header that ends more than
+95 bytes past the start of the oldest word is read in a BLOCK cycle. In a
+scratch chunk of 30 spans of 1,536-value blocks with free widths, 5 took
+513 cycles. This is listed as a weakness and not mended.
+
+Placement
+---------
+
+``make grt THREADS=8`` at commit 399588d (the RTL of commit 292bda3) from an
+empty build folder synthesized 139,722 cells, 17,345.5 um2 and 18,834.3 um2
+with scan flops, and the floorplan reads 57.4% (55.0% on the tenth build).
+Placement with its timing repair ended far from the tenth build's.
+
+.. code-block:: text
+
+   final |  3 | 3485 | 228 | 65 | 303 | +0.2% | -74.694 | -8783.8 | -28086.0 | 1645 | u_value_unpacker.lane_offset\[8\]_reg/D
+   tns max -25599.61
+   worst slack max -73.85
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tenth build (commit b3b94c0)
+     - commit 292bda3
+   * - worst slack at placement (ps)
+     - -35.67
+     - -73.85
+   * - TNS at placement (ns)
+     - -0.57
+     - -25.60
+   * - endpoints under 0 (the repair's count)
+     - not recorded
+     - 1,645
+   * - worst outside the unpacker (ps)
+     - -35.67 (header parser state)
+     - -55.5 (header parser state)
+
+The worst paths start at the page reader's second stream FIFO head
+(``head_valid``, ``head_data``) and end at ``lane_offset`` (-73.85 ps),
+``width_bad`` (-69.0 ps) and the window's ``stored_fill`` (-67.9 ps). The
+unpacker's word on offer arrives about 140 ps into the cycle, and the
+closing group's header search now sits behind it. The unit synthesis above
+set no input delays, so it did not see this. With the FIFO head's arrival
+modelled as a 140 ps input delay on ``value_valid``, ``value_data``,
+``value_bytes`` and ``value_last``, the unpacker alone reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - unpacker (um2)
+     - worst endpoint (ps)
+     - TNS (ns)
+   * - commit b3b94c0
+     - 4,205.7
+     - +36.2 (the window's shift position)
+     - 0
+   * - commit 292bda3
+     - 5,151.7
+     - -46.0 (``miniblock_left``)
+     - -4.25
+   * - header stop from the offered flags, window view without the offer gate
+     - 5,052.5
+     - -47.4 (``miniblock_left``)
+     - -4.31
+   * - the same with the offered view's room from a threshold on the word's byte count
+     - 5,166.7
+     - -46.6 (the window's ``slot_passed``)
+     - -6.30
+
+Three paths make up the loss: the word's byte count through the offered
+view's room tests into the header take, the word's stop bits through the
+header search into ``lane_offset``, and the byte count through the wider
+consume select (43 positions against 30) into the read position. The two
+local forms above move the worst path without shortening it. The other
+units' endpoints lost about 20 ps as well, with 1,000 um2 more cells in the
+same core.
+
+The clock tree of this placement, with the split gate raised when its
+latest part is late (commit 399588d), spread 42.9 ps at SS (451.6 to 494.5
+ps) and 40.0 ps at FF.
+
+Open
+----
+
+* The layout of this RTL is not routed. Placement is 38 ps and 25 ns of
+  TNS behind the tenth build, which is not near enough to route.
+* A restructure of the header take that keeps the late word's byte count
+  and stop bits off the take, the header end and the read position is the
+  next step.
+* The utilisation rises to 57.4%, 2.4 points above the floorplan band.
