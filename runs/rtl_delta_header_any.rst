@@ -233,7 +233,15 @@ same core.
 
 The clock tree of this placement, with the split gate raised when its
 latest part is late (commit 399588d), spread 42.9 ps at SS (451.6 to 494.5
-ps) and 40.0 ps at FF.
+ps) and 40.0 ps at FF. The tree stage built again on the same placement
+with the balance of commit 292bda3 gave the same final spread and latencies
+(42.9 ps, mean 470.5 ps against 470.0), so the raise changed nothing here.
+The balance's target is 469.8 ps against 427.4 ps on the tenth build, and
+with the tree in place the worst endpoints are output ports
+(``s_axis_tready`` -177.7 ps, ``m_axis_value_tdata`` -160 ps) ahead of the
+unpacker's registers (OpenSTA on the tree database with propagated clocks
+and placement parasitics). Why this placement's tree is 42 ps slower was
+not looked into.
 
 Open
 ----

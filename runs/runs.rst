@@ -494,3 +494,12 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 17,910.4 um2 with scan flops
      - rtl_delta_header_long.rst
+   * - every delta block header taken with the closing group, commit 292bda3, tree with the split gate raised, commit 399588d (``make grt``, 8 threads, from an empty build folder)
+     - clock tree stage, stopped in its repair
+     - -73.85 (placement); -160.57 after the tree, -116.90 in its repair
+     - -25.60 (placement); -137.9 (tree stage, in its repair)
+     - n/a
+     - n/a
+     - not run
+     - 18,834.3 um2 with scan flops, 57.4% of the core
+     - rtl_delta_header_any.rst

@@ -20,8 +20,12 @@ long-form field ids keep bit 16 of their varint (commit 2e56799), and the
 value unpacker takes every delta block header with the block's closing
 group, whatever its `min_delta` and widths (commits b3b94c0 and 292bda3,
 runs/rtl_delta_header_long.rst and runs/rtl_delta_header_any.rst). The
-layout of that RTL has not been signed off, and the figures below are the
-ninth build's. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
+layout of that RTL is not routed, and the figures below are the ninth
+build's. Its placement (`make grt` at commit 399588d) reads -73.85 ps and
+TNS -25.6 ns against the tenth build's -35.67 ps and -0.57 ns, because the
+header take now sits behind the page reader's word on offer, which arrives
+late in the cycle, and the core is at 57.4%. It was stopped in the clock
+tree stage's repair at -116.9 ps. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
 (`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
