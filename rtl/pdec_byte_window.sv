@@ -4,7 +4,8 @@ module pdec_byte_window #(
   parameter int CONSUME_MAX  = 16,
   parameter int SLOTS        = 1,
   parameter bit STAGED_FLAGS = 1'b0,  // front flags from registers, for a short read position loop
-  parameter int FLAG_CONSUME_MAX = CONSUME_MAX   // largest byte count ahead of a cycle whose count reads the flags
+  parameter int FLAG_CONSUME_MAX = CONSUME_MAX,  // largest byte count ahead of a cycle whose count reads the flags
+  parameter int ADVANCE_MAX  = CONSUME_MAX   // largest skip and count together
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -20,6 +21,7 @@ module pdec_byte_window #(
   output logic                     start,
   input  logic [CONSUME_MAX:0]     consume_select,   // one-hot byte count
   input  logic [CONSUME_MAX:0]     offer_consume_select,   // byte count if the word on offer is read
+  input  logic [5:0]               skip,             // bytes passed over ahead of the count
   input  logic                     finish,
   output logic [FRONT_BYTES*8-1:0] front,
   output logic [FRONT_BYTES-1:0]   front_flags,      // bit 7 of each front byte
@@ -40,7 +42,7 @@ module pdec_byte_window #(
   localparam int VIEW_BITS     = 256 * (SLOTS + 1);
   localparam int SLOT_BITS     = 256 * SLOTS;
   localparam int FRONT_BITS    = 8 * FRONT_BYTES;
-  localparam int POSITION_BITS = $clog2(32 + CONSUME_MAX);
+  localparam int POSITION_BITS = $clog2(32 + ADVANCE_MAX);
   localparam int COUNT_BITS    = $clog2(SLOTS + 1);
 
   logic                  active;
@@ -80,6 +82,7 @@ module pdec_byte_window #(
   // READ POSITION
   // The byte count arrives late, decoded from the front bytes, so every
   // candidate position is formed from registers and the count only selects.
+  // The skip comes from the user's registers and joins the base.
   // The high position bits fan out to the whole byte shift, so the flag that
   // slot 0 is used up is selected the same way into a flop of its own.
   // With STAGED_FLAGS the count comes both ways, and offer picks between the
@@ -88,7 +91,7 @@ module pdec_byte_window #(
   logic [7:0] position_next;
   logic       passed_next;
 
-  assign position_base = drop ? read_position - 8'd32 : read_position;
+  assign position_base = (drop ? read_position - 8'd32 : read_position) + 8'(skip);
 
   function automatic logic [8:0] advance(input logic [CONSUME_MAX:0] count, input logic [7:0] base);
     logic [7:0] position;
@@ -244,14 +247,17 @@ module pdec_byte_window #(
     logic [7:0] remaining;
     logic [7:0] remaining_next;
     logic [7:0] stored_fill;
+    logic [7:0] held_less_skip;
+
+    assign held_less_skip = (8'(stored) << 5) - read_position - 8'(skip);
 
     always_comb begin
       if (accept) begin
-        remaining = (8'(stored) << 5) + {2'd0, in_bytes} - read_position;
+        remaining = held_less_skip + {2'd0, in_bytes};
       end else if (drop && stored == COUNT_BITS'(1)) begin   // nothing left behind slot 0
-        remaining = 8'd32 - read_position;
+        remaining = 8'd32 - read_position - 8'(skip);
       end else begin
-        remaining = stored_fill;
+        remaining = stored_fill - 8'(skip);
       end
     end
 

@@ -74,6 +74,7 @@ module pdec_rle_decoder #(
     .start                (window_start),
     .consume_select       (consume_select),
     .offer_consume_select (consume_select),
+    .skip                 (6'd0),
     .finish               (finish),
     .front                (front),
     .front_flags          (),

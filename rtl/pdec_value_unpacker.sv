@@ -56,6 +56,8 @@ module pdec_value_unpacker #(
   localparam int WIDTH_BYTES    = 16;   // miniblocks per block held
   localparam int DATA_BYTES     = 8 * LANES + 1;
   localparam int DELTA_BYTES    = VARINT_BYTES;
+  localparam int HEADER_BYTES   = DELTA_BYTES + WIDTH_BYTES;
+  localparam int CONSUME_BYTES  = (8 * LANES > HEADER_BYTES) ? 8 * LANES : HEADER_BYTES;   // one step's count, the header skip aside
 
   // A block's first group reads past its header. The front and the raw group
   // register hold the longest header with as many 64-bit values behind it as
@@ -119,8 +121,9 @@ module pdec_value_unpacker #(
 
   // WINDOW
   logic                     window_start;
-  logic [FRONT_BYTES:0]     consume_select;
-  logic [FRONT_BYTES:0]     offer_consume_select;
+  logic [CONSUME_BYTES:0]   consume_select;
+  logic [CONSUME_BYTES:0]   offer_consume_select;
+  logic [5:0]               window_skip;
   logic                     finish;
   logic [FRONT_BYTES*8-1:0] front;
   logic [FRONT_BYTES-1:0]   front_flags;
@@ -138,15 +141,15 @@ module pdec_value_unpacker #(
   // header. The read position then falls by at least 7 bytes a cycle to
   // where the flags reach again, well before the block's next varint or
   // closing group, so the window forms no flags past that.
-  localparam int HEADER_BYTES = DELTA_BYTES + WIDTH_BYTES;
   localparam int FLAG_BYTES   = (DATA_BYTES >= 32) ? FRONT_BYTES : (DATA_BYTES > HEADER_BYTES) ? DATA_BYTES : HEADER_BYTES;
 
   pdec_byte_window #(
     .FRONT_BYTES      (FRONT_BYTES),
-    .CONSUME_MAX      (FRONT_BYTES),
+    .CONSUME_MAX      (CONSUME_BYTES),
     .SLOTS            (2),
     .STAGED_FLAGS     (1'b1),
-    .FLAG_CONSUME_MAX (FLAG_BYTES)
+    .FLAG_CONSUME_MAX (FLAG_BYTES),
+    .ADVANCE_MAX      (FRONT_BYTES)
   ) window (
     .clk                  (clk),
     .reset                (reset),
@@ -160,6 +163,7 @@ module pdec_value_unpacker #(
     .start                (window_start),
     .consume_select       (consume_select),
     .offer_consume_select (offer_consume_select),
+    .skip                 (window_skip),
     .finish               (finish),
     .front                (front),
     .front_flags          (front_flags),
@@ -195,7 +199,9 @@ module pdec_value_unpacker #(
   logic [OFFSET_BITS-1:0] lane_offset [LANES+1];
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
   logic                   header_skip;        // a block's first group reads past its header
-  logic [4:0]             skip_bytes;         // the header's bytes, less 2
+  logic                   header_whole;       // and the header was all in the window when taken
+  logic                   skipping;
+  logic [4:0]             skip_bytes;         // the header's bytes
   logic [LANES:1]         skip_room;          // a group of k values fits the raw group register
 
   // COUNT UPDATES
@@ -216,22 +222,30 @@ module pdec_value_unpacker #(
   logic [LANES:1]       items_exact;
   logic [LANES:1]       miniblock_allow;
   logic [LANES:1]       miniblock_exact;
-  logic [9:0]           end_bits [LANES+1];
-  logic [6:0]           end_bytes [LANES+1];
-  logic [FRONT_BYTES:0] end_select [LANES+1];
+  logic [9:0]             end_bits [LANES+1];
+  logic [CONSUME_BYTES:0] end_select [LANES+1];
+  logic [9:0]             room_addend;
+  logic [9:0]             room_bits [LANES+1];    // the header skip included
+  logic [6:0]             room_bytes [LANES+1];
 
-  function automatic logic [FRONT_BYTES:0] byte_count(input logic [6:0] count);
-    logic [FRONT_BYTES:0] select;
+  function automatic logic [CONSUME_BYTES:0] byte_count(input logic [6:0] count);
+    logic [CONSUME_BYTES:0] select;
     select = '0;
     select[count] = 1'b1;
     return select;
   endfunction
 
+  // The first group of a block counts its bytes from behind the header,
+  // which the window skips, and only its room test adds the header.
+  assign skipping = header_skip & header_whole & (phase == DATA);
+  assign room_addend = skipping ? {2'd0, skip_bytes, 3'd0} : 10'(bit_offset);
+
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
       end_bits[k] = 10'(bit_offset) + 10'(lane_offset[k]);
-      end_bytes[k] = 7'((end_bits[k] + 10'd7) >> 3);
       end_select[k] = byte_count(end_bits[k][9:3]);
+      room_bits[k] = room_addend + 10'(lane_offset[k]);
+      room_bytes[k] = 7'((room_bits[k] + 10'd7) >> 3);
     end
     for (int k = 1; k <= LANES; k++) begin
       items_allow[k] = (items_left[31:3] != 29'd0) | (items_left[2:0] >= 3'(k));
@@ -310,13 +324,14 @@ module pdec_value_unpacker #(
   end
 
   // NEXT BLOCK HEADER
-  // The group that closes a block, or the first value in CHECK, also takes
-  // the next block's first width when the whole header is in the window,
-  // the word on offer included. The block's first group then reads past the
-  // header in the next cycle, which also takes min_delta and the other
-  // widths from the front as the BLOCK phase does. A header that has not
-  // fully arrived gets a BLOCK cycle of its own. The take only enables
-  // registers, so it stays off the read position and the byte shift.
+  // The group that closes a block, or the first value in CHECK, takes the
+  // next block's first width and header length, and whether the whole
+  // header is in the window, the word on offer included. In the next cycle
+  // the window skips the header, the block's first group reads its values
+  // from behind it, and min_delta and the other widths are taken from the
+  // front as the BLOCK phase does. That cycle is a BLOCK step instead when
+  // the header had not fully arrived. The take and its test only load
+  // registers, so they stay off the read position and the byte shift.
   localparam int HEADER_REACH = 8 * LANES + 1;   // a closing group ends within these bytes
   localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
   localparam int HELD_BYTES   = 64;              // the window's two stored words
@@ -326,7 +341,9 @@ module pdec_value_unpacker #(
   logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
   logic [7:0]              header_width;   // the first miniblock's
   logic [4:0]              header_bytes;
-  logic [9:0]              header_end [1:LANES];   // a first group of k values ends here, in bits
+  logic [7:0]              header_room;    // fill less the width bytes
+  logic [STOP_BYTES-1:0]   room_above;
+  logic                    header_ready;
 
   always_comb begin
     header_at = '0;
@@ -364,9 +381,18 @@ module pdec_value_unpacker #(
     for (int d = 0; d < DELTA_BYTES; d++) begin
       header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
     end
-    for (int k = 1; k <= LANES; k++) begin
-      header_end[k] = 10'({header_bytes, 3'd0}) + 10'(lane_bits(k, header_width[6:0]));
+  end
+
+  // The header is whole when its min_delta stops ahead of the room for the
+  // width bytes. A held fill above the stored words is a read position that
+  // has passed them, into the word on offer.
+  assign header_room = {1'b0, offer ? offer_fill : held_fill} - {3'd0, miniblocks};
+
+  always_comb begin
+    for (int e = 0; e < STOP_BYTES; e++) begin
+      room_above[e] = ~header_room[7] & (header_room[6:0] > 7'(e));
     end
+    header_ready = (|(header_stop & room_above)) & (offer | (held_fill <= 7'(HELD_BYTES)));
   end
 
   // DIVIDER
@@ -483,47 +509,45 @@ module pdec_value_unpacker #(
   logic [1:0] dictionary_taken;
 
   typedef struct packed {
-    logic                 emit;
-    logic                 emit_accumulate;
-    logic                 emit_write;
-    logic                 emit_first;
-    logic                 emit_dictionary_end;
-    logic                 emit_last;
-    logic [7:0]           emit_code;
-    logic                 items_taken;
-    logic [2:0]           step;
-    phase_t               phase_next;
-    logic                 block_load;
-    logic                 header_take;
-    logic                 miniblock_advance;
-    logic                 dividend_load;
-    logic                 divide_start;
-    logic                 total_load;
-    logic                 first_load;
-    logic                 miniblocks_load;
-    logic [2:0]           bit_offset_next;
-    logic [FRONT_BYTES:0] consume_select;
-    logic                 finish;
-    logic                 half_word;
-    logic [1:0]           dictionary_taken;
+    logic                   emit;
+    logic                   emit_accumulate;
+    logic                   emit_write;
+    logic                   emit_first;
+    logic                   emit_dictionary_end;
+    logic                   emit_last;
+    logic [7:0]             emit_code;
+    logic                   items_taken;
+    logic [2:0]             step;
+    phase_t                 phase_next;
+    logic                   block_load;
+    logic                   header_take;
+    logic                   miniblock_advance;
+    logic                   dividend_load;
+    logic                   divide_start;
+    logic                   total_load;
+    logic                   first_load;
+    logic                   miniblocks_load;
+    logic [2:0]             bit_offset_next;
+    logic [CONSUME_BYTES:0] consume_select;
+    logic                   finish;
+    logic                   half_word;
+    logic [1:0]             dictionary_taken;
   } decision_t;
 
   decision_t held_decision;
   decision_t offer_decision;
   decision_t decision;
 
-  // A block's first group with no room behind its header reads the header
-  // as the BLOCK phase does. The room is read from the lane offsets, which
-  // hold the header's length then.
+  // A header that was not whole when taken is read as the BLOCK phase does.
   phase_t step_phase;
 
   always_comb begin
     for (int k = 1; k <= LANES; k++) begin
-      skip_room[k] = lane_offset[k] <= OFFSET_BITS'(RAW_BITS);
+      skip_room[k] = room_bits[k] <= 10'(RAW_BITS);
     end
   end
 
-  assign step_phase = (phase == DATA && header_skip && !skip_room[1]) ? BLOCK : phase;
+  assign step_phase = (phase == DATA && header_skip && !header_whole) ? BLOCK : phase;
 
   // FILL VIEWS
   // The step is decided twice, from the held words alone (view 0) and with
@@ -538,15 +562,15 @@ module pdec_value_unpacker #(
     logic [LANES:0]          plain_choice;
     logic [LANES:0]          data_choice;
     logic [LANES:0]          chosen;
-    logic [FRONT_BYTES:0]    data_select;
+    logic [CONSUME_BYTES:0]  data_select;
     logic [2:0]              data_offset;
     logic [VARINT_BYTES:0]   view_continued;
     logic [VARINT_BYTES-1:0] view_stop;
     logic                    varint_complete;
     logic                    varint_overlong;
     logic                    block_present;
-    logic [FRONT_BYTES:0]    varint_select;
-    logic [FRONT_BYTES:0]    block_select;
+    logic [CONSUME_BYTES:0]  varint_select;
+    logic [CONSUME_BYTES:0]  block_select;
     decision_t               result;
 
     assign view_fill  = (view == 0) ? held_fill : offer_fill;
@@ -556,7 +580,7 @@ module pdec_value_unpacker #(
     // Group size
     always_comb begin
       for (int k = 1; k <= LANES; k++) begin
-        fits[k] = (end_bytes[k] <= view_fill) & skip_room[k];
+        fits[k] = (room_bytes[k] <= view_fill) & skip_room[k];
       end
     end
 
@@ -603,33 +627,6 @@ module pdec_value_unpacker #(
     end
 
     assign varint_overlong = view_continued[VARINT_BYTES] & (view_fill >= 7'(VARINT_BYTES));
-
-    // Next block header in the view. Its min_delta ends at the first byte
-    // from its start whose continuation bit is clear, so the header is all
-    // in the view when such a byte lies within its first ten and ahead of
-    // the room for the width bytes. A held fill above the stored words is a
-    // read position that has passed them, into the word on offer.
-    logic [STOP_BYTES+WIDTH_BYTES-1:0] fill_above;
-    logic [STOP_BYTES-1:0]             stop_held;
-    logic                              header_ready;
-
-    always_comb begin
-      for (int x = 0; x < STOP_BYTES + WIDTH_BYTES; x++) begin
-        fill_above[x] = view_fill > 7'(x);
-      end
-      for (int e = 0; e < STOP_BYTES; e++) begin
-        stop_held[e] = 1'b0;
-        for (int m = 1; m <= WIDTH_BYTES; m++) begin
-          stop_held[e] = stop_held[e] | ((miniblocks == 5'(m)) & fill_above[e + m]);
-        end
-        stop_held[e] = stop_held[e] & ~view_flags[e];
-      end
-      header_ready = 1'b0;
-      for (int p = 0; p < HEADER_REACH; p++) begin
-        header_ready = header_ready | (header_at[p] & (|stop_held[p +: DELTA_BYTES]));
-      end
-      header_ready = header_ready & ((view != 0) | (held_fill <= 7'(HELD_BYTES)));
-    end
 
     // Step
     always_comb begin
@@ -759,12 +756,8 @@ module pdec_value_unpacker #(
                   result.emit_first = 1'b1;
                   result.step = 3'd1;
                   result.items_taken = 1'b1;
-                  if (header_ready) begin
-                    result.header_take = 1'b1;
-                    result.phase_next = DATA;
-                  end else begin
-                    result.phase_next = BLOCK;
-                  end
+                  result.header_take = 1'b1;
+                  result.phase_next = DATA;
                 end
               end
             end
@@ -805,11 +798,7 @@ module pdec_value_unpacker #(
                 if (|(data_choice[LANES:1] & miniblock_exact)) begin
                   result.miniblock_advance = 1'b1;
                   if (miniblock_index + 4'd1 == 4'(miniblocks)) begin
-                    if (header_ready) begin
-                      result.header_take = 1'b1;
-                    end else begin
-                      result.phase_next = BLOCK;
-                    end
+                    result.header_take = 1'b1;
                   end
                 end
               end else if (view_done) begin
@@ -923,8 +912,8 @@ module pdec_value_unpacker #(
       end else if (header_take) begin
         width     <= header_width[6:0];
         width_bad <= header_width > 8'd64;
-        for (int k = 1; k <= LANES; k++) begin
-          lane_offset[k] <= OFFSET_BITS'(header_end[k]);
+        for (int k = 0; k <= LANES; k++) begin
+          lane_offset[k] <= lane_bits(k, header_width[6:0]);
         end
       end else if (miniblock_advance) begin
         width     <= following_width;
@@ -932,21 +921,18 @@ module pdec_value_unpacker #(
         for (int k = 0; k <= LANES; k++) begin
           lane_offset[k] <= next_offset[k];
         end
-      end else if (header_skip && items_taken) begin
-        for (int k = 1; k <= LANES; k++) begin
-          lane_offset[k] <= lane_bits(k, width);
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (unpack_take) begin
-      // The skip holds until the block's first group leaves.
+      // The skip holds until the window has passed the header.
       if (header_take) begin
-        header_skip <= 1'b1;
-        skip_bytes  <= header_bytes - 5'd2;
-      end else if (!header_skip || items_taken || block_load || phase != DATA) begin
+        header_skip  <= 1'b1;
+        header_whole <= header_ready;
+        skip_bytes   <= header_bytes;
+      end else if (skipping || block_load || phase != DATA) begin
         header_skip <= 1'b0;
       end
     end
@@ -959,7 +945,7 @@ module pdec_value_unpacker #(
       if (total_load) begin
         min_delta <= {32'd0, varint[31:0]};
       end
-      if (first_load || block_load || header_skip) begin
+      if (first_load || block_load || skipping) begin
         min_delta <= zigzag;
       end
       if (dividend_load) begin
@@ -969,7 +955,7 @@ module pdec_value_unpacker #(
         miniblocks     <= varint[4:0];
         miniblocks_bad <= (varint[31:0] == 32'd0) || (varint[31:0] > 32'(WIDTH_BYTES));
       end
-      if (block_load || header_skip) begin
+      if (block_load || skipping) begin
         for (int i = 0; i < WIDTH_BYTES; i++) begin
           widths[i]     <= width_byte[i][6:0];
           widths_bad[i] <= width_byte[i] > 8'd64;
@@ -1017,6 +1003,7 @@ module pdec_value_unpacker #(
   assign r_move = r_valid & u_take;
   assign unpack_take = ~r_valid | u_take;
   assign r_load = emit & unpack_take;
+  assign window_skip = (skipping & unpack_take) ? 6'(skip_bytes) : 6'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1038,10 +1025,10 @@ module pdec_value_unpacker #(
       r_end_code       <= emit_code;
       r_width          <= emit_first ? 7'd64 : width;
       r_half           <= half_word;
-      r_skip           <= header_skip;
-      r_skip_bytes     <= skip_bytes;
+      r_skip           <= skipping;
+      r_skip_bytes     <= skip_bytes - 5'd2;
       for (int j = 0; j < LANES; j++) begin
-        r_offset[j] <= emit_first ? '0 : lane_offset[j];
+        r_offset[j] <= emit_first ? '0 : lane_offset[j] + (skipping ? OFFSET_BITS'({skip_bytes, 3'd0}) : '0);
       end
     end
   end
