@@ -31,7 +31,7 @@ module pdec_byte_window #(
   // The same figures without and with the word on offer, for a decision
   // made both ways and selected by offer.
   output logic                     offer,
-  output logic [6:0]               held_fill,
+  output logic [7:0]               held_fill,        // negative once the read position has passed the held words
   output logic [FRONT_BYTES-1:0]   held_flags,
   output logic                     held_done,
   output logic [6:0]               offer_fill,
@@ -111,7 +111,10 @@ module pdec_byte_window #(
   logic [VIEW_BITS-1:0]     view;
   logic [POSITION_BITS-1:0] shift_position;
 
-  assign view = {peek ? in_data : 256'd0, slots};
+  // With staged flags the word on offer joins the view whether or not it is
+  // offered, which keeps in_valid off the byte shift. The user then relies
+  // on front bytes past the held ones only when offer is set.
+  assign view = {(peek | STAGED_FLAGS) ? in_data : 256'd0, slots};
 
   // Byte shift by the read position, widest step first, each step keeping
   // only the bytes that the front can still reach.
@@ -282,9 +285,9 @@ module pdec_byte_window #(
       end
     end
 
-    assign held_fill = 7'(stored_fill);
+    assign held_fill = stored_fill;
     assign offer_fill = 7'(stored_fill + {2'd0, in_bytes});
-    assign fill = peek ? offer_fill : held_fill;
+    assign fill = peek ? offer_fill : 7'(stored_fill);
     assign held_done = active & newest_last;
     assign offer_done = active & (newest_last | in_last);
   end else begin : shifted
@@ -301,7 +304,7 @@ module pdec_byte_window #(
 
     // The word on offer is already in the held figures here.
     assign offer       = 1'b0;
-    assign held_fill   = fill;
+    assign held_fill   = {1'b0, fill};
     assign held_flags  = front_flags;
     assign held_done   = done;
     assign offer_fill  = fill;

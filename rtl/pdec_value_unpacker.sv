@@ -63,9 +63,13 @@ module pdec_value_unpacker #(
   // register hold the longest header with as many 64-bit values behind it as
   // a 32-value miniblock's partial group needs, so that the first group
   // costs no cycle. The lane offsets reach a full group behind the header.
+  // The front also reaches the first width of a header that starts behind a
+  // closing group of 64-bit values, which sets it at five and six lanes.
   localparam int FIRST_VALUES   = (32 % LANES == 0) ? LANES : 32 % LANES;
   localparam int SKIP_BYTES     = DELTA_BYTES + WIDTH_BYTES + 8 * FIRST_VALUES;
-  localparam int FRONT_BYTES    = (DATA_BYTES > SKIP_BYTES) ? DATA_BYTES : SKIP_BYTES;
+  localparam int WIDTH_REACH    = DATA_BYTES + DELTA_BYTES;
+  localparam int GROUP_BYTES    = (DATA_BYTES > SKIP_BYTES) ? DATA_BYTES : SKIP_BYTES;
+  localparam int FRONT_BYTES    = (WIDTH_REACH > GROUP_BYTES) ? WIDTH_REACH : GROUP_BYTES;
   localparam int RAW_BITS       = (64 * LANES > 8 * SKIP_BYTES) ? 64 * LANES : 8 * SKIP_BYTES;
   localparam int OFFSET_BITS    = $clog2(8 * (DELTA_BYTES + WIDTH_BYTES) + 64 * LANES + 1);
   localparam int SIDEBAND_STAGES = 3;
@@ -126,9 +130,8 @@ module pdec_value_unpacker #(
   logic [5:0]               window_skip;
   logic                     finish;
   logic [FRONT_BYTES*8-1:0] front;
-  logic [FRONT_BYTES-1:0]   front_flags;
   logic                     offer;
-  logic [6:0]               held_fill;
+  logic [7:0]               held_fill;
   logic [6:0]               offer_fill;
   logic [FRONT_BYTES-1:0]   held_flags;
   logic                     held_done;
@@ -166,7 +169,7 @@ module pdec_value_unpacker #(
     .skip                 (window_skip),
     .finish               (finish),
     .front                (front),
-    .front_flags          (front_flags),
+    .front_flags          (),
     .fill                 (),
     .done                 (),
     .offer                (offer),
@@ -198,10 +201,9 @@ module pdec_value_unpacker #(
   logic [2:0]             bit_offset;
   logic [OFFSET_BITS-1:0] lane_offset [LANES+1];
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
-  logic                   header_skip;        // a block's first group reads past its header
-  logic                   header_whole;       // and the header was all in the window when taken
-  logic                   skipping;
-  logic [4:0]             skip_bytes;         // the header's bytes
+  logic                   header_late;        // the block's header was not whole when taken
+  logic                   skipping;           // the window passes the block's header
+  logic [4:0]             skip_bytes;         // the header's bytes while skipping, else 0
   logic [LANES:1]         skip_room;          // a group of k values fits the raw group register
 
   // COUNT UPDATES
@@ -218,15 +220,14 @@ module pdec_value_unpacker #(
   // Bit k of each vector says that k values are allowed. The group size is
   // the AND of the vectors, and everything that depends on it is formed ahead
   // for each k and then selected, to keep the read position loop short.
-  logic [LANES:1]       items_allow;
-  logic [LANES:1]       items_exact;
-  logic [LANES:1]       miniblock_allow;
-  logic [LANES:1]       miniblock_exact;
+  logic [LANES:1]         items_allow;
+  logic [LANES:1]         items_exact;
+  logic [LANES:1]         miniblock_allow;
+  logic [LANES:1]         miniblock_exact;
   logic [9:0]             end_bits [LANES+1];
   logic [CONSUME_BYTES:0] end_select [LANES+1];
-  logic [9:0]             room_addend;
-  logic [9:0]             room_bits [LANES+1];    // the header skip included
-  logic [6:0]             room_bytes [LANES+1];
+  logic [9:0]             room_addend;            // bits ahead of lane 0, the header skip included
+  logic [11:0]            short_bits [LANES+1];   // bits that a group of k values needs past the held fill, less 1
 
   function automatic logic [CONSUME_BYTES:0] byte_count(input logic [6:0] count);
     logic [CONSUME_BYTES:0] select;
@@ -236,16 +237,15 @@ module pdec_value_unpacker #(
   endfunction
 
   // The first group of a block counts its bytes from behind the header,
-  // which the window skips, and only its room test adds the header.
-  assign skipping = header_skip & header_whole & (phase == DATA);
-  assign room_addend = skipping ? {2'd0, skip_bytes, 3'd0} : 10'(bit_offset);
+  // which the window skips, and only its room test adds the header. The
+  // room test is one sum, negative when the group fits the held fill.
+  assign room_addend = 10'({skip_bytes, bit_offset});
 
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
       end_bits[k] = 10'(bit_offset) + 10'(lane_offset[k]);
       end_select[k] = byte_count(end_bits[k][9:3]);
-      room_bits[k] = room_addend + 10'(lane_offset[k]);
-      room_bytes[k] = 7'((room_bits[k] + 10'd7) >> 3);
+      short_bits[k] = 12'(lane_offset[k]) + 12'(room_addend) + ~{held_fill[7], held_fill, 3'd0};
     end
     for (int k = 1; k <= LANES; k++) begin
       items_allow[k] = (items_left[31:3] != 29'd0) | (items_left[2:0] >= 3'(k));
@@ -277,7 +277,9 @@ module pdec_value_unpacker #(
   // VARINT AT THE FRONT
   // The continuation bits come from the window's flag register, which keeps
   // the byte shift out of the read position loop. Here they only cut out the
-  // loaded fields, so the window's own choice of flags is used.
+  // loaded fields. The flags with the word on offer are used whether or not
+  // it is offered, because they differ from the held ones only past the held
+  // bytes, which a loaded field never reaches without the offer.
   logic [VARINT_BYTES:0]   continued;
   logic [VARINT_BYTES-1:0] stop;
   logic [69:0]             varint_raw;
@@ -288,7 +290,7 @@ module pdec_value_unpacker #(
   assign continued[0] = 1'b1;
 
   for (genvar k = 0; k < VARINT_BYTES; k++) begin : continuation
-    assign continued[k+1] = continued[k] & front_flags[k];
+    assign continued[k+1] = continued[k] & offer_flags[k];
   end
 
   always_comb begin
@@ -297,7 +299,7 @@ module pdec_value_unpacker #(
       width_byte[i] = 8'd0;
     end
     for (int k = 0; k < VARINT_BYTES; k++) begin
-      stop[k] = continued[k] & ~front_flags[k];
+      stop[k] = continued[k] & ~offer_flags[k];
       varint_raw[7*k +: 7] = front[8*k +: 7] & {7{continued[k]}};
       for (int i = 0; i < WIDTH_BYTES; i++) begin
         width_byte[i] = width_byte[i] | (stop[k] ? front[8*(k+1+i) +: 8] : 8'd0);
@@ -332,67 +334,80 @@ module pdec_value_unpacker #(
   // front as the BLOCK phase does. That cycle is a BLOCK step instead when
   // the header had not fully arrived. The take and its test only load
   // registers, so they stay off the read position and the byte shift.
-  localparam int HEADER_REACH = 8 * LANES + 1;   // a closing group ends within these bytes
-  localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
-  localparam int HELD_BYTES   = 64;              // the window's two stored words
+  localparam int HEADER_REACH  = 8 * LANES + 1;   // a closing group ends within these bytes
+  localparam int REACH_BITS    = $clog2(HEADER_REACH);
+  localparam int HELD_BYTES    = 64;              // the window's two stored words
 
-  logic [HEADER_REACH-1:0] header_at;      // one-hot first byte of the header
-  logic [STOP_BYTES-1:0]   header_stop;    // one-hot last byte of min_delta
-  logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
-  logic [7:0]              header_width;   // the first miniblock's
-  logic [4:0]              header_bytes;
-  logic [7:0]              header_room;    // fill less the width bytes
-  logic [STOP_BYTES-1:0]   room_above;
-  logic                    header_ready;
+  logic [REACH_BITS-1:0]    header_position;   // first front byte of the header
+  logic [DELTA_BYTES-1:0]   header_flags;
+  logic [8*DELTA_BYTES-1:0] header_front;      // the header's bytes 1 to 10
+  logic [DELTA_BYTES-1:0]   header_length;     // one-hot bytes of min_delta, less 1
+  logic [7:0]               header_width;      // the first miniblock's
+  logic [OFFSET_BITS-1:0]   header_offset [LANES+1];   // lane offsets at that width
+  logic [4:0]               header_bytes;
+  logic [8:0]               header_room;       // fill past the header less the width bytes
+  logic                     header_ready;
 
+  // The header's position comes from registers, so its flags and bytes are
+  // shifted to the front by it, and the late flags of the word on offer
+  // then pass only the length decode.
   always_comb begin
-    header_at = '0;
+    header_position = '0;
     for (int k = 1; k <= LANES; k++) begin
-      header_at = header_at | (miniblock_exact[k] ? end_select[k][HEADER_REACH-1:0] : '0);
+      header_position = header_position | (miniblock_exact[k] ? REACH_BITS'(end_bits[k][9:3]) : '0);
     end
     if (phase == CHECK) begin
-      header_at = HEADER_REACH'(1);
+      header_position = '0;
     end
   end
 
-  // A header at byte p ends its min_delta at byte p + d.
   always_comb begin
-    header_stop = '0;
-    header_length = '0;
-    for (int p = 0; p < HEADER_REACH; p++) begin
-      logic continues;
-      continues = header_at[p];
-      for (int d = 0; d < DELTA_BYTES; d++) begin
-        logic ends;
-        ends = continues & ~front_flags[p+d];
-        header_stop[p+d] = header_stop[p+d] | ends;
-        header_length[d] = header_length[d] | ends;
-        continues = continues & front_flags[p+d];
+    logic [FRONT_BYTES-1:0]   flags;
+    logic [8*FRONT_BYTES-9:0] bytes;   // front bytes 1 on
+    flags = offer_flags;
+    bytes = front[8*FRONT_BYTES-1:8];
+    for (int b = REACH_BITS - 1; b >= 0; b--) begin
+      if (header_position[b]) begin
+        flags = flags >> (1 << b);
+        bytes = bytes >> (8 << b);
+      end
+    end
+    header_flags = flags[DELTA_BYTES-1:0];
+    header_front = bytes[8*DELTA_BYTES-1:0];
+  end
+
+  // The lane offsets are formed for every length of min_delta, ahead of
+  // its late flags.
+  always_comb begin
+    logic continues;
+    continues = 1'b1;
+    header_width = 8'd0;
+    header_bytes = 5'd0;
+    for (int k = 0; k <= LANES; k++) begin
+      header_offset[k] = '0;
+    end
+    for (int d = 0; d < DELTA_BYTES; d++) begin
+      header_length[d] = continues & ~header_flags[d];
+      continues = continues & header_flags[d];
+      header_width = header_width | (header_length[d] ? header_front[8*d +: 8] : 8'd0);
+      header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
+      for (int k = 0; k <= LANES; k++) begin
+        header_offset[k] = header_offset[k] | (header_length[d] ? lane_bits(k, header_front[8*d +: 7]) : '0);
       end
     end
   end
 
-  always_comb begin
-    header_width = 8'd0;
-    for (int s = 0; s < STOP_BYTES; s++) begin
-      header_width = header_width | (header_stop[s] ? front[8*(s+1) +: 8] : 8'd0);
-    end
-    header_bytes = 5'd0;
-    for (int d = 0; d < DELTA_BYTES; d++) begin
-      header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
-    end
-  end
-
   // The header is whole when its min_delta stops ahead of the room for the
-  // width bytes. A held fill above the stored words is a read position that
-  // has passed them, into the word on offer.
-  assign header_room = {1'b0, offer ? offer_fill : held_fill} - {3'd0, miniblocks};
+  // width bytes. A negative held fill is a read position that has passed
+  // the held words, into the word on offer.
+  assign header_room = {2'd0, offer ? offer_fill : held_fill[6:0]} - {4'd0, miniblocks} - 9'(header_position);
 
   always_comb begin
-    for (int e = 0; e < STOP_BYTES; e++) begin
-      room_above[e] = ~header_room[7] & (header_room[6:0] > 7'(e));
+    header_ready = 1'b0;
+    for (int d = 0; d < DELTA_BYTES; d++) begin
+      header_ready = header_ready | (header_length[d] & ~header_room[8] & (header_room[7:0] > 8'(d)));
     end
-    header_ready = (|(header_stop & room_above)) & (offer | (held_fill <= 7'(HELD_BYTES)));
+    header_ready = header_ready & (offer | (held_fill <= 8'(HELD_BYTES)));
   end
 
   // DIVIDER
@@ -543,19 +558,29 @@ module pdec_value_unpacker #(
 
   always_comb begin
     for (int k = 1; k <= LANES; k++) begin
-      skip_room[k] = room_bits[k] <= 10'(RAW_BITS);
+      skip_room[k] = 11'(lane_offset[k]) + 11'(room_addend) <= 11'(RAW_BITS);
     end
   end
 
-  assign step_phase = (phase == DATA && header_skip && !header_whole) ? BLOCK : phase;
+  assign step_phase = (phase == DATA && header_late) ? BLOCK : phase;
 
   // FILL VIEWS
   // The step is decided twice, from the held words alone (view 0) and with
   // the word on offer (view 1), and offer selects at the end. The offer's
   // valid comes from the page reader late in the cycle, and this keeps it
-  // off the fill compares, the varint decode and the byte count.
+  // off the fill compares, the varint decode and the byte count. The
+  // offered byte count is late too, so view 1 takes the held fill from each
+  // threshold ahead and compares only the rest with that count.
+  function automatic logic room_for(input logic offered, input logic [7:0] bytes);
+    logic [9:0] missing;
+    missing = {2'd0, bytes} - {{2{held_fill[7]}}, held_fill};
+    if (offered) begin
+      return $signed(missing) <= $signed({4'd0, value_bytes});
+    end
+    return missing[9] | (missing == 10'd0);
+  endfunction
+
   for (genvar view = 0; view < 2; view++) begin : fill_view
-    logic [6:0]              view_fill;
     logic [FRONT_BYTES-1:0]  view_flags;
     logic                    view_done;
     logic [LANES:1]          fits;
@@ -573,14 +598,17 @@ module pdec_value_unpacker #(
     logic [CONSUME_BYTES:0]  block_select;
     decision_t               result;
 
-    assign view_fill  = (view == 0) ? held_fill : offer_fill;
     assign view_flags = (view == 0) ? held_flags : offer_flags;
     assign view_done  = (view == 0) ? held_done : offer_done;
 
     // Group size
     always_comb begin
       for (int k = 1; k <= LANES; k++) begin
-        fits[k] = (room_bytes[k] <= view_fill) & skip_room[k];
+        if (view == 0) begin
+          fits[k] = short_bits[k][11] & skip_room[k];
+        end else begin
+          fits[k] = ($signed(short_bits[k][11:3]) < $signed({3'd0, value_bytes})) & skip_room[k];
+        end
       end
     end
 
@@ -616,8 +644,8 @@ module pdec_value_unpacker #(
       for (int k = 0; k < VARINT_BYTES; k++) begin
         view_stop[k] = view_continued[k] & ~view_flags[k];
         if (view_stop[k]) begin
-          varint_complete = 7'(k) < view_fill;
-          block_present = 7'(k + 1) + 7'(miniblocks) <= view_fill;
+          varint_complete = room_for(view != 0, 8'(k + 1));
+          block_present = room_for(view != 0, 8'(k + 1) + 8'(miniblocks));
         end
         varint_select[k + 1] = view_stop[k];
         for (int m = 1; m <= WIDTH_BYTES; m++) begin
@@ -626,7 +654,7 @@ module pdec_value_unpacker #(
       end
     end
 
-    assign varint_overlong = view_continued[VARINT_BYTES] & (view_fill >= 7'(VARINT_BYTES));
+    assign varint_overlong = view_continued[VARINT_BYTES] & room_for(view != 0, 8'(VARINT_BYTES));
 
     // Step
     always_comb begin
@@ -682,7 +710,7 @@ module pdec_value_unpacker #(
 
             DICTIONARY: begin
               result.half_word = ~wide & items_left == 32'd1;
-              if (view_fill >= (result.half_word ? 7'd4 : 7'd8)) begin
+              if (room_for(view != 0, result.half_word ? 8'd4 : 8'd8)) begin
                 result.emit = 1'b1;
                 result.emit_write = 1'b1;
                 result.consume_select = byte_count(result.half_word ? 7'd4 : 7'd8);
@@ -913,7 +941,7 @@ module pdec_value_unpacker #(
         width     <= header_width[6:0];
         width_bad <= header_width > 8'd64;
         for (int k = 0; k <= LANES; k++) begin
-          lane_offset[k] <= lane_bits(k, header_width[6:0]);
+          lane_offset[k] <= header_offset[k];
         end
       end else if (miniblock_advance) begin
         width     <= following_width;
@@ -925,15 +953,31 @@ module pdec_value_unpacker #(
     end
   end
 
+  // HEADER SKIP
+  // A whole header is skipped in the cycle after its take, whether or not
+  // the raw group register takes a group then, so the skip comes straight
+  // from registers. The loads of that cycle touch nothing that a stalled
+  // group still reads.
+  logic skip_next;
+
+  assign skip_next = unpack_take & header_take & header_ready & (phase_next == DATA);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skipping   <= 1'b0;
+      skip_bytes <= 5'd0;
+    end else begin
+      skipping   <= skip_next;
+      skip_bytes <= skip_next ? header_bytes : 5'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (unpack_take) begin
-      // The skip holds until the window has passed the header.
       if (header_take) begin
-        header_skip  <= 1'b1;
-        header_whole <= header_ready;
-        skip_bytes   <= header_bytes;
-      end else if (skipping || block_load || phase != DATA) begin
-        header_skip <= 1'b0;
+        header_late <= ~header_ready;
+      end else if (block_load || phase != DATA) begin
+        header_late <= 1'b0;
       end
     end
   end
@@ -945,7 +989,7 @@ module pdec_value_unpacker #(
       if (total_load) begin
         min_delta <= {32'd0, varint[31:0]};
       end
-      if (first_load || block_load || skipping) begin
+      if (first_load || block_load) begin
         min_delta <= zigzag;
       end
       if (dividend_load) begin
@@ -955,7 +999,7 @@ module pdec_value_unpacker #(
         miniblocks     <= varint[4:0];
         miniblocks_bad <= (varint[31:0] == 32'd0) || (varint[31:0] > 32'(WIDTH_BYTES));
       end
-      if (block_load || skipping) begin
+      if (block_load) begin
         for (int i = 0; i < WIDTH_BYTES; i++) begin
           widths[i]     <= width_byte[i][6:0];
           widths_bad[i] <= width_byte[i] > 8'd64;
@@ -971,6 +1015,13 @@ module pdec_value_unpacker #(
         end else begin
           miniblock_left <= minus_small(miniblock_left, {1'b0, step});
         end
+      end
+    end
+    if (skipping) begin
+      min_delta <= zigzag;
+      for (int i = 0; i < WIDTH_BYTES; i++) begin
+        widths[i]     <= width_byte[i][6:0];
+        widths_bad[i] <= width_byte[i] > 8'd64;
       end
     end
   end
@@ -1003,7 +1054,7 @@ module pdec_value_unpacker #(
   assign r_move = r_valid & u_take;
   assign unpack_take = ~r_valid | u_take;
   assign r_load = emit & unpack_take;
-  assign window_skip = (skipping & unpack_take) ? 6'(skip_bytes) : 6'd0;
+  assign window_skip = 6'(skip_bytes);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1028,7 +1079,7 @@ module pdec_value_unpacker #(
       r_skip           <= skipping;
       r_skip_bytes     <= skip_bytes - 5'd2;
       for (int j = 0; j < LANES; j++) begin
-        r_offset[j] <= emit_first ? '0 : lane_offset[j] + (skipping ? OFFSET_BITS'({skip_bytes, 3'd0}) : '0);
+        r_offset[j] <= emit_first ? '0 : lane_offset[j] + OFFSET_BITS'({skip_bytes, 3'd0});
       end
     end
   end
@@ -1076,7 +1127,14 @@ module pdec_value_unpacker #(
       if (j == 0) begin
         lane_source = r_skip ? header_skipped : r_bits;
       end else begin
-        lane_source = r_bits >> r_offset[j];
+        // Widest step first, so that each step keeps only the bits that
+        // the lane can still reach.
+        lane_source = r_bits;
+        for (int b = OFFSET_BITS - 1; b >= 0; b--) begin
+          if (r_offset[j][b]) begin
+            lane_source = lane_source >> (1 << b);
+          end
+        end
       end
       extracted[j] = lane_source[63:0] & width_mask;
     end
