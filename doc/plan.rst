@@ -59,17 +59,20 @@ once, after the first full synthesis had reported area.
 The delta rate drops when ``LANES`` does not divide 32, because a group of
 lanes never straddles a 32-value miniblock, so the last group of each
 miniblock is partial (11 cycles for 32 values at 3 lanes, seven at 5 and
-six at 6). A block's header is read in the cycle of the block's first
-group. The closing group of the block before it marks where the header
-starts, once the whole header is in the window or the word on offer, and
-the first group then reads its values from behind the header. The
-unpacker's front and raw group register hold the longest header (a
-ten-byte ``min_delta`` and 16 widths) with two 64-bit values behind it,
-which covers the partial group of a 32-value miniblock at three, five and
-six lanes (42 bytes at three lanes). A header that has not fully
-arrived when its block closes is read in a cycle of its own, and so is one
-that ends more than 95 bytes past the start of the window's oldest held
-word. The latter takes a closing group of three values of 57 bits or more
+six at 6). A block's header is passed in the cycle of the block's first
+group. The closing group of the block before it takes the header's length
+and first width from where the group ends, and notes whether the whole
+header is in the window or the word on offer. In the next cycle the byte
+window skips the header by that registered length, and the first group
+reads its values from behind the header. The unpacker's front and raw
+group register hold the longest header (a ten-byte ``min_delta`` and 16
+widths) with two 64-bit values behind it, which covers the partial group
+of a 32-value miniblock at three, five and six lanes (42 bytes at three
+lanes). The front also reaches the first width of a header that starts
+behind a closing group of 64-bit values, which makes it 51 bytes at five
+lanes and 59 at six. A header that has not fully arrived when its block
+closes is read in a cycle of its own, and so is one that ends more than 95
+bytes past the start of the window's oldest held word. The latter takes a closing group of three values of 57 bits or more
 (miniblocks of 96, 192 or 384 values at three lanes) ahead of a long
 ``min_delta``.
 
@@ -215,9 +218,12 @@ Each hybrid decoder and the value unpacker read their stream through a
 looks at the word on offer once its slots are full, and shows the decoder a
 front of the next bytes and their count (``fill``). The decoder answers every
 cycle with a one-hot byte count, which must stay one-hot while the window is
-active. Each candidate read position is formed from registers, so the late
-count only selects. Slot 0 is dropped as soon as the read position has passed
-it, which keeps the position below 32 bytes plus the largest count. The
+active. The decoder may also give a skip, a byte count from its own
+registers that the window adds to the position base ahead of the count (the
+unpacker passes a delta block header this way). Each candidate read position
+is formed from registers, so the late count only selects. Slot 0 is dropped
+as soon as the read position has passed it, which keeps the position below
+32 bytes plus the largest skip and count. The
 window may use bytes of the word on offer before taking it, so a presented
 word must stay stable until it is accepted.
 
@@ -231,15 +237,17 @@ those flags and the fill from registers:
 
 * bit 7 of each stored byte of the next cycle is shifted a cycle early, by
   the read position less the count still being decided,
-* the count's multiple of four selects 29 of these flags into a register at
-  the end of the cycle, and the next cycle takes the rest of the count out
-  of it with a 4:1 mux,
+* the count's multiple of four selects 45 of these flags (at three lanes)
+  into a register at the end of the cycle, and the next cycle takes the
+  rest of the count out of it with a 4:1 mux,
 * flags of the word on offer are selected in their own cycle by a registered
-  one-hot read position (39 to 57), because that word may arrive in the same
-  cycle,
+  one-hot read position (23 to 57 at three lanes), because that word may
+  arrive in the same cycle,
 * the fill is registered with the same candidates as the read position, and
   only the offered word's byte count is added late,
-* the data front keeps the byte shift, driven by a copy of the read position.
+* the data front keeps the byte shift, driven by a copy of the read position,
+  and takes the word on offer whether or not it is offered, so that its
+  valid stays off the shift.
 
 The choice between the held words and the word on offer is made last. The
 window gives the fill, flags and page end twice, without and with the word
@@ -248,7 +256,11 @@ both byte counts and selects the next read position, the slot flag and the
 stored fill by ``offer`` (the window is reading the word on offer) after each
 count has chosen among its candidates. The unpacker selects the rest of the
 step by ``offer`` in the same way. The valid of the page reader's FIFO head
-then meets only that last mux on its way to the read position.
+then meets only that last mux on its way to the read position. The held
+fill is signed, and negative once the read position has passed the held
+words into the word on offer. Each room test of the unpacker's offered view
+takes the held fill from its threshold ahead, so the offered byte count
+meets a single compare.
 
 Front, flags, fill and handshake equal those of the plain window in every
 cycle.
@@ -283,9 +295,11 @@ the block's minimum delta in the stage before, and restarts at a page's first
 value. INT32 sums wrap at 32 bits, which is the low half of the 64-bit sum.
 The width bytes of a block are held in 16 registers, so a block may have at
 most 16 miniblocks. Writers commonly use four. The group that closes a block
-also takes the next block's first width, and that block's first group then
-reads past the header while the unpacker takes ``min_delta`` and the other
-widths, so the header needs no cycle of its own within the limits above.
+also takes the next block's first width and header length. In the next
+cycle the window skips the header, the unpacker takes ``min_delta`` and the
+other widths from the front, and the block's first group reads its values
+from behind the header, so the header needs no cycle of its own within the
+limits above.
 
 Record assembly and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
