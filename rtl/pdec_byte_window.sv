@@ -111,10 +111,10 @@ module pdec_byte_window #(
   logic [VIEW_BITS-1:0]     view;
   logic [POSITION_BITS-1:0] shift_position;
 
-  // With staged flags the word on offer joins the view whether or not it is
-  // offered, which keeps in_valid off the byte shift. The user then relies
-  // on front bytes past the held ones only when offer is set.
-  assign view = {(peek | STAGED_FLAGS) ? in_data : 256'd0, slots};
+  // The word on offer joins the view whether or not it is offered, which
+  // keeps in_valid off the byte shift. The user relies on front bytes past
+  // the held ones only when the fill counts them.
+  assign view = {in_data, slots};
 
   // Byte shift by the read position, widest step first, each step keeping
   // only the bytes that the front can still reach.

@@ -236,6 +236,18 @@ module pdec_value_unpacker #(
     return select;
   endfunction
 
+  // Room for a number of bytes, in the held words or with the word on offer.
+  // The offered byte count arrives late, so the held fill is taken from the
+  // threshold ahead and only the rest is compared with that count.
+  function automatic logic room_for(input logic offered, input logic [7:0] bytes);
+    logic [9:0] missing;
+    missing = {2'd0, bytes} - {{2{held_fill[7]}}, held_fill};
+    if (offered) begin
+      return $signed(missing) <= $signed({4'd0, value_bytes});
+    end
+    return missing[9] | (missing == 10'd0);
+  endfunction
+
   // The first group of a block counts its bytes from behind the header,
   // which the window skips, and only its room test adds the header. The
   // room test is one sum, negative when the group fits the held fill.
@@ -345,7 +357,6 @@ module pdec_value_unpacker #(
   logic [7:0]               header_width;      // the first miniblock's
   logic [OFFSET_BITS-1:0]   header_offset [LANES+1];   // lane offsets at that width
   logic [4:0]               header_bytes;
-  logic [8:0]               header_room;       // fill past the header less the width bytes
   logic                     header_ready;
 
   // The header's position comes from registers, so its flags and bytes are
@@ -398,14 +409,14 @@ module pdec_value_unpacker #(
   end
 
   // The header is whole when its min_delta stops ahead of the room for the
-  // width bytes. A negative held fill is a read position that has passed
-  // the held words, into the word on offer.
-  assign header_room = {2'd0, offer ? offer_fill : held_fill[6:0]} - {4'd0, miniblocks} - 9'(header_position);
-
+  // width bytes, tested both ways as the step is. A negative held fill is
+  // a read position that has passed the held words, into the word on offer.
   always_comb begin
     header_ready = 1'b0;
     for (int d = 0; d < DELTA_BYTES; d++) begin
-      header_ready = header_ready | (header_length[d] & ~header_room[8] & (header_room[7:0] > 8'(d)));
+      logic [7:0] header_end;
+      header_end = 8'(header_position) + 8'(miniblocks) + 8'(d + 1);
+      header_ready = header_ready | (header_length[d] & (offer ? room_for(1'b1, header_end) : room_for(1'b0, header_end)));
     end
     header_ready = header_ready & (offer | (held_fill <= 8'(HELD_BYTES)));
   end
@@ -568,18 +579,7 @@ module pdec_value_unpacker #(
   // The step is decided twice, from the held words alone (view 0) and with
   // the word on offer (view 1), and offer selects at the end. The offer's
   // valid comes from the page reader late in the cycle, and this keeps it
-  // off the fill compares, the varint decode and the byte count. The
-  // offered byte count is late too, so view 1 takes the held fill from each
-  // threshold ahead and compares only the rest with that count.
-  function automatic logic room_for(input logic offered, input logic [7:0] bytes);
-    logic [9:0] missing;
-    missing = {2'd0, bytes} - {{2{held_fill[7]}}, held_fill};
-    if (offered) begin
-      return $signed(missing) <= $signed({4'd0, value_bytes});
-    end
-    return missing[9] | (missing == 10'd0);
-  endfunction
-
+  // off the fill compares, the varint decode and the byte count.
   for (genvar view = 0; view < 2; view++) begin : fill_view
     logic [FRONT_BYTES-1:0]  view_flags;
     logic                    view_done;
