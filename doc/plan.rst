@@ -225,7 +225,10 @@ is formed from registers, so the late count only selects. Slot 0 is dropped
 as soon as the read position has passed it, which keeps the position below
 32 bytes plus the largest skip and count. The
 window may use bytes of the word on offer before taking it, so a presented
-word must stay stable until it is accepted.
+word must stay stable until it is accepted. The front shows the word on
+offer behind the stored words whether or not it is offered, so that the
+stream's valid stays off the byte shift, and a decoder reads front bytes
+only where the fill counts them.
 
 The front is the stored words and the word on offer shifted by the
 registered read position. In the value unpacker that shift lay inside the
@@ -245,9 +248,7 @@ those flags and the fill from registers:
   arrive in the same cycle,
 * the fill is registered with the same candidates as the read position, and
   only the offered word's byte count is added late,
-* the data front keeps the byte shift, driven by a copy of the read position,
-  and takes the word on offer whether or not it is offered, so that its
-  valid stays off the shift.
+* the data front keeps the byte shift, driven by a copy of the read position.
 
 The choice between the held words and the word on offer is made last. The
 window gives the fill, flags and page end twice, without and with the word
