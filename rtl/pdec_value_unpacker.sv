@@ -56,14 +56,20 @@ module pdec_value_unpacker #(
   localparam int WIDTH_BYTES    = 16;   // miniblocks per block held
   localparam int DATA_BYTES     = 8 * LANES + 1;
   localparam int DELTA_BYTES    = VARINT_BYTES;
+  localparam int HEADER_BYTES   = DELTA_BYTES + WIDTH_BYTES;
+  localparam int CONSUME_BYTES  = (8 * LANES > HEADER_BYTES) ? 8 * LANES : HEADER_BYTES;   // one step's count, the header skip aside
 
   // A block's first group reads past its header. The front and the raw group
   // register hold the longest header with as many 64-bit values behind it as
   // a 32-value miniblock's partial group needs, so that the first group
   // costs no cycle. The lane offsets reach a full group behind the header.
+  // The front also reaches the first width of a header that starts behind a
+  // closing group of 64-bit values, which sets it at five and six lanes.
   localparam int FIRST_VALUES   = (32 % LANES == 0) ? LANES : 32 % LANES;
   localparam int SKIP_BYTES     = DELTA_BYTES + WIDTH_BYTES + 8 * FIRST_VALUES;
-  localparam int FRONT_BYTES    = (DATA_BYTES > SKIP_BYTES) ? DATA_BYTES : SKIP_BYTES;
+  localparam int WIDTH_REACH    = DATA_BYTES + DELTA_BYTES;
+  localparam int GROUP_BYTES    = (DATA_BYTES > SKIP_BYTES) ? DATA_BYTES : SKIP_BYTES;
+  localparam int FRONT_BYTES    = (WIDTH_REACH > GROUP_BYTES) ? WIDTH_REACH : GROUP_BYTES;
   localparam int RAW_BITS       = (64 * LANES > 8 * SKIP_BYTES) ? 64 * LANES : 8 * SKIP_BYTES;
   localparam int OFFSET_BITS    = $clog2(8 * (DELTA_BYTES + WIDTH_BYTES) + 64 * LANES + 1);
   localparam int SIDEBAND_STAGES = 3;
@@ -119,13 +125,13 @@ module pdec_value_unpacker #(
 
   // WINDOW
   logic                     window_start;
-  logic [FRONT_BYTES:0]     consume_select;
-  logic [FRONT_BYTES:0]     offer_consume_select;
+  logic [CONSUME_BYTES:0]   consume_select;
+  logic [CONSUME_BYTES:0]   offer_consume_select;
+  logic [5:0]               window_skip;
   logic                     finish;
   logic [FRONT_BYTES*8-1:0] front;
-  logic [FRONT_BYTES-1:0]   front_flags;
   logic                     offer;
-  logic [6:0]               held_fill;
+  logic [7:0]               held_fill;
   logic [6:0]               offer_fill;
   logic [FRONT_BYTES-1:0]   held_flags;
   logic                     held_done;
@@ -138,15 +144,15 @@ module pdec_value_unpacker #(
   // header. The read position then falls by at least 7 bytes a cycle to
   // where the flags reach again, well before the block's next varint or
   // closing group, so the window forms no flags past that.
-  localparam int HEADER_BYTES = DELTA_BYTES + WIDTH_BYTES;
   localparam int FLAG_BYTES   = (DATA_BYTES >= 32) ? FRONT_BYTES : (DATA_BYTES > HEADER_BYTES) ? DATA_BYTES : HEADER_BYTES;
 
   pdec_byte_window #(
     .FRONT_BYTES      (FRONT_BYTES),
-    .CONSUME_MAX      (FRONT_BYTES),
+    .CONSUME_MAX      (CONSUME_BYTES),
     .SLOTS            (2),
     .STAGED_FLAGS     (1'b1),
-    .FLAG_CONSUME_MAX (FLAG_BYTES)
+    .FLAG_CONSUME_MAX (FLAG_BYTES),
+    .ADVANCE_MAX      (FRONT_BYTES)
   ) window (
     .clk                  (clk),
     .reset                (reset),
@@ -160,9 +166,10 @@ module pdec_value_unpacker #(
     .start                (window_start),
     .consume_select       (consume_select),
     .offer_consume_select (offer_consume_select),
+    .skip                 (window_skip),
     .finish               (finish),
     .front                (front),
-    .front_flags          (front_flags),
+    .front_flags          (),
     .fill                 (),
     .done                 (),
     .offer                (offer),
@@ -194,8 +201,9 @@ module pdec_value_unpacker #(
   logic [2:0]             bit_offset;
   logic [OFFSET_BITS-1:0] lane_offset [LANES+1];
   logic [OFFSET_BITS-1:0] next_offset [LANES+1];
-  logic                   header_skip;        // a block's first group reads past its header
-  logic [4:0]             skip_bytes;         // the header's bytes, less 2
+  logic                   header_late;        // the block's header was not whole when taken
+  logic                   skipping;           // the window passes the block's header
+  logic [4:0]             skip_bytes;         // the header's bytes while skipping, else 0
   logic [LANES:1]         skip_room;          // a group of k values fits the raw group register
 
   // COUNT UPDATES
@@ -212,26 +220,44 @@ module pdec_value_unpacker #(
   // Bit k of each vector says that k values are allowed. The group size is
   // the AND of the vectors, and everything that depends on it is formed ahead
   // for each k and then selected, to keep the read position loop short.
-  logic [LANES:1]       items_allow;
-  logic [LANES:1]       items_exact;
-  logic [LANES:1]       miniblock_allow;
-  logic [LANES:1]       miniblock_exact;
-  logic [9:0]           end_bits [LANES+1];
-  logic [6:0]           end_bytes [LANES+1];
-  logic [FRONT_BYTES:0] end_select [LANES+1];
+  logic [LANES:1]         items_allow;
+  logic [LANES:1]         items_exact;
+  logic [LANES:1]         miniblock_allow;
+  logic [LANES:1]         miniblock_exact;
+  logic [9:0]             end_bits [LANES+1];
+  logic [CONSUME_BYTES:0] end_select [LANES+1];
+  logic [9:0]             room_addend;            // bits ahead of lane 0, the header skip included
+  logic [11:0]            short_bits [LANES+1];   // bits that a group of k values needs past the held fill, less 1
 
-  function automatic logic [FRONT_BYTES:0] byte_count(input logic [6:0] count);
-    logic [FRONT_BYTES:0] select;
+  function automatic logic [CONSUME_BYTES:0] byte_count(input logic [6:0] count);
+    logic [CONSUME_BYTES:0] select;
     select = '0;
     select[count] = 1'b1;
     return select;
   endfunction
 
+  // Room for a number of bytes, in the held words or with the word on offer.
+  // The offered byte count arrives late, so the held fill is taken from the
+  // threshold ahead and only the rest is compared with that count.
+  function automatic logic room_for(input logic offered, input logic [7:0] bytes);
+    logic [9:0] missing;
+    missing = {2'd0, bytes} - {{2{held_fill[7]}}, held_fill};
+    if (offered) begin
+      return $signed(missing) <= $signed({4'd0, value_bytes});
+    end
+    return missing[9] | (missing == 10'd0);
+  endfunction
+
+  // The first group of a block counts its bytes from behind the header,
+  // which the window skips, and only its room test adds the header. The
+  // room test is one sum, negative when the group fits the held fill.
+  assign room_addend = 10'({skip_bytes, bit_offset});
+
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
       end_bits[k] = 10'(bit_offset) + 10'(lane_offset[k]);
-      end_bytes[k] = 7'((end_bits[k] + 10'd7) >> 3);
       end_select[k] = byte_count(end_bits[k][9:3]);
+      short_bits[k] = 12'(lane_offset[k]) + 12'(room_addend) + ~{held_fill[7], held_fill, 3'd0};
     end
     for (int k = 1; k <= LANES; k++) begin
       items_allow[k] = (items_left[31:3] != 29'd0) | (items_left[2:0] >= 3'(k));
@@ -263,7 +289,9 @@ module pdec_value_unpacker #(
   // VARINT AT THE FRONT
   // The continuation bits come from the window's flag register, which keeps
   // the byte shift out of the read position loop. Here they only cut out the
-  // loaded fields, so the window's own choice of flags is used.
+  // loaded fields. The flags with the word on offer are used whether or not
+  // it is offered, because they differ from the held ones only past the held
+  // bytes, which a loaded field never reaches without the offer.
   logic [VARINT_BYTES:0]   continued;
   logic [VARINT_BYTES-1:0] stop;
   logic [69:0]             varint_raw;
@@ -274,7 +302,7 @@ module pdec_value_unpacker #(
   assign continued[0] = 1'b1;
 
   for (genvar k = 0; k < VARINT_BYTES; k++) begin : continuation
-    assign continued[k+1] = continued[k] & front_flags[k];
+    assign continued[k+1] = continued[k] & offer_flags[k];
   end
 
   always_comb begin
@@ -283,7 +311,7 @@ module pdec_value_unpacker #(
       width_byte[i] = 8'd0;
     end
     for (int k = 0; k < VARINT_BYTES; k++) begin
-      stop[k] = continued[k] & ~front_flags[k];
+      stop[k] = continued[k] & ~offer_flags[k];
       varint_raw[7*k +: 7] = front[8*k +: 7] & {7{continued[k]}};
       for (int i = 0; i < WIDTH_BYTES; i++) begin
         width_byte[i] = width_byte[i] | (stop[k] ? front[8*(k+1+i) +: 8] : 8'd0);
@@ -310,63 +338,87 @@ module pdec_value_unpacker #(
   end
 
   // NEXT BLOCK HEADER
-  // The group that closes a block, or the first value in CHECK, also takes
-  // the next block's first width when the whole header is in the window,
-  // the word on offer included. The block's first group then reads past the
-  // header in the next cycle, which also takes min_delta and the other
-  // widths from the front as the BLOCK phase does. A header that has not
-  // fully arrived gets a BLOCK cycle of its own. The take only enables
-  // registers, so it stays off the read position and the byte shift.
-  localparam int HEADER_REACH = 8 * LANES + 1;   // a closing group ends within these bytes
-  localparam int STOP_BYTES   = HEADER_REACH + DELTA_BYTES - 1;
-  localparam int HELD_BYTES   = 64;              // the window's two stored words
+  // The group that closes a block, or the first value in CHECK, takes the
+  // next block's first width and header length, and whether the whole
+  // header is in the window, the word on offer included. In the next cycle
+  // the window skips the header, the block's first group reads its values
+  // from behind it, and min_delta and the other widths are taken from the
+  // front as the BLOCK phase does. That cycle is a BLOCK step instead when
+  // the header had not fully arrived. The take and its test only load
+  // registers, so they stay off the read position and the byte shift.
+  localparam int HEADER_REACH  = 8 * LANES + 1;   // a closing group ends within these bytes
+  localparam int REACH_BITS    = $clog2(HEADER_REACH);
+  localparam int HELD_BYTES    = 64;              // the window's two stored words
 
-  logic [HEADER_REACH-1:0] header_at;      // one-hot first byte of the header
-  logic [STOP_BYTES-1:0]   header_stop;    // one-hot last byte of min_delta
-  logic [DELTA_BYTES-1:0]  header_length;  // one-hot bytes of min_delta, less 1
-  logic [7:0]              header_width;   // the first miniblock's
-  logic [4:0]              header_bytes;
-  logic [9:0]              header_end [1:LANES];   // a first group of k values ends here, in bits
+  logic [REACH_BITS-1:0]    header_position;   // first front byte of the header
+  logic [DELTA_BYTES-1:0]   header_flags;
+  logic [8*DELTA_BYTES-1:0] header_front;      // the header's bytes 1 to 10
+  logic [DELTA_BYTES-1:0]   header_length;     // one-hot bytes of min_delta, less 1
+  logic [7:0]               header_width;      // the first miniblock's
+  logic [OFFSET_BITS-1:0]   header_offset [LANES+1];   // lane offsets at that width
+  logic [4:0]               header_bytes;
+  logic                     header_ready;
 
+  // The header's position comes from registers, so its flags and bytes are
+  // shifted to the front by it, and the late flags of the word on offer
+  // then pass only the length decode.
   always_comb begin
-    header_at = '0;
+    header_position = '0;
     for (int k = 1; k <= LANES; k++) begin
-      header_at = header_at | (miniblock_exact[k] ? end_select[k][HEADER_REACH-1:0] : '0);
+      header_position = header_position | (miniblock_exact[k] ? REACH_BITS'(end_bits[k][9:3]) : '0);
     end
     if (phase == CHECK) begin
-      header_at = HEADER_REACH'(1);
+      header_position = '0;
     end
   end
 
-  // A header at byte p ends its min_delta at byte p + d.
   always_comb begin
-    header_stop = '0;
-    header_length = '0;
-    for (int p = 0; p < HEADER_REACH; p++) begin
-      logic continues;
-      continues = header_at[p];
-      for (int d = 0; d < DELTA_BYTES; d++) begin
-        logic ends;
-        ends = continues & ~front_flags[p+d];
-        header_stop[p+d] = header_stop[p+d] | ends;
-        header_length[d] = header_length[d] | ends;
-        continues = continues & front_flags[p+d];
+    logic [FRONT_BYTES-1:0]   flags;
+    logic [8*FRONT_BYTES-9:0] bytes;   // front bytes 1 on
+    flags = offer_flags;
+    bytes = front[8*FRONT_BYTES-1:8];
+    for (int b = REACH_BITS - 1; b >= 0; b--) begin
+      if (header_position[b]) begin
+        flags = flags >> (1 << b);
+        bytes = bytes >> (8 << b);
+      end
+    end
+    header_flags = flags[DELTA_BYTES-1:0];
+    header_front = bytes[8*DELTA_BYTES-1:0];
+  end
+
+  // The lane offsets are formed for every length of min_delta, ahead of
+  // its late flags.
+  always_comb begin
+    logic continues;
+    continues = 1'b1;
+    header_width = 8'd0;
+    header_bytes = 5'd0;
+    for (int k = 0; k <= LANES; k++) begin
+      header_offset[k] = '0;
+    end
+    for (int d = 0; d < DELTA_BYTES; d++) begin
+      header_length[d] = continues & ~header_flags[d];
+      continues = continues & header_flags[d];
+      header_width = header_width | (header_length[d] ? header_front[8*d +: 8] : 8'd0);
+      header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
+      for (int k = 0; k <= LANES; k++) begin
+        header_offset[k] = header_offset[k] | (header_length[d] ? lane_bits(k, header_front[8*d +: 7]) : '0);
       end
     end
   end
 
+  // The header is whole when its min_delta stops ahead of the room for the
+  // width bytes, tested both ways as the step is. A negative held fill is
+  // a read position that has passed the held words, into the word on offer.
   always_comb begin
-    header_width = 8'd0;
-    for (int s = 0; s < STOP_BYTES; s++) begin
-      header_width = header_width | (header_stop[s] ? front[8*(s+1) +: 8] : 8'd0);
-    end
-    header_bytes = 5'd0;
+    header_ready = 1'b0;
     for (int d = 0; d < DELTA_BYTES; d++) begin
-      header_bytes = header_bytes | (header_length[d] ? miniblocks + 5'(d + 1) : 5'd0);
+      logic [7:0] header_end;
+      header_end = 8'(header_position) + 8'(miniblocks) + 8'(d + 1);
+      header_ready = header_ready | (header_length[d] & (offer ? room_for(1'b1, header_end) : room_for(1'b0, header_end)));
     end
-    for (int k = 1; k <= LANES; k++) begin
-      header_end[k] = 10'({header_bytes, 3'd0}) + 10'(lane_bits(k, header_width[6:0]));
-    end
+    header_ready = header_ready & (offer | (held_fill <= 8'(HELD_BYTES)));
   end
 
   // DIVIDER
@@ -483,47 +535,45 @@ module pdec_value_unpacker #(
   logic [1:0] dictionary_taken;
 
   typedef struct packed {
-    logic                 emit;
-    logic                 emit_accumulate;
-    logic                 emit_write;
-    logic                 emit_first;
-    logic                 emit_dictionary_end;
-    logic                 emit_last;
-    logic [7:0]           emit_code;
-    logic                 items_taken;
-    logic [2:0]           step;
-    phase_t               phase_next;
-    logic                 block_load;
-    logic                 header_take;
-    logic                 miniblock_advance;
-    logic                 dividend_load;
-    logic                 divide_start;
-    logic                 total_load;
-    logic                 first_load;
-    logic                 miniblocks_load;
-    logic [2:0]           bit_offset_next;
-    logic [FRONT_BYTES:0] consume_select;
-    logic                 finish;
-    logic                 half_word;
-    logic [1:0]           dictionary_taken;
+    logic                   emit;
+    logic                   emit_accumulate;
+    logic                   emit_write;
+    logic                   emit_first;
+    logic                   emit_dictionary_end;
+    logic                   emit_last;
+    logic [7:0]             emit_code;
+    logic                   items_taken;
+    logic [2:0]             step;
+    phase_t                 phase_next;
+    logic                   block_load;
+    logic                   header_take;
+    logic                   miniblock_advance;
+    logic                   dividend_load;
+    logic                   divide_start;
+    logic                   total_load;
+    logic                   first_load;
+    logic                   miniblocks_load;
+    logic [2:0]             bit_offset_next;
+    logic [CONSUME_BYTES:0] consume_select;
+    logic                   finish;
+    logic                   half_word;
+    logic [1:0]             dictionary_taken;
   } decision_t;
 
   decision_t held_decision;
   decision_t offer_decision;
   decision_t decision;
 
-  // A block's first group with no room behind its header reads the header
-  // as the BLOCK phase does. The room is read from the lane offsets, which
-  // hold the header's length then.
+  // A header that was not whole when taken is read as the BLOCK phase does.
   phase_t step_phase;
 
   always_comb begin
     for (int k = 1; k <= LANES; k++) begin
-      skip_room[k] = lane_offset[k] <= OFFSET_BITS'(RAW_BITS);
+      skip_room[k] = 11'(lane_offset[k]) + 11'(room_addend) <= 11'(RAW_BITS);
     end
   end
 
-  assign step_phase = (phase == DATA && header_skip && !skip_room[1]) ? BLOCK : phase;
+  assign step_phase = (phase == DATA && header_late) ? BLOCK : phase;
 
   // FILL VIEWS
   // The step is decided twice, from the held words alone (view 0) and with
@@ -531,32 +581,34 @@ module pdec_value_unpacker #(
   // valid comes from the page reader late in the cycle, and this keeps it
   // off the fill compares, the varint decode and the byte count.
   for (genvar view = 0; view < 2; view++) begin : fill_view
-    logic [6:0]              view_fill;
     logic [FRONT_BYTES-1:0]  view_flags;
     logic                    view_done;
     logic [LANES:1]          fits;
     logic [LANES:0]          plain_choice;
     logic [LANES:0]          data_choice;
     logic [LANES:0]          chosen;
-    logic [FRONT_BYTES:0]    data_select;
+    logic [CONSUME_BYTES:0]  data_select;
     logic [2:0]              data_offset;
     logic [VARINT_BYTES:0]   view_continued;
     logic [VARINT_BYTES-1:0] view_stop;
     logic                    varint_complete;
     logic                    varint_overlong;
     logic                    block_present;
-    logic [FRONT_BYTES:0]    varint_select;
-    logic [FRONT_BYTES:0]    block_select;
+    logic [CONSUME_BYTES:0]  varint_select;
+    logic [CONSUME_BYTES:0]  block_select;
     decision_t               result;
 
-    assign view_fill  = (view == 0) ? held_fill : offer_fill;
     assign view_flags = (view == 0) ? held_flags : offer_flags;
     assign view_done  = (view == 0) ? held_done : offer_done;
 
     // Group size
     always_comb begin
       for (int k = 1; k <= LANES; k++) begin
-        fits[k] = (end_bytes[k] <= view_fill) & skip_room[k];
+        if (view == 0) begin
+          fits[k] = short_bits[k][11] & skip_room[k];
+        end else begin
+          fits[k] = ($signed(short_bits[k][11:3]) < $signed({3'd0, value_bytes})) & skip_room[k];
+        end
       end
     end
 
@@ -592,8 +644,8 @@ module pdec_value_unpacker #(
       for (int k = 0; k < VARINT_BYTES; k++) begin
         view_stop[k] = view_continued[k] & ~view_flags[k];
         if (view_stop[k]) begin
-          varint_complete = 7'(k) < view_fill;
-          block_present = 7'(k + 1) + 7'(miniblocks) <= view_fill;
+          varint_complete = room_for(view != 0, 8'(k + 1));
+          block_present = room_for(view != 0, 8'(k + 1) + 8'(miniblocks));
         end
         varint_select[k + 1] = view_stop[k];
         for (int m = 1; m <= WIDTH_BYTES; m++) begin
@@ -602,34 +654,7 @@ module pdec_value_unpacker #(
       end
     end
 
-    assign varint_overlong = view_continued[VARINT_BYTES] & (view_fill >= 7'(VARINT_BYTES));
-
-    // Next block header in the view. Its min_delta ends at the first byte
-    // from its start whose continuation bit is clear, so the header is all
-    // in the view when such a byte lies within its first ten and ahead of
-    // the room for the width bytes. A held fill above the stored words is a
-    // read position that has passed them, into the word on offer.
-    logic [STOP_BYTES+WIDTH_BYTES-1:0] fill_above;
-    logic [STOP_BYTES-1:0]             stop_held;
-    logic                              header_ready;
-
-    always_comb begin
-      for (int x = 0; x < STOP_BYTES + WIDTH_BYTES; x++) begin
-        fill_above[x] = view_fill > 7'(x);
-      end
-      for (int e = 0; e < STOP_BYTES; e++) begin
-        stop_held[e] = 1'b0;
-        for (int m = 1; m <= WIDTH_BYTES; m++) begin
-          stop_held[e] = stop_held[e] | ((miniblocks == 5'(m)) & fill_above[e + m]);
-        end
-        stop_held[e] = stop_held[e] & ~view_flags[e];
-      end
-      header_ready = 1'b0;
-      for (int p = 0; p < HEADER_REACH; p++) begin
-        header_ready = header_ready | (header_at[p] & (|stop_held[p +: DELTA_BYTES]));
-      end
-      header_ready = header_ready & ((view != 0) | (held_fill <= 7'(HELD_BYTES)));
-    end
+    assign varint_overlong = view_continued[VARINT_BYTES] & room_for(view != 0, 8'(VARINT_BYTES));
 
     // Step
     always_comb begin
@@ -685,7 +710,7 @@ module pdec_value_unpacker #(
 
             DICTIONARY: begin
               result.half_word = ~wide & items_left == 32'd1;
-              if (view_fill >= (result.half_word ? 7'd4 : 7'd8)) begin
+              if (room_for(view != 0, result.half_word ? 8'd4 : 8'd8)) begin
                 result.emit = 1'b1;
                 result.emit_write = 1'b1;
                 result.consume_select = byte_count(result.half_word ? 7'd4 : 7'd8);
@@ -759,12 +784,8 @@ module pdec_value_unpacker #(
                   result.emit_first = 1'b1;
                   result.step = 3'd1;
                   result.items_taken = 1'b1;
-                  if (header_ready) begin
-                    result.header_take = 1'b1;
-                    result.phase_next = DATA;
-                  end else begin
-                    result.phase_next = BLOCK;
-                  end
+                  result.header_take = 1'b1;
+                  result.phase_next = DATA;
                 end
               end
             end
@@ -805,11 +826,7 @@ module pdec_value_unpacker #(
                 if (|(data_choice[LANES:1] & miniblock_exact)) begin
                   result.miniblock_advance = 1'b1;
                   if (miniblock_index + 4'd1 == 4'(miniblocks)) begin
-                    if (header_ready) begin
-                      result.header_take = 1'b1;
-                    end else begin
-                      result.phase_next = BLOCK;
-                    end
+                    result.header_take = 1'b1;
                   end
                 end
               end else if (view_done) begin
@@ -923,8 +940,8 @@ module pdec_value_unpacker #(
       end else if (header_take) begin
         width     <= header_width[6:0];
         width_bad <= header_width > 8'd64;
-        for (int k = 1; k <= LANES; k++) begin
-          lane_offset[k] <= OFFSET_BITS'(header_end[k]);
+        for (int k = 0; k <= LANES; k++) begin
+          lane_offset[k] <= header_offset[k];
         end
       end else if (miniblock_advance) begin
         width     <= following_width;
@@ -932,22 +949,35 @@ module pdec_value_unpacker #(
         for (int k = 0; k <= LANES; k++) begin
           lane_offset[k] <= next_offset[k];
         end
-      end else if (header_skip && items_taken) begin
-        for (int k = 1; k <= LANES; k++) begin
-          lane_offset[k] <= lane_bits(k, width);
-        end
       end
+    end
+  end
+
+  // HEADER SKIP
+  // A whole header is skipped in the cycle after its take, whether or not
+  // the raw group register takes a group then, so the skip comes straight
+  // from registers. The loads of that cycle touch nothing that a stalled
+  // group still reads.
+  logic skip_next;
+
+  assign skip_next = unpack_take & header_take & header_ready & (phase_next == DATA);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skipping   <= 1'b0;
+      skip_bytes <= 5'd0;
+    end else begin
+      skipping   <= skip_next;
+      skip_bytes <= skip_next ? header_bytes : 5'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (unpack_take) begin
-      // The skip holds until the block's first group leaves.
       if (header_take) begin
-        header_skip <= 1'b1;
-        skip_bytes  <= header_bytes - 5'd2;
-      end else if (!header_skip || items_taken || block_load || phase != DATA) begin
-        header_skip <= 1'b0;
+        header_late <= ~header_ready;
+      end else if (block_load || phase != DATA) begin
+        header_late <= 1'b0;
       end
     end
   end
@@ -959,7 +989,7 @@ module pdec_value_unpacker #(
       if (total_load) begin
         min_delta <= {32'd0, varint[31:0]};
       end
-      if (first_load || block_load || header_skip) begin
+      if (first_load || block_load) begin
         min_delta <= zigzag;
       end
       if (dividend_load) begin
@@ -969,7 +999,7 @@ module pdec_value_unpacker #(
         miniblocks     <= varint[4:0];
         miniblocks_bad <= (varint[31:0] == 32'd0) || (varint[31:0] > 32'(WIDTH_BYTES));
       end
-      if (block_load || header_skip) begin
+      if (block_load) begin
         for (int i = 0; i < WIDTH_BYTES; i++) begin
           widths[i]     <= width_byte[i][6:0];
           widths_bad[i] <= width_byte[i] > 8'd64;
@@ -985,6 +1015,13 @@ module pdec_value_unpacker #(
         end else begin
           miniblock_left <= minus_small(miniblock_left, {1'b0, step});
         end
+      end
+    end
+    if (skipping) begin
+      min_delta <= zigzag;
+      for (int i = 0; i < WIDTH_BYTES; i++) begin
+        widths[i]     <= width_byte[i][6:0];
+        widths_bad[i] <= width_byte[i] > 8'd64;
       end
     end
   end
@@ -1017,6 +1054,7 @@ module pdec_value_unpacker #(
   assign r_move = r_valid & u_take;
   assign unpack_take = ~r_valid | u_take;
   assign r_load = emit & unpack_take;
+  assign window_skip = 6'(skip_bytes);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1038,10 +1076,10 @@ module pdec_value_unpacker #(
       r_end_code       <= emit_code;
       r_width          <= emit_first ? 7'd64 : width;
       r_half           <= half_word;
-      r_skip           <= header_skip;
-      r_skip_bytes     <= skip_bytes;
+      r_skip           <= skipping;
+      r_skip_bytes     <= skip_bytes - 5'd2;
       for (int j = 0; j < LANES; j++) begin
-        r_offset[j] <= emit_first ? '0 : lane_offset[j];
+        r_offset[j] <= emit_first ? '0 : lane_offset[j] + OFFSET_BITS'({skip_bytes, 3'd0});
       end
     end
   end
@@ -1089,7 +1127,14 @@ module pdec_value_unpacker #(
       if (j == 0) begin
         lane_source = r_skip ? header_skipped : r_bits;
       end else begin
-        lane_source = r_bits >> r_offset[j];
+        // Widest step first, so that each step keeps only the bits that
+        // the lane can still reach.
+        lane_source = r_bits;
+        for (int b = OFFSET_BITS - 1; b >= 0; b--) begin
+          if (r_offset[j][b]) begin
+            lane_source = lane_source >> (1 << b);
+          end
+        end
       end
       extracted[j] = lane_source[63:0] & width_mask;
     end
