@@ -243,12 +243,127 @@ unpacker's registers (OpenSTA on the tree database with propagated clocks
 and placement parasitics). Why this placement's tree is 42 ps slower was
 not looked into.
 
+Restructure
+-----------
+
+The header take was rebuilt so that the late word on offer meets as little
+logic as before the mend. Commit dbc42e5 lets the closing group take the
+next header's position unconditionally and register the header's length,
+its first width and whether it was whole. In the next cycle the byte window
+adds that registered length to its position base as a skip, ahead of the
+late one-hot count, so the count is 27 positions wide again (43 at commit
+292bda3). A header that was not whole is read as the BLOCK phase reads it,
+so cycle counts do not change. Commit 918aed9 forms every room test of the
+offered view as a threshold from registers that only the offered byte
+count is compared with, makes the held fill signed (a read position past
+the held words made the 7-bit fill wrap at six lanes), finds the header's
+bytes by its registered position, and orders the lanes' field shifts
+widest first. Commit 347754c shows the word on offer in every byte
+window's view whether or not it is offered, so that the stream's valid
+stays off the 256-bit gate ahead of the byte shift.
+
+The same work found that commit 292bda3 was wrong at five and six lanes.
+At five lanes the front did not reach the first width of a header behind a
+closing group of 64-bit values, which read as 0 (``test=delta`` failed with
+a data mismatch at ``LANES`` 5), and at six lanes ``test=stall_both``
+failed. The front now reaches that width (51 bytes at five lanes, 59 at
+six), and both pass.
+
+Unit model as above (140 ps on the value stream inputs), with placement
+by ``make place`` at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - unpacker (um2)
+     - unit worst (ps)
+     - placement WNS (ps)
+     - placement TNS (ns)
+     - endpoints under 0
+   * - 292bda3
+     - 5,151.7
+     - -46.0
+     - -73.85
+     - -25.60
+     - 1,151
+   * - dbc42e5
+     - 4,806.5
+     - -13.9
+     - not placed
+     - not placed
+     - not placed
+   * - 918aed9
+     - 4,525.8
+     - +43.6
+     - -83.19
+     - -15.12
+     - 699
+   * - 347754c
+     - 4,529.6
+     - +26.7
+     - -68.87
+     - -10.94
+     - 539
+
+The unit model is noisy: two netlists of the same logic differed by about
+30 ps, because ABC maps with every input at 0 ps. At commit 347754c the
+full synthesis is 16,700.2 um2 (17,345.5 at commit 292bda3) and the
+floorplan 56.1%. The unpacker's own worst endpoint at placement is the
+window's ``stored_flags`` at -37.4 ps (``lane_offset`` -73.8 ps at commit
+292bda3). The worst paths are now the hybrid decoders' fill compares
+behind the stream's valid and byte count: the index decoder's window and
+counts at -68.9 ps and the repetition decoder's at -62.4 ps.
+
+Every bench case at three lanes gives the case lines and cycle counts of
+commit 292bda3, and at four, five and six lanes eleven bench runs pass.
+``make delta-lanes`` gives the lines of commit 292bda3 and fails on the
+six-lane INT64 chunk as before. ``signoff run ... --only
+lock,design,bench,coverage,mutants`` at commits dbc42e5, 918aed9 and
+347754c: bench 15 of 15 (``bench_throughput_pct`` 96.05), coverage passes,
+mutants 25 of 30 and 20 of 20. The new survivor 5 holds at 0 a term of the
+unpacker window's ``offer_position_next`` for read position 57 from a base
+of 48 to 57, which only a header skip cycle forms, and the step after a
+skip reads no offered flags. An instrumented run of the whole bench saw the
+term never fire (``pdec:mutants:all``).
+
+The layout of commit 918aed9 (``make grt THREADS=8``) went on to global
+route, for the tree and routing figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+   * - placement
+     - -83.19
+     - -15.12
+     - n/a
+   * - clock tree stage
+     - -112.59
+     - -8.96
+     - +14.42
+   * - global route (no overflow)
+     - -125.52
+     - -13.59
+     - -31.21
+
+Its tree spread 58.8 ps at SS (436.3 to 495.0 ps), latest behind the
+ingress skid entries' split gate parts. The tree stage's worst path
+launches from the second stream FIFO's ``head_valid`` at 487.9 ps and is
+captured in the index decoder at about 424 ps, with 27.3 ps of common path
+credit (OpenSTA on the tree database), so the design review's G6 costs
+about 37 ps there on top of the placement's shortfall.
+
 Open
 ----
 
-* The layout of this RTL is not routed. Placement is 38 ps and 25 ns of
-  TNS behind the tenth build, which is not near enough to route.
-* A restructure of the header take that keeps the late word's byte count
-  and stop bits off the take, the header end and the read position is the
-  next step.
-* The utilisation rises to 57.4%, 2.4 points above the floorplan band.
+* No layout of the present RTL is routed. The best placement, -68.87 ps and
+  TNS -10.94 ns at commit 347754c, is 33 ps behind the tenth build's.
+* The hybrid decoders' fill compares behind the stream's valid and byte
+  count limit placement now. The threshold form of the unpacker's room
+  tests was not tried inside ``pdec_rle_decoder``.
+* The utilisation is 56.1%, 1.1 points above the floorplan band.
+* Mutants: 25 of 30 (``pdec:mutants:all``).

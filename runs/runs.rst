@@ -503,3 +503,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 18,834.3 um2 with scan flops, 57.4% of the core
      - rtl_delta_header_any.rst
+   * - header skip from registers and offered-count room tests, commit 918aed9 (``make grt``, 8 threads)
+     - global route with repair, not routed
+     - -83.19 (placement); -112.59 (clock tree stage); -125.52 (global route)
+     - -15.12 (placement); -8.96 (clock tree stage); -13.59 (global route)
+     - +14.42 ps at the tree stage; -31.21 ps at global route
+     - 0
+     - not run
+     - 18,211.6 um2 with scan flops, 56.1% of the core
+     - rtl_delta_header_any.rst
+   * - every byte window's view ungated, commit 347754c (``make place``, 4 threads)
+     - placement
+     - -68.87
+     - -10.94
+     - n/a
+     - n/a
+     - not run
+     - 16,700.2 um2 without scan flops, 56.1% of the core
+     - rtl_delta_header_any.rst

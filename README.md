@@ -18,14 +18,16 @@ the west end, then the two level queues and the three dictionary copies.
 The design is not signed off. The RTL has changed since the ninth build:
 long-form field ids keep bit 16 of their varint (commit 2e56799), and the
 value unpacker takes every delta block header with the block's closing
-group, whatever its `min_delta` and widths (commits b3b94c0 and 292bda3,
+group, whatever its `min_delta` and widths, and skips it in the next cycle
+by a registered length (commits b3b94c0, 292bda3 and dbc42e5 to 347754c,
 runs/rtl_delta_header_long.rst and runs/rtl_delta_header_any.rst). The
 layout of that RTL is not routed, and the figures below are the ninth
-build's. Its placement (`make grt` at commit 399588d) reads -73.85 ps and
-TNS -25.6 ns against the tenth build's -35.67 ps and -0.57 ns, because the
-header take now sits behind the page reader's word on offer, which arrives
-late in the cycle, and the core is at 57.4%. It was stopped in the clock
-tree stage's repair at -116.9 ps. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
+build's. Its best placement (`make place` at commit 347754c, 4 threads)
+reads -68.87 ps and TNS -10.94 ns against the tenth build's -35.67 ps and
+-0.57 ns, with the core at 56.1%, and the layout of commit 918aed9 reached
+global route at -125.52 ps with no overflow. The worst paths are the
+hybrid decoders' fill compares behind the page reader's word on offer,
+which arrives late in the cycle. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
 (`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
@@ -162,10 +164,11 @@ Closed:
 - The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
   both netlists of the sixth routing with its ECO, including reset in mid-traffic and
   random start states; workload throughput 95.72% of ideal.
-- Coverage at 90% of lines and branches, and mutants, in CI. The dictionary
+- Coverage at 90% of lines and branches in CI, and mutants there on their
+  pending row (25 of 30 on the present RTL). The dictionary
   run holds a chunk of 2,100,000 records, so the chunk's record count passes
   21 bits. That case adds about 6.7 s of simulation to the run (7.1 s against
-  0.4 s). No bench input reaches the four surviving mutants. Two are in the
+  0.4 s). No bench input reaches the four older surviving mutants. Two are in the
   value unpacker, which since the early page end never holds more than three
   unfinished pages and never stages a delta group beside one of the other
   kind. Bit 3 of the value queue's page-end count is never set, because a push
@@ -204,6 +207,12 @@ Open (each in signoff/pending, or as an own check that fails):
   input bounds, by one cycle on one span and at an inner block of 5 of 12
   pages, each page ending on its budget (`own:delta-lanes`). The design is
   built at three lanes.
+- Mutants: 25 of 30 caught (83.3%, at least 85). The new survivor is a
+  term of the unpacker window's offered read position that only a header
+  skip cycle could form, and the step after a skip reads no offered flags
+  (`pdec:mutants:all`).
+- Setup of the present RTL: its best placement is -68.87 ps (above), and
+  no layout of it is routed.
 - Weakness found and not mended: a delta block header that ends more than
   95 bytes past the start of the window's oldest held word when its block
   closes is read in a BLOCK cycle of its own. At three lanes this takes a
