@@ -85,8 +85,8 @@ module pdec_byte_window #(
   // The skip comes from the user's registers and joins the base.
   // The high position bits fan out to the whole byte shift, so the flag that
   // slot 0 is used up is selected the same way into a flop of its own.
-  // With STAGED_FLAGS the count comes both ways, and offer picks between the
-  // two selected positions last, so in_valid ends the path.
+  // The count comes both ways, and offer picks between the two selected
+  // positions last, so in_valid ends the path.
   logic [7:0] position_base;
   logic [7:0] position_next;
   logic       passed_next;
@@ -295,21 +295,25 @@ module pdec_byte_window #(
 
     assign shift_position = POSITION_BITS'(read_position);
 
+    // FILL
+    // The held fill comes from registers alone. The word on offer adds its
+    // byte count, which the user compares late against thresholds formed
+    // from the held fill.
     assign stored_bytes = (stored == '0) ? 8'd0 : {3'(stored - 1'b1), 5'd0} + {2'd0, newest_bytes};
-    assign fill = 7'(stored_bytes + (peek ? 8'(in_bytes) : 8'd0) - read_position);
+    assign held_fill = stored_bytes - read_position;
+    assign offer_fill = 7'(held_fill + {2'd0, in_bytes});
+    assign fill = peek ? offer_fill : 7'(held_fill);
 
     for (genvar i = 0; i < FRONT_BYTES; i++) begin : flag
       assign front_flags[i] = front[8*i+7];
     end
 
-    // The word on offer is already in the held figures here.
-    assign offer       = 1'b0;
-    assign held_fill   = {1'b0, fill};
+    // The front shows the word on offer either way, so the flags agree.
+    assign offer       = peek;
     assign held_flags  = front_flags;
-    assign held_done   = done;
-    assign offer_fill  = fill;
+    assign held_done   = active & newest_last;
     assign offer_flags = front_flags;
-    assign offer_done  = done;
+    assign offer_done  = active & (newest_last | in_last);
   end
 
   // CONTROL
