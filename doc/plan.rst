@@ -261,7 +261,11 @@ then meets only that last mux on its way to the read position. The held
 fill is signed, and negative once the read position has passed the held
 words into the word on offer. Each room test of the unpacker's offered view
 takes the held fill from its threshold ahead, so the offered byte count
-meets a single compare.
+meets a single compare. The hybrid decoders read the plain window in the
+same way: it gives the signed held fill from registers and selects between
+the two byte counts by ``offer``, and each decoder decides its step from
+the held word and with the word on offer, with thresholds for the offered
+view, before ``offer`` selects the decision ahead of the 32-bit counts.
 
 Front, flags, fill and handshake equal those of the plain window in every
 cycle.

@@ -357,13 +357,74 @@ captured in the index decoder at about 424 ps, with 27.3 ps of common path
 credit (OpenSTA on the tree database), so the design review's G6 costs
 about 37 ps there on top of the placement's shortfall.
 
+The layout of commit 347754c (``make grt THREADS=8``, merged at commit
+0a99908) placed at -68.87 ps and TNS -10.94 ns, as at 4 threads. Its tree
+spread 62.8 ps at SS (435.3 to 498.1 ps), and the tree stage ended at
+-150.58 ps and TNS -11.99 ns with hold at +12.53 ps. It was stopped in
+global route, because the decoders' change below replaced its RTL.
+
+Hybrid decoders
+---------------
+
+With the unpacker's late inputs behind one compare, the hybrid decoders'
+fill compares behind the same word on offer set the placement. Commit
+2bbfe0c gives them the unpacker's form. The plain byte window gives a
+signed held fill from registers, the offer and both done flags, and
+selects between the two byte counts by the offer. Each decoder decides
+every step from the held word and with the word on offer, each room test of
+the offered view compares the offered byte count with a threshold from
+registers, and the offer selects only the small decision (case, group
+size, byte count, phase, end and code) ahead of the 32-bit counts. A short
+bit-packed run's count borrows one group of eight from its front bits
+instead of a 32-bit subtract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 347754c
+     - commit 2bbfe0c
+   * - level decoder alone (um2, unit worst ps)
+     - 665.1, +72.0
+     - 798.2, +82.0
+   * - index decoder alone (um2, unit worst ps)
+     - 606.5, +55.2
+     - 676.7, +77.3
+   * - synthesized cells (um2 without scan flops)
+     - 16,700.2
+     - 17,096.3
+   * - floorplan utilisation
+     - 56.1%
+     - 56.9%
+   * - placement WNS (``make place``, 4 threads)
+     - -68.87 ps
+     - -55.63 ps
+   * - placement TNS
+     - -10.94 ns
+     - -5.21 ns
+   * - endpoints under 0
+     - 539
+     - 368
+
+At commit 2bbfe0c the decoders have +230 to +273 ps from the FIFO head's
+valid and +27 to +48 ps from its data at placement. The worst paths run
+from a decoder's own read position through the byte shift and the run
+header decode into ``run_left`` (index decoder -55.6 ps, definition
+decoder -49.4 ps). Every bench case gives the case lines and cycle counts
+of commit 8294b5b, coverage reads 97.41% of lines and 97.20% of branches,
+and mutants stay at 25 of 30 with the same survivors. Lane counts other
+than three and the model tests were not run on it, and no stage past
+placement.
+
 Open
 ----
 
-* No layout of the present RTL is routed. The best placement, -68.87 ps and
-  TNS -10.94 ns at commit 347754c, is 33 ps behind the tenth build's.
-* The hybrid decoders' fill compares behind the stream's valid and byte
-  count limit placement now. The threshold form of the unpacker's room
-  tests was not tried inside ``pdec_rle_decoder``.
-* The utilisation is 56.1%, 1.1 points above the floorplan band.
+* No layout of the present RTL is routed. Its placement, -55.63 ps and
+  TNS -5.21 ns at commit 2bbfe0c, is 20 ps behind the tenth build's.
+* The decoders' own front path (read position, byte shift, run header
+  decode, ``run_left``) limits placement now. Staging the front's header
+  flags or run count, as the unpacker's flag register does, was not tried.
+* The clock trees of the last three placements spread 42.9 to 62.8 ps at
+  SS, and their tree stages lost 29 to 82 ps against placement.
+* The utilisation is 56.9%, 1.9 points above the floorplan band.
 * Mutants: 25 of 30 (``pdec:mutants:all``).

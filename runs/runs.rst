@@ -521,3 +521,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 16,700.2 um2 without scan flops, 56.1% of the core
      - rtl_delta_header_any.rst
+   * - the same, 8 threads, merged (``make grt``, commit 0a99908)
+     - clock tree stage; stopped in global route
+     - -68.87 (placement); -150.58 (clock tree stage, tree skew 62.8 ps at SS)
+     - -10.94 (placement); -11.99 (clock tree stage)
+     - +12.53 ps at the tree stage
+     - n/a
+     - not run
+     - 18,211.6 um2 with scan flops, 56.1% of the core
+     - rtl_delta_header_any.rst
+   * - hybrid decoders' room tests against the offered count, commit 2bbfe0c (``make place``, 4 threads)
+     - placement
+     - -55.63
+     - -5.21
+     - n/a
+     - n/a
+     - not run
+     - 18,585.4 um2 with scan flops, 56.9% of the core
+     - rtl_delta_header_any.rst

@@ -20,14 +20,16 @@ long-form field ids keep bit 16 of their varint (commit 2e56799), and the
 value unpacker takes every delta block header with the block's closing
 group, whatever its `min_delta` and widths, and skips it in the next cycle
 by a registered length (commits b3b94c0, 292bda3 and dbc42e5 to 347754c,
-runs/rtl_delta_header_long.rst and runs/rtl_delta_header_any.rst). The
-layout of that RTL is not routed, and the figures below are the ninth
-build's. Its best placement (`make place` at commit 347754c, 4 threads)
-reads -68.87 ps and TNS -10.94 ns against the tenth build's -35.67 ps and
--0.57 ns, with the core at 56.1%, and the layout of commit 918aed9 reached
-global route at -125.52 ps with no overflow. The worst paths are the
-hybrid decoders' fill compares behind the page reader's word on offer,
-which arrives late in the cycle. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
+runs/rtl_delta_header_long.rst and runs/rtl_delta_header_any.rst), and
+the hybrid decoders test their room in the word on offer against
+thresholds from registers (commit 2bbfe0c). The layout of that RTL is not
+routed, and the figures below are the ninth build's. Its placement (`make
+place` at commit 2bbfe0c, 4 threads) reads -55.63 ps and TNS -5.21 ns
+against the tenth build's -35.67 ps and -0.57 ns, with the core at 56.9%.
+The worst paths run from a hybrid decoder's read position through its byte
+shift and run header decode. The layouts of the two RTL versions before it
+reached their clock tree stages at -112.59 and -150.58 ps, with trees
+that spread 58.8 and 62.8 ps at SS. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
 (`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
@@ -211,8 +213,8 @@ Open (each in signoff/pending, or as an own check that fails):
   term of the unpacker window's offered read position that only a header
   skip cycle could form, and the step after a skip reads no offered flags
   (`pdec:mutants:all`).
-- Setup of the present RTL: its best placement is -68.87 ps (above), and
-  no layout of it is routed.
+- Setup of the present RTL: its placement is -55.63 ps (above), and no
+  layout of it is routed.
 - Weakness found and not mended: a delta block header that ends more than
   95 bytes past the start of the window's oldest held word when its block
   closes is read in a BLOCK cycle of its own. At three lanes this takes a
