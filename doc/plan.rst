@@ -1391,7 +1391,9 @@ copy. The runs are:
    * - ``test=v2``
      - data pages v2
    * - ``test=errors``
-     - every status code but OFFSET, and their precedence, i32 header fields
+     - every status code but OFFSET, and their precedence, a delta page of
+       four values whose well-formed header gives a total count of 0 (VALUES,
+       and the page behind it decodes), i32 header fields
        with bit 32 of their varint set, long-form field ids with bit 16 of
        their varint set, and a page that fails at its first
        pair and the pages discarded after an error, each held to a cycle

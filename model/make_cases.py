@@ -932,6 +932,13 @@ def case_errors():
     stream.page(encoder.page([10], flat, encoding=RLE_DICTIONARY, dictionary=dictionary))
     stream.end()
 
+    # VALUES: a well-formed delta header whose total count is 0, on a page of
+    # four defined values. The page ends with VALUES and the good page behind
+    # it decodes in full.
+    empty_delta = encoder.data_page_v1(4, b"", encoder.hybrid([1] * 4, 1), encoder.delta_binary_packed([], 4),
+                                       descriptor, DELTA_BINARY_PACKED)
+    error_chunk(stream, flat, empty_delta, rng=random.Random(4))
+
     # NO_CHUNK and DISCARDED pages, then a good chunk
     stream.page(encoder.page([1, 2], flat))
     stream.chunk(descriptor, [encoder.page(records, flat)])
