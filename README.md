@@ -137,7 +137,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
-`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit c6b836c, run with an empty HOME and `THREADS=6 SIGNOFF_CORES=4` beside a bench run and a six-lane check, passed it in 17.7 minutes (bench and coverage pass, mutants OPEN on their pending row, the floorplan check with its two waived items).
+`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit c7c2242, run with an empty HOME and `THREADS=6 SIGNOFF_CORES=4` beside a sign-off run of the bench, coverage and mutants, passed it in 19.8 minutes (bench and coverage pass, mutants OPEN on their pending row, the floorplan check with its two waived items).
 
 ## Layout of the repository
 
