@@ -1362,6 +1362,70 @@ def case_delta_int64_block_pace():
     return delta_paced(Shape(INT64), pages)
 
 
+def wide_last_miniblock_page(rng, descriptor, first, minimum, widths, blocks):
+    """A flat required v1 page of whole 1,536-value blocks in 16 miniblocks
+    of 96 and one value more, written from its deltas: every block's
+    min_delta is minimum, its first 15 miniblocks have width 0 and its last
+    one a width drawn from widths, with bit width - 1 set in its first
+    delta. The writer is the format's, not the encoder's, because INT32
+    deltas of 32 bits wrap at 32 bits when the page is read."""
+    count = 1 + blocks * WIDE_BLOCK
+    out = bytearray()
+    out += encoder.varint(WIDE_BLOCK) + encoder.varint(WIDE_MINIBLOCKS) + encoder.varint(count)
+    out += encoder.varint(encoder.zigzag(first, 64))
+    for _ in range(blocks):
+        width = rng.choice(widths)
+        spread = [rng.randrange(2**width) for _ in range(WIDE_MINIBLOCK)]
+        spread[0] |= 2 ** (width - 1)
+        out += encoder.varint(encoder.zigzag(minimum, 64))
+        out += bytes(WIDE_MINIBLOCKS - 1) + bytes([width])
+        out += encoder.pack_bits(spread, width)
+    return count, encoder.data_page_v1(count, b"", b"", bytes(out), descriptor, DELTA_BINARY_PACKED)
+
+
+def wide_paced(shape, pages, lanes):
+    """delta_paced for pages given as (value count, page bytes)."""
+    stream = Stream(lanes)
+    data = [page for _, page in pages]
+    stream.chunk(shape.descriptor(), data)
+    value_bytes = shape.descriptor().value_bytes
+    cycles = 0
+    for count, page in pages:
+        cycles += max(delta_lane_cycles(count, WIDE_MINIBLOCK, lanes), len(encoder.packet(page)),
+                      -(-count * value_bytes // VALUE_WORD_BYTES))
+    stream.limit = 1 + len(encoder.packet(data[0])) + cycles + PIPELINE_CYCLES
+    stream.spans = delta_spans(data, value_bytes, lanes)
+    return stream
+
+
+def case_delta_wide_header_pace():
+    """INT64 blocks of 1,536 values in 16 miniblocks of 96 whose last
+    miniblock has a width of 57 to 63 bits, so that its closing group of
+    three values consumes about 21 to 24 bytes and the next header (a
+    ten-byte min_delta of -2^62 - 12,345 and 16 widths, 26 bytes) lies up
+    to 50 bytes past the closing group's first byte. Each block takes 512
+    cycles at three lanes, and no header may cost one more."""
+    rng = random.Random(2020)
+    shape = Shape(INT64)
+    descriptor = shape.descriptor()
+    pages = [wide_last_miniblock_page(rng, descriptor, 2**40, -2**62 - 12345, range(57, 64), 9)
+             for _ in range(8)]
+    return wide_paced(shape, pages, LANES)
+
+
+def case_delta_six_lane_wide_header_pace():
+    """Six lanes, INT32 blocks of 1,536 values in 16 miniblocks of 96 whose
+    last miniblock has a width of 28 to 32 bits behind a five-byte
+    min_delta of -2^30 - 12,345 (21-byte headers). Each block takes 256
+    cycles, and no header may cost one more."""
+    rng = random.Random(2121)
+    shape = Shape(INT32)
+    descriptor = shape.descriptor()
+    pages = [wide_last_miniblock_page(rng, descriptor, 7, -2**30 - 12345, range(28, 33), 18)
+             for _ in range(8)]
+    return wide_paced(shape, pages, SIX_LANES)
+
+
 def case_delta_six_lane_pace():
     """Six lanes, INT32 blocks of 128 in four miniblocks behind values drawn
     evenly from the 31-bit range, 24 cycles a block."""
@@ -1420,6 +1484,8 @@ CASES = {
     "delta_six_lane_block_pace": case_delta_six_lane_block_pace,
     "delta_six_lane_int64_pace": case_delta_six_lane_int64_pace,
     "delta_six_lane_walk_pace": case_delta_six_lane_walk_pace,
+    "delta_wide_header_pace": case_delta_wide_header_pace,
+    "delta_six_lane_wide_header_pace": case_delta_six_lane_wide_header_pace,
 }
 
 

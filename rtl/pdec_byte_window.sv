@@ -42,7 +42,12 @@ module pdec_byte_window #(
   localparam int VIEW_BITS     = 256 * (SLOTS + 1);
   localparam int SLOT_BITS     = 256 * SLOTS;
   localparam int FRONT_BITS    = 8 * FRONT_BYTES;
-  localparam int POSITION_BITS = $clog2(32 + ADVANCE_MAX);
+  // Slot 0 is dropped a cycle after the read position passes it, one slot a
+  // cycle. A count of more than one word a cycle therefore lets the read
+  // position climb until the stored words run out, at 32 bytes a slot.
+  localparam int CLIMB_LIMIT   = (CONSUME_MAX > 32) ? 32 * SLOTS : 0;
+  localparam int POSITION_MAX  = (CLIMB_LIMIT > 31 + ADVANCE_MAX) ? CLIMB_LIMIT : 31 + ADVANCE_MAX;
+  localparam int POSITION_BITS = $clog2(POSITION_MAX + 1);
   localparam int COUNT_BITS    = $clog2(SLOTS + 1);
 
   logic                  active;
@@ -68,7 +73,7 @@ module pdec_byte_window #(
 
   // HANDSHAKE
   // Slot 0 is dropped as soon as the read position has passed it, whether or
-  // not a new word comes in, so the read position stays below 32 + CONSUME_MAX.
+  // not a new word comes in, so the read position stays within POSITION_MAX.
   logic                  drop;
   logic [COUNT_BITS-1:0] kept;
   logic                  accept;
@@ -151,7 +156,7 @@ module pdec_byte_window #(
     localparam int SHIFTED      = STORED_FLAGS + STEP * COARSE_MAX;
     localparam int SLOT_BYTES   = SLOT_BITS / 8;
     localparam int OFFER_FIRST  = SLOT_BYTES - FRONT_BYTES + 1;   // lowest position whose front reaches the word on offer
-    localparam int OFFER_LAST   = 32 + FLAG_CONSUME_MAX - 1;
+    localparam int OFFER_LAST   = (CLIMB_LIMIT > 31 + FLAG_CONSUME_MAX) ? CLIMB_LIMIT : 31 + FLAG_CONSUME_MAX;
 
     logic [POSITION_BITS-1:0]      base_next;
     logic [CONSUME_MAX:0]          count_next;
@@ -221,7 +226,8 @@ module pdec_byte_window #(
     // Flags of the word on offer join in their own cycle, selected by the
     // registered position, because the word may have arrived in that cycle.
     // A position past 32 + FLAG_CONSUME_MAX gets no flags from that word,
-    // because the user reads none in the cycle after so long a count.
+    // because the user reads none in the cycle after so long a count, unless
+    // the read position can climb there a word at a time.
     logic [FRONT_BYTES-1:0] flags_stored;
     logic [FRONT_BYTES-1:0] flags_offered;
 

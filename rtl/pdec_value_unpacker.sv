@@ -72,6 +72,7 @@ module pdec_value_unpacker #(
   localparam int FRONT_BYTES    = (WIDTH_REACH > GROUP_BYTES) ? WIDTH_REACH : GROUP_BYTES;
   localparam int RAW_BITS       = (64 * LANES > 8 * SKIP_BYTES) ? 64 * LANES : 8 * SKIP_BYTES;
   localparam int OFFSET_BITS    = $clog2(8 * (DELTA_BYTES + WIDTH_BYTES) + 64 * LANES + 1);
+  localparam int WINDOW_SLOTS   = 3;
   localparam int SIDEBAND_STAGES = 3;
   localparam int ORDER_DEPTH    = 4;
 
@@ -138,8 +139,12 @@ module pdec_value_unpacker #(
   logic [FRONT_BYTES-1:0]   offer_flags;
   logic                     offer_done;
 
-  // Two stored words, so that the front always reaches a full group of
-  // 8-byte values or of 64-bit deltas, whatever the read position. At three
+  // Three stored words. Two let the front reach a full group of 8-byte
+  // values or of 64-bit deltas whatever the read position, but the window
+  // drops its oldest word only in the cycle after the read position has
+  // passed it, so a closing group can start up to 55 bytes into a view of
+  // 96, where the group and the next block's header behind it need up to
+  // 51. The third word keeps both in view whenever the input keeps up. At three
   // lanes only a block's first group counts more bytes than a group or a
   // header. The read position then falls by at least 7 bytes a cycle to
   // where the flags reach again, well before the block's next varint or
@@ -149,7 +154,7 @@ module pdec_value_unpacker #(
   pdec_byte_window #(
     .FRONT_BYTES      (FRONT_BYTES),
     .CONSUME_MAX      (CONSUME_BYTES),
-    .SLOTS            (2),
+    .SLOTS            (WINDOW_SLOTS),
     .STAGED_FLAGS     (1'b1),
     .FLAG_CONSUME_MAX (FLAG_BYTES),
     .ADVANCE_MAX      (FRONT_BYTES)
@@ -348,7 +353,7 @@ module pdec_value_unpacker #(
   // registers, so they stay off the read position and the byte shift.
   localparam int HEADER_REACH  = 8 * LANES + 1;   // a closing group ends within these bytes
   localparam int REACH_BITS    = $clog2(HEADER_REACH);
-  localparam int HELD_BYTES    = 64;              // the window's two stored words
+  localparam int HELD_BYTES    = 32 * WINDOW_SLOTS;   // the window's stored words
 
   logic [REACH_BITS-1:0]    header_position;   // first front byte of the header
   logic [DELTA_BYTES-1:0]   header_flags;

@@ -579,10 +579,10 @@ module pdec_tb;
         cases = '{test};
       "delta":
         cases = '{"delta", "delta_pace", "delta_header_pace", "delta_block_pace", "delta_int64_pace",
-                  "delta_int64_block_pace"};
+                  "delta_int64_block_pace", "delta_wide_header_pace"};
       "delta_six_lanes":
         cases = '{"delta_six_lane_walk_pace", "delta_six_lane_pace", "delta_six_lane_block_pace",
-                  "delta_six_lane_int64_pace"};
+                  "delta_six_lane_int64_pace", "delta_six_lane_wide_header_pace"};
       "errors":
         cases = '{"errors", "header_fields", "failed_pace", "discarded_pace"};
       "reset":

@@ -11,9 +11,10 @@ from model.vectors import HEADER_LINE, REPEAT_TAG, read_input, read_lines, read_
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
 FILES = ("input.hex", "value.hex", "meta.hex", "ideal.hex")
-SIX_LANE = ("delta_six_lane_pace", "delta_six_lane_block_pace", "delta_six_lane_int64_pace", "delta_six_lane_walk_pace")
+SIX_LANE = ("delta_six_lane_pace", "delta_six_lane_block_pace", "delta_six_lane_int64_pace", "delta_six_lane_walk_pace",
+            "delta_six_lane_wide_header_pace")
 DELTA_PACED = ("delta_pace", "delta_header_pace", "delta_int64_pace", "delta_block_pace",
-               "delta_int64_block_pace") + SIX_LANE
+               "delta_int64_block_pace", "delta_wide_header_pace") + SIX_LANE
 PACED = ("failed_pace", "discarded_pace") + DELTA_PACED
 SMALL = ("header_fields", "failed_pace", "long_chunk")
 
@@ -199,7 +200,8 @@ def test_delta_int64_block_case_headers_end_in_view():
 def test_block_spans_are_sane(name):
     stream, output, _ = build(name)
     lanes = stream.lanes
-    width = 8 if name in ("delta_int64_pace", "delta_int64_block_pace", "delta_six_lane_int64_pace") else 4
+    width = 8 if name in ("delta_int64_pace", "delta_int64_block_pace", "delta_six_lane_int64_pace",
+                          "delta_wide_header_pace") else 4
     pages = case_pages(stream.beats)
     counts = [page.values for page in output.pages]
     starts = [sum(counts[:number]) for number in range(len(counts))]
@@ -232,6 +234,8 @@ def test_block_spans_are_sane(name):
     ("delta_six_lane_pace", {24}),
     ("delta_six_lane_block_pace", {96}),
     ("delta_six_lane_walk_pace", {24, 96}),
+    ("delta_wide_header_pace", {512}),
+    ("delta_six_lane_wide_header_pace", {256}),
 ])
 def test_lane_bound_spans_take_their_lane_cycles(name, limits):
     stream, _, _ = build(name)
@@ -240,6 +244,20 @@ def test_lane_bound_spans_take_their_lane_cycles(name, limits):
     assert all(span.budget == sum(other.limit for other in stream.spans
                                   if other.page == span.page and other.block <= span.block)
                for span in stream.spans)
+
+
+@pytest.mark.parametrize("name,lengths,widths,header", [
+    ("delta_wide_header_pace", {10}, set(range(57, 64)), 26),
+    ("delta_six_lane_wide_header_pace", {5}, set(range(28, 33)), 21),
+])
+def test_wide_header_cases_close_on_their_last_miniblock(name, lengths, widths, header):
+    stream, output, _ = build(name)
+    assert all(page.status == 0 for page in output.pages)
+    blocks = [block for page in case_pages(stream.beats) for block in block_headers(page)]
+    assert {length for _, length, _ in blocks} == lengths
+    assert all(row[:15] == bytes(15) for _, _, row in blocks)
+    assert {row[15] for _, _, row in blocks} == widths
+    assert {length + count for count, length, _ in blocks} == {header}
 
 
 def test_six_lane_int64_spans_are_bound_by_their_input():
