@@ -550,9 +550,4 @@ Known limits
 * Runs of single values decode at one run a cycle, which is a third of the
   lane rate.
 * A delta block may have at most 16 miniblocks.
-* A delta block takes one cycle more than its values need when its header
-  ends more than 95 bytes past the start of the unpacker window's oldest
-  held word as the block before it closes. At three lanes that takes
-  miniblocks of 96, 192 or 384 values of 57 bits or more and a long
-  ``min_delta``.
 * Holding one output can stop the other output and the input.

@@ -70,11 +70,15 @@ widths) with two 64-bit values behind it, which covers the partial group
 of a 32-value miniblock at three, five and six lanes (42 bytes at three
 lanes). The front also reaches the first width of a header that starts
 behind a closing group of 64-bit values, which makes it 51 bytes at five
-lanes and 59 at six. A header that has not fully arrived when its block
-closes is read in a cycle of its own, and so is one that ends more than 95
-bytes past the start of the window's oldest held word. The latter takes a closing group of three values of 57 bits or more
-(miniblocks of 96, 192 or 384 values at three lanes) ahead of a long
-``min_delta``.
+lanes and 59 at six. The window holds three stored words and sees the
+word on offer. It drops its oldest word in the cycle after the read
+position has passed it. Where a group takes at most a word (three lanes,
+and 32-bit values at up to six), a closing group therefore starts at most 55
+bytes into the stored words, and the group with the longest header behind
+it ends at most 51 bytes further on, inside the 128 bytes in view. A
+header is then read in a cycle of its own only when its bytes have not yet
+arrived, as in a chunk bound by its input, such as 64-bit values at six
+lanes.
 
 We measured the delta rate at three and six lanes on the RTL of commit
 d897f81, with 16,000 INT32 values in blocks of 128 (miniblocks of 32) and

@@ -1301,40 +1301,22 @@ def negative_with_varint(rng, length):
     return -rng.randint(low, high)
 
 
-def wide_header_in_view(offset, width):
-    """Whether a header that ends 47 bytes past the first byte of its closing
-    group is in view at that group, behind a 96-value miniblock of width
-    bits that starts at value stream byte offset. The window drops a word in
-    the cycle after the groups have passed it, so at the closing group it
-    still holds the word of the group before, and it sees one more stored
-    word and the word on offer."""
-    def group_byte(group):
-        return offset + 3 * group * width // 8
-
-    window = group_byte(30) // BEAT_BYTES * BEAT_BYTES
-    return group_byte(31) + 47 < window + 3 * BEAT_BYTES
-
-
 def wide_block_page(rng, first_length, first_delta_length, blocks):
     """Records of an INT64 page of whole 1,536-value blocks. The first 15
     miniblocks of a block hold deltas equal to its min_delta (width 0), and
-    the last one deltas of up to 57 or 58 bits, whichever keeps the next
-    header in view. Every block after the first has a ten-byte min_delta."""
+    the last one deltas of up to 57 or 58 bits. Every block after the first
+    has a ten-byte min_delta."""
     value = negative_with_varint(rng, first_length)
     records = [value]
-    offset = (len(encoder.varint(WIDE_BLOCK)) + len(encoder.varint(WIDE_MINIBLOCKS))
-              + len(encoder.varint(1 + blocks * WIDE_BLOCK)) + first_length)
     length = first_delta_length
     for _ in range(blocks):
         minimum = negative_with_varint(rng, length)
-        offset += length + WIDE_MINIBLOCKS
-        width = rng.choice([width for width in (57, 58) if wide_header_in_view(offset, width)])
+        width = rng.choice((57, 58))
         spread = [rng.randrange(2**width) for _ in range(WIDE_MINIBLOCK)]
         spread[rng.randrange(WIDE_MINIBLOCK)] |= 2 ** (width - 1)
         for delta in [minimum] * (WIDE_BLOCK - WIDE_MINIBLOCK) + [minimum + step for step in spread]:
             value = encoder.signed(value + delta, 64)
             records.append(value)
-        offset += WIDE_MINIBLOCK * width // 8
         length = 10
     return records
 
@@ -1347,11 +1329,9 @@ def case_delta_int64_block_pace():
     first byte, and a ten-byte min_delta and 16 widths behind it put the
     header's last byte 47 bytes past it.
 
-    A header that is not in view at the closing group is read in a cycle of
-    its own, so each block's width is chosen to keep the next header in
-    view. The first value takes one to eight bytes, the first block's
-    min_delta one to nine, and the pages hold two or three blocks, which
-    moves the headers across the input words.
+    The first value takes one to eight bytes, the first block's min_delta
+    one to nine, and the pages hold two or three blocks, which moves the
+    headers across the input words.
     """
     rng = random.Random(1919)
     delta_lengths = (7, 3, 9, 5, 1, 7, 3, 9)

@@ -173,10 +173,9 @@ def test_delta_value_ends_follow_the_widths():
     assert ends[-1] <= len(page)
 
 
-def test_delta_int64_block_case_headers_end_in_view():
+def test_delta_int64_block_case_headers_lie_47_bytes_past_their_closing_group():
     stream, _, _ = build("delta_int64_block_pace")
     for page in case_pages(stream.beats):
-        start = parse_page_header(page).header_bytes
         ends, size, miniblocks = delta_value_ends(page)
         blocks = block_headers(page)
         assert (size, miniblocks, len(ends)) == (1536, 16, 1 + len(blocks) * size)
@@ -187,13 +186,9 @@ def test_delta_int64_block_case_headers_end_in_view():
             header = ends[number * size]
             width = blocks[number - 1][2][15]
             closing = (8 * header - 3 * width) // 8
-            before = (8 * header - 6 * width) // 8
             last = header + blocks[number][1] + 16 - 1
             assert header - closing == 22
             assert last - closing == 47
-            # The window holds the word of the group before the closing group
-            # and one more, and sees the word on offer.
-            assert last - start < (before - start) // 32 * 32 + 96
 
 
 @pytest.mark.parametrize("name", DELTA_PACED)

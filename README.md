@@ -215,13 +215,6 @@ Open (each in signoff/pending, or as an own check that fails):
   (`pdec:mutants:all`).
 - Setup of the present RTL: its placement is -55.63 ps (above), and no
   layout of it is routed.
-- Weakness found and not mended: a delta block header that ends more than
-  95 bytes past the start of the window's oldest held word when its block
-  closes is read in a BLOCK cycle of its own. At three lanes this takes a
-  closing group of three values of 57 bits or more (miniblocks of 96, 192
-  or 384 values) and a long `min_delta`. In a scratch chunk of 30 such
-  spans with free widths, 5 took 513 cycles against 512. The bench's
-  `delta_int64_block_pace` chooses widths that keep its headers in view.
 - Weakness found and not mended: a page's leftover level bytes drain at
   about one word in five cycles, so a page with 8 KB of unused levels holds
   its page buffer half about 1,250 cycles after its status word
