@@ -582,7 +582,7 @@ module pdec_tb;
                   "delta_int64_block_pace", "delta_wide_header_pace"};
       "delta_six_lanes":
         cases = '{"delta_six_lane_walk_pace", "delta_six_lane_pace", "delta_six_lane_block_pace",
-                  "delta_six_lane_int64_pace", "delta_six_lane_wide_header_pace"};
+                  "delta_six_lane_wide_header_pace", "delta_six_lane_int64_pace"};
       "errors":
         cases = '{"errors", "header_fields", "failed_pace", "discarded_pace"};
       "reset":
