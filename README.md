@@ -206,13 +206,9 @@ Closed:
 Open (each in signoff/pending, or as an own check that fails):
 
 - Six lanes: the own delta-lanes check fails on the INT64 chunk that its
-  input bounds, by one cycle on one span and at an inner block of 5 of 12
-  pages, each page ending on its budget (`own:delta-lanes`). The design is
-  built at three lanes.
-- Mutants: 25 of 30 caught (83.3%, at least 85). The new survivor is a
-  term of the unpacker window's offered read position that only a header
-  skip cycle could form, and the step after a skip reads no offered flags
-  (`pdec:mutants:all`).
+  input bounds, by one cycle on 4 of 64 spans, each page within its budget
+  (`own:delta-lanes`); the input never waits in a block header's cycle
+  there. The design is built at three lanes.
 - Setup of the present RTL: its placement is -55.63 ps (above), and no
   layout of it is routed.
 - Weakness found and not mended: a page's leftover level bytes drain at
