@@ -41,7 +41,48 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL
 # The buffers that ABC left are taken out, because the placer's own repair
 # rebuffers every net from its placed length. The ports get their buffers
 # first, so that each port drives or loads one cell.
+# WINDOW FENCES
+# Each hybrid decoder's window word (256 flops) takes its D pins from the
+# stream FIFO head, and the placer left it there, spread over 60 um of the
+# die's height and up to 80 um from the decoder's read position. The byte
+# shift followed the word, so the read position's select crossed to it and
+# the shifted front came back to the run header decode: the index
+# decoder's run_left read -99.2 ps at placement, 240 ps of it in the
+# select's buffers. A fence beside each decoder's read position keeps the
+# word, and with it the shift, near the logic that reads it. Boxes in um:
+# name, pattern of the word's flops, x0 y0 x1 y1.
+set window_fences {
+  {index_window u_value_unpacker.index.window.stored_word*.word*_reg 262 3 276 16}
+  {rep_window   u_rep_decoder.window.stored_word*.word*_reg          138 55 152 68}
+  {def_window   u_def_decoder.window.stored_word*.word*_reg          160 58 174 71}
+}
+
+proc fence_windows {fences} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach fence $fences {
+    lassign $fence name pattern x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts "fence $name $members flops in $x0 $y0 $x1 $y1"
+    if {$members != 256} {
+      error "fence $name: $members flops match $pattern, not 256"
+    }
+  }
+}
+
 if {$step eq "global"} {
+  fence_windows $window_fences
   remove_buffers
   buffer_ports -inputs -outputs
   global_placement -timing_driven -density 0.60
