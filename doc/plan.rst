@@ -678,6 +678,20 @@ stands on the south edge under the dictionary copies, and the meta bus between
 them and the east end of the core. ``scan_in[k]`` and ``scan_out[k]`` stand
 above and below scan strip k.
 
+Placement fences
+~~~~~~~~~~~~~~~~
+
+Each hybrid decoder's window word (256 flops) takes its D pins from the
+stream FIFO head, and the placer otherwise leaves it beside that head, up
+to 80 um from the decoder's read position, with the byte shift beside it.
+The read position's select then crosses to the shift and the shifted front
+comes back to the run header decode. The placement script fences each word
+in a 14 by 13 um box beside its decoder's read position (index decoder at
+x 262 to 276 um, y 3 to 16 um; repetition at x 138 to 152, y 55 to 68;
+definition at x 160 to 174, y 58 to 71), so that the shift is placed near
+the logic that reads it. The boxes follow the decoders' places on this
+floorplan and move with them.
+
 Clocking
 --------
 

@@ -539,3 +539,21 @@ stage has a clock tree. Area is the standard-cell area without macros.
      - not run
      - 18,585.4 um2 with scan flops, 56.9% of the core
      - rtl_delta_header_any.rst
+   * - three-word unpacker window, commit 3975344 (``make place``, 8 threads, from an empty build folder)
+     - clock tree stage; stopped in tree repair
+     - -99.18 (placement); -157.12 (tree repair's setup pass)
+     - -16.56 (placement)
+     - not read
+     - n/a
+     - not run
+     - 17,199.6 um2 after synthesis, 58% of the core
+     - routing_eleventh.rst
+   * - eleventh build: the same RTL with the window fences, commit 5398112 (``make place``, 6 threads, from synthesis; ``make grt THREADS=8``)
+     - global route; detailed route started
+     - -27.80 (placement); -43.45 (clock tree stage, tree skew 62.7 ps at SS); -53.58 (global route)
+     - -0.73 (placement); -1.00 (clock tree stage); -6.22 (global route)
+     - +13.09 ps at the tree stage; -19.32 ps at global route
+     - 0
+     - not run
+     - 18,705 um2 with scan flops, 57.2% of the core
+     - routing_eleventh.rst

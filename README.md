@@ -15,21 +15,26 @@ The ninth build with its post-route ECO (runs/routing_ninth.rst). The nine
 macros stand upright against the north edge: the four page-buffer macros at
 the west end, then the two level queues and the three dictionary copies.
 
-The design is not signed off. The RTL has changed since the ninth build:
-long-form field ids keep bit 16 of their varint (commit 2e56799), and the
-value unpacker takes every delta block header with the block's closing
-group, whatever its `min_delta` and widths, and skips it in the next cycle
-by a registered length (commits b3b94c0, 292bda3 and dbc42e5 to 347754c,
-runs/rtl_delta_header_long.rst and runs/rtl_delta_header_any.rst), and
-the hybrid decoders test their room in the word on offer against
-thresholds from registers (commit 2bbfe0c). The layout of that RTL is not
-routed, and the figures below are the ninth build's. Its placement (`make
-place` at commit 2bbfe0c, 4 threads) reads -55.63 ps and TNS -5.21 ns
-against the tenth build's -35.67 ps and -0.57 ns, with the core at 56.9%.
-The worst paths run from a hybrid decoder's read position through its byte
-shift and run header decode. The layouts of the two RTL versions before it
-reached their clock tree stages at -112.59 and -150.58 ps, with trees
-that spread 58.8 and 62.8 ps at SS. The ninth build is the first layout of the RTL of commit d897f81, which mends three defects (a failed or discarded page
+The design is not signed off, and the figures below are the ninth build's,
+the last layout taken through sign-off. The RTL has changed since: long-form
+field ids keep bit 16 of their varint (commit 2e56799), the value unpacker
+takes every delta block header with the block's closing group and skips it
+in the next cycle by a registered length (commits b3b94c0 to 347754c), the
+hybrid decoders test their room in the word on offer against thresholds
+from registers (commit 2bbfe0c), and the unpacker's window holds three
+stored words, so that a header is in view at its closing group whenever
+the input keeps up (commit 3975344, runs/routing_eleventh.rst). The
+eleventh build is the first layout of that RTL, with a placement fence
+beside each hybrid decoder's read position for its window word (commit
+5398112). Its placement (`make place`, 6 threads) reads -27.80 ps and TNS
+-0.73 ns at 57.2% of the core, and its tree stage (`make grt THREADS=8`)
+-43.45 ps, TNS -1.00 ns, hold +13.09 ps, with a tree that spreads 62.7 ps
+at SS. Global route (no overflow) reads -53.58 ps, TNS -6.22 ns and hold
+-19.32 ps before the post-route ECO. Detailed routing of that database was
+started and had not finished when these records were written, so no part of
+this layout is signed off yet.
+The ninth build is the first layout of the RTL of commit d897f81, which
+mends three defects (a failed or discarded page
 was decoded to its `num_values`, i32 header fields lost bit 32 of their
 varint, and each delta block spent a cycle on its header). Its sign-off run
 (`make signoff-frozen` at commit f1e6a51, one of the pieces of `make
@@ -137,7 +142,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make own-checks`, `make own-checks-negative` | Vt mix, clock skew and insertion, shift-mode timing behind the clock gates, a four-state reset simulation, outline, virus power against every bench run and the model's heavy streams, input toggles and dictionary reads of the virus, static drop at 1.25 times the power, scan chains and a scan shift simulation of the final netlist; the negative target plants one fault for each and expects it to fail |
 | `python3 -m model.make_cases` | regenerates the bench cases in `tests/cases/` |
 
-`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit c7c2242, run with an empty HOME and `THREADS=6 SIGNOFF_CORES=4` beside a sign-off run of the bench, coverage and mutants, passed it in 19.8 minutes (bench and coverage pass, mutants OPEN on their pending row, the floorplan check with its two waived items).
+`make test` is the test command that CI runs (`.ci/run`). A clean clone of commit 5398112, run with an empty HOME and `THREADS=4 SIGNOFF_CORES=3` beside the layout's global and detailed routing, passed it in 21 minutes (bench, coverage and mutants pass, the floorplan check with its two waived items).
 
 ## Layout of the repository
 
@@ -166,8 +171,10 @@ Closed:
 - The testbench: all 15 bench items pass on the RTL and 24 of 24 runs on
   both netlists of the sixth routing with its ECO, including reset in mid-traffic and
   random start states; workload throughput 95.72% of ideal.
-- Coverage at 90% of lines and branches in CI, and mutants there on their
-  pending row (25 of 30 on the present RTL). The dictionary
+- Coverage at 90% of lines and branches in CI, and mutants there: 26 of 30
+  and 20 of 20 control mutants on the present RTL (`signoff run
+  signoff/pdec.toml --only lock,design,bench,coverage,mutants` at commit
+  0a41654). The dictionary
   run holds a chunk of 2,100,000 records, so the chunk's record count passes
   21 bits. That case adds about 6.7 s of simulation to the run (7.1 s against
   0.4 s). No bench input reaches the four older surviving mutants. Two are in the
@@ -209,8 +216,9 @@ Open (each in signoff/pending, or as an own check that fails):
   input bounds, by one cycle on 4 of 64 spans, each page within its budget
   (`own:delta-lanes`); the input never waits in a block header's cycle
   there. The design is built at three lanes.
-- Setup of the present RTL: its placement is -55.63 ps (above), and no
-  layout of it is routed.
+- The present RTL's layout (the eleventh build, runs/routing_eleventh.rst)
+  reads -53.58 ps at global route; its detailed routing had not finished
+  and neither level of it has a sign-off run.
 - Weakness found and not mended: a page's leftover level bytes drain at
   about one word in five cycles, so a page with 8 KB of unused levels holds
   its page buffer half about 1,250 cycles after its status word
