@@ -98,6 +98,14 @@ synthesis) on the same RTL:
      - 58%
      - 58% (57.2% by the floorplan check, listed miss ``own:utilisation``)
 
+.. image:: placement_eleventh.png
+
+The fenced placement, drawn by the placement script (supply nets and the
+layers above M2 hidden) and shrunk to 1,200 pixels of 64 colours by ImageMagick. The
+three dark boxes are the fences: the index decoder's at the south edge
+below the level queues, the repetition and definition decoders' at
+mid-height just east of the page buffer macros.
+
 The thread counts differ, so the two are not one change apart in the
 placer's arithmetic; the fence's effect on the index decoder's path is the
 point of the comparison. The floorplan check passes 16 items with its two
