@@ -139,8 +139,9 @@ while it cut TNS.
        then -53.58 ps, TNS -6.22 ns after it
    * - detailed route
      - started (``make route``, 12 threads, distributed) and not finished
-       when this record was written: iteration 0 left 51,487 violations
-       (ninth build 47,503), and iteration 1 was running; no final figure
+       when this record was written: iterations 0 and 1 left 51,487 and
+       8,602 violations (ninth build 47,503 and 7,489), and iteration 2 was
+       running; no final figure
 
 The tree stage's hold buffers (4,908, against the ninth build's 3,096)
 cost setup: the register swaps had reached -30.7 ps before them. On the
